@@ -42,11 +42,21 @@ proc report_hold {label} {
 }
 report_hold before
 
+# Tighten the scan input budgets in this session
+# A scan input launches from its budget at the clock's mean arrival, so the estimate's error
+# in the capture clock and in the long wire from the pin is not shared by the launch, as it
+# is between two registers. On r08's scan_in[12] the placement estimate read 32 ps of hold
+# and the extraction -0.9 ps at FF: the wire read 16 ps slower, the mean arrival 13 ps later
+# and the hold time 3 ps smaller. Here the inputs' minimum delay is 30 ps below the
+# specification's, for this repair only; sign-off times constraints/shift.sdc as it stands.
+set scan_reference [at_mean_arrival scan_clk]
+set_input_delay {*}$scan_reference -min -30 [get_ports {scan_in[*]}]
+
 # Repair hold in shift
 # Shift setup has nanoseconds to spare. The functional repair after global routing checks
-# every path that these cells touch. The margin is 30 ps, because the long scan input wires
-# lost 15 to 16 ps of hold from this estimate to sign-off's extraction (r06 and r07).
-set ::env(HOLD_SLACK_MARGIN) 30
+# every path that these cells touch. The margin is the flow's HOLD_SLACK_MARGIN (15 ps):
+# r08's 30 ps added 7,590 hold buffers and 12 ps of functional setup, and still missed the
+# scan input path by 0.9 ps.
 repair_timing_helper -hold
 detailed_placement
 check_placement
