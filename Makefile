@@ -44,7 +44,7 @@ OWN_CHECKS = \
   "clock_trunk|$(PYTHON) signoff/clock_trunk.py --odb $(FINAL)/6_final.odb --spef $(BUILD)/signoff/goethite_eye/parasitics/CORNER.spef --report $(BUILD)/signoff/clock_trunk.md" \
   "scan_shift|$(PYTHON) signoff/scan_shift.py --flow $(BUILD)/flow --odb $(FINAL)/6_final.odb" \
   "slvt_share|$(PYTHON) signoff/slvt_share.py --odb $(FINAL)/6_final.odb" \
-  "idle_power|$(PYTHON) signoff/idle_power.py --odb $(FINAL)/6_final.odb" \
+  "idle_power|$(PYTHON) signoff/idle_power.py --flow $(BUILD)/flow --spef $(BUILD)/signoff/goethite_eye/parasitics/SS.spef" \
   "reset_x|$(PYTHON) signoff/reset_x.py --self-check" \
   "floorplan_rules|$(MAKE) --no-print-directory -C flow check check-bad BUILD_DIR=$(CURDIR)/$(BUILD)/flow"
 

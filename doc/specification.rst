@@ -809,6 +809,39 @@ If placement shows that this path needs it, a transport register is added on
 the reserved edges 7 to 9.
 
 
+Timing closure
+==============
+
+Timing is repaired in four places, each with its own reason.
+
+1. After the clock tree, with the functional constraints: setup, then hold with
+   a 15 ps margin. Memory inputs that share a driver with logic first get a
+   buffer of their own, so that their hold cells do not slow the merge loops.
+2. After the tree, in a session that reads the shift constraints alone: hold
+   at both corners with the same 15 ps margin. A scan input launches from its
+   budget at the clock's mean arrival, so the placement estimate's errors in
+   the capture clock and in the long wire from the east edge are not shared by
+   the launch, as they are between two registers. In this repair only, the
+   scan inputs' minimum input delay is 30 ps below the shift constraints', for
+   a margin of 45 ps on those paths. On run r08 the estimate read 32 ps of hold
+   on ``scan_in[12]`` where the extraction read -0.9 ps.
+3. After global routing, with the functional constraints, as the flow repairs
+   by default.
+4. On the routed database (the ECO stage). The layout is extracted as the
+   final report extracts it, and each mode, timed in a session of its own with
+   sign-off's constraints, has cells on its failing paths swapped for a twin of
+   another threshold voltage (SL, L, R) with the same footprint and pins, so
+   that no wire changes. Hold is taken to 5 ps and setup to 2 ps, because this
+   two-corner session can read a port budget's reference arrival about 1 ps
+   away from sign-off's one-corner session. A hold swap must leave 30 ps of
+   setup on the cell, and in shift it may only touch cells that drive scan
+   inputs alone. The swaps are listed in the reports ``5_4_eco_func.txt`` and
+   ``5_4_eco_shift.txt``.
+
+The ECO does not insert or move cells. A miss that a swap can not mend stays
+in the run's report and fails sign-off; an ECO that adds cells and reroutes was
+tried on run r05 and diverged in routing (run record r06).
+
 Floorplan
 =========
 

@@ -56,10 +56,31 @@ cts: $(RESULTS)/4_2_shift_hold.odb
 grt: cts
 	$(ORFS) $(BUILD_DIR)/results/5_1_grt.odb
 
-route: cts
-	$(ORFS) route
+# Timing ECO on the routed database
+# The routed and filled layout is extracted as the final report extracts it, and each mode,
+# in a session of its own, swaps cells on paths below the targets for a twin of another
+# threshold voltage with the same footprint (flow/eco.tcl), so that no wire changes. The
+# functional mode goes first; shift swaps only cells that feed scan inputs alone. The last
+# session times the functional mode again on the result.
+ECO = $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl
 
-final: cts
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/4_2_shift_hold.odb $(PROJECT_ROOT)/flow/eco.tcl
+	$(ORFS) cts
+	$(ORFS) route
+	$(ECO) RUN_LOG_NAME_STEM=5_4_eco_extract ECO_STEP=extract ECO_INPUT=5_3_fillcell.odb
+	$(ECO) RUN_LOG_NAME_STEM=5_4_eco_func ECO_STEP=repair ECO_MODE=func \
+	  ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco_func.odb
+	$(ECO) RUN_LOG_NAME_STEM=5_4_eco_shift ECO_STEP=repair ECO_MODE=shift \
+	  ECO_INPUT=5_4_eco_func.odb ECO_OUTPUT=5_4_eco_shift.odb
+	$(ECO) RUN_LOG_NAME_STEM=5_4_eco_func_after ECO_STEP=report ECO_MODE=func ECO_LABEL=final \
+	  ECO_INPUT=5_4_eco_shift.odb
+	cp $(RESULTS)/5_4_eco_shift.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_4_eco_shift.odb $@
+	@grep -h "^eco: " $(BUILD_DIR)/logs/5_4_eco_*.log
+
+route: $(RESULTS)/5_4_eco.odb
+
+final: route
 	$(ORFS) finish
 
 # Hand-off views
@@ -89,13 +110,22 @@ reports: global-place
 check: global-place
 	$(RULES) --odb $(BUILD_DIR)/results/3_3_place_gp.odb
 
-# The bad case must fail the rules
+# The bad case must fail the rules, each for its own reason
+BAD_RULES = "FAIL  core " "FAIL  die " "FAIL  starting utilization" "FAIL  every DFFHQN swapped" \
+  "FAIL  chain 2 runs from scan_in\[2\]" "FAIL  every scan flip-flop in exactly one chain" \
+  "FAIL  chain 0: 3 flip-flops on core_clk (cfg_clk, core_clk)" \
+  "FAIL  chain 0 ends on u_stream_fifo.u_sync.first_stage" "FAIL  longest chain"
 check-bad:
-	@if $(RULES) --def $(PROJECT_ROOT)/tests/cases/floorplan_bad.def; then \
+	@mkdir -p $(BUILD_DIR)/reports
+	@if $(RULES) --def $(PROJECT_ROOT)/tests/cases/floorplan_bad.def > $(BUILD_DIR)/reports/floorplan_bad.txt 2>&1; then \
 	  echo "floorplan_rules passed a bad layout"; exit 1; \
-	else \
-	  echo "floorplan_rules failed the bad layout as it must"; \
-	fi
+	fi; \
+	for rule in $(BAD_RULES); do \
+	  if ! grep -q "^$$rule" $(BUILD_DIR)/reports/floorplan_bad.txt; then \
+	    echo "floorplan_rules did not report: $$rule"; exit 1; \
+	  fi; \
+	done; \
+	echo "floorplan_rules failed the bad layout on each of its planted faults, as it must"
 
 early: global-place
 	cd $(PROJECT_ROOT) && signoff run signoff/goethite_eye.toml --early $(BUILD_DIR)/results/3_3_place_gp.odb

@@ -15,7 +15,8 @@ STAGES = [
     ("place", "3_", ["flow/regions.tcl"]),
     ("cts", "4_", ["flow/cts*.tcl", "flow/post_cts.tcl", "flow/shift_hold.tcl", "constraints/shift.sdc"]),
     ("route", "5_", ["flow/route*.tcl", "flow/layer_rc.tcl"]),
-    ("final", "6_", ["flow/final*.tcl", "flow/eco*.tcl", "eco/*"]),
+    ("eco", "5_4_", ["flow/eco*.tcl"]),
+    ("final", "6_", ["flow/final*.tcl"]),
 ]
 
 

@@ -1,0 +1,275 @@
+# Timing ECO on the routed database by threshold-voltage swaps
+#
+# The last few misses after routing are fixed without touching a wire: a cell on the failing
+# path is swapped for its twin of another threshold voltage, which has the same footprint and
+# pins (the check below refuses any other). Hold misses get a slower twin (SL to L, L to R),
+# setup misses a faster one (R to L, L to SL). The parasitics are extracted once, as the final
+# report extracts them, and stay valid through the swaps, since no wire changes.
+#
+# ECO_STEP   extract: write the parasitics of ECO_INPUT
+#            repair:  swap cells in ECO_MODE until every endpoint meets the targets or no
+#                     candidate is left, and write ECO_OUTPUT
+#            report:  time ECO_MODE on ECO_INPUT and print its slack
+# Each mode is timed in a session of its own, because reading a second mode's SDC, with its
+# reference-pin input delays, crashes the timer.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+
+set step $::env(ECO_STEP)
+set results $::env(RESULTS_DIR)
+set work $::env(OBJECTS_DIR)/eco
+set spef $work/parasitics.spef
+file mkdir $work
+
+# Targets in ps
+# Sign-off times one corner a session, and its reference pin for the port budgets can differ
+# from this two-corner session's by about 1 ps (r08's scan_in[12]: -0.88 against 0.00), so
+# hold is repaired to 5 ps and setup to 2 ps.
+set hold_target 5.0
+set setup_target 2.0
+# A swap is taken only where the other side keeps this much slack, in ps.
+set guard 30.0
+set rounds 20
+
+# Load both corners
+# The sequential views get a run-time copy without the clock gates' when condition, as in
+# the shift hold repair, because with SE held at 1 the stock arc passes no rising edge and
+# the gated registers would go untimed.
+proc load_corners {work} {
+  define_corners {*}$::env(CORNERS)
+  foreach corner $::env(CORNERS) {
+    foreach path $::env([string toupper $corner]_LIB_FILES) {
+      if {[string match *SEQ* [file tail $path]]} {
+        set in [open $path]
+        set text [regsub -all -line {^\s*when : "\(ENA\) \+ \(!ENA \* SE\)";\n} [read $in] ""]
+        close $in
+        set path $work/[file tail $path]
+        set out [open $path w]
+        puts -nonewline $out $text
+        close $out
+      }
+      read_liberty -corner $corner $path
+    }
+  }
+}
+
+load_corners $work
+read_db $results/$::env(ECO_INPUT)
+set block [ord::get_db_block]
+set db [ord::get_db]
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(PROJECT_ROOT)/flow/layer_rc.tcl
+puts "eco: $step [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : ""}] on $::env(ECO_INPUT)"
+
+# Extract as the final report does
+if {$step eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef.part
+  file rename -force $spef.part $spef
+  exit
+}
+
+# Time one mode on the extracted parasitics
+# Each mode is read from the constraints that sign-off reads, with the scan controls held.
+# The SPEF is read again after the SDC, since the arrivals that the SDC asks for leave the
+# reduced models of the first reading.
+set mode $::env(ECO_MODE)
+proc read_parasitics {spef} {
+  foreach corner $::env(CORNERS) { read_spef -corner $corner $spef }
+}
+read_parasitics $spef
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_ROOT)/constraints/$mode.sdc
+read_parasitics $spef
+
+# Endpoints below a target, as {endpoint corner slack_ps}
+# A path end lives only until the next search, so names and figures are taken at once.
+proc failing {side target} {
+  set found {}
+  foreach corner $::env(CORNERS) {
+    foreach end [sta::find_timing_paths -path_delay $side -scenes $corner -group_path_count 100000 \
+                   -endpoint_path_count 1 -slack_max [sta::time_sta_ui [expr {$target * 1e-12}]]] {
+      lappend found [list [get_full_name [lindex [[$end path] pins] 0]] $corner [expr {[$end slack] * 1e12}]]
+    }
+  }
+  return $found
+}
+
+# Instances on the worst path to an endpoint at a corner, endpoint first
+proc path_pins {endpoint side corner} {
+  set to [sta::find_pin $endpoint]
+  if {$to eq "NULL" || $to eq ""} { error "eco: no pin $endpoint" }
+  set ends [sta::find_timing_paths -to $to -path_delay $side -scenes $corner -group_path_count 1 \
+              -endpoint_path_count 1]
+  if {![llength $ends]} { return {} }
+  set insts {}
+  foreach pin [[[lindex $ends 0] path] pins] {
+    if {![$pin is_top_level_port]} { lappend insts [sta::sta_to_db_inst [$pin instance]] }
+  }
+  return $insts
+}
+
+proc report_slack {label} {
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    set line [format "eco: %-6s %-5s %-4s" $label $::mode $corner]
+    foreach {side word} {max setup min hold} {
+      set worst [expr {[sta::worst_slack_scene $scene $side] * 1e12}]
+      set below 0
+      foreach end [sta::find_timing_paths -path_delay $side -scenes $corner -group_path_count 100000 \
+                     -endpoint_path_count 1 -slack_max 0] {
+        incr below
+      }
+      append line [format "  %s %8.2f ps, %d below 0" $word $worst $below]
+    }
+    puts $line
+  }
+}
+
+if {$step eq "report"} {
+  report_slack $::env(ECO_LABEL)
+  exit
+}
+
+if {$step ne "repair"} { error "eco: unknown ECO_STEP $step" }
+
+# Twins
+# The ASAP7 cells come in R, L and SL flavours of one layout. A twin is taken only when its
+# size and every pin shape are equal, so that no wire needs to change.
+set slower {SL L L R}
+set faster {R L L SL}
+proc twin {master order} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [$master getName] -> stem flavour]} { return "" }
+  if {![dict exists $order $flavour]} { return "" }
+  set other [$::db findMaster $stem[dict get $order $flavour]]
+  if {$other eq "NULL"} { return "" }
+  if {[footprint $master] ne [footprint $other]} {
+    puts "eco: $mode [$master getName] and [$other getName] differ in footprint, not swapped"
+    return ""
+  }
+  return $other
+}
+proc footprint {master} {
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return [lsort $shapes]
+}
+
+# Scan-only cells
+# In shift, a cell is swapped only if everything it drives, through buffers and inverters,
+# ends at scan inputs or scan-out ports, so that no functional path passes it.
+proc scan_only {inst} {
+  set queue [lmap iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { $iterm getNet } else continue
+  }]
+  if {![llength $queue]} { return 0 }
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach bterm [$net getBTerms] {
+      if {![string match scan_out* [$bterm getName]]} { return 0 }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set sink [$iterm getInst]
+      set name [[$sink getMaster] getName]
+      if {[regexp {^(BUF|HB|INV)} $name]} {
+        foreach out [$sink getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
+        }
+      } elseif {[[$iterm getMTerm] getName] ne "SI"} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# Worst slack at an instance's output over both corners, in ps
+proc output_slack {inst side} {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set pin [sta::find_pin [$iterm getName]]
+    set slack [get_property $pin [dict get {max slack_max min slack_min} $side]]
+    if {$slack eq ""} continue
+    set slack [expr {[sta::time_ui_sta $slack] * 1e12}]
+    if {$slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+# Candidates on a failing path, best first
+# For a hold miss, the combinational cells of the data path whose setup (in this mode)
+# keeps the guard; for a setup miss, those whose hold keeps it. A register, clock gate or
+# memory is never swapped. Best is the cell with the most slack on the other side.
+proc candidates {insts side} {
+  set other [dict get {min max max min} $side]
+  set order [dict get [list min $::slower max $::faster] $side]
+  set found {}
+  set seen {}
+  foreach inst $insts {
+    set name [$inst getName]
+    if {[dict exists $seen $name]} continue
+    dict set seen $name 1
+    set master [$inst getMaster]
+    if {[regexp {^(DFF|SDF|ICG|DHL|DLL|fakeregfile)} [$master getName]]} continue
+    if {[$inst isDoNotTouch] || [$inst getPlacementStatus] eq "FIRM"} continue
+    set new [twin $master $order]
+    if {$new eq ""} continue
+    if {$::mode eq "shift" && $side eq "min" && ![scan_only $inst]} continue
+    set room [output_slack $inst $other]
+    if {$::mode ne "shift" || $side ne "min"} {
+      if {$room < $::guard} continue
+    }
+    lappend found [list $room $inst $new]
+  }
+  return [lsort -real -decreasing -index 0 $found]
+}
+
+report_slack before
+set swapped 0
+set log [open $::env(REPORTS_DIR)/5_4_eco_$mode.txt w]
+puts $log "# Threshold-voltage swaps in $mode, made by flow/eco.tcl on $::env(ECO_INPUT)"
+if {[catch {
+foreach {side target} [list max $setup_target min $hold_target] {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set misses [failing $side $target]
+    if {![llength $misses]} break
+    set done {}
+    set changed 0
+    foreach miss $misses {
+      lassign $miss key corner slack
+      if {[dict exists $done $key]} continue
+      dict set done $key 1
+      set choice [lindex [candidates [path_pins $key $side $corner] $side] 0]
+      if {$choice eq ""} continue
+      lassign $choice room inst new
+      set old [[$inst getMaster] getName]
+      $inst swapMaster $new
+      incr changed
+      incr swapped
+      set line [format "%s %s round %d: %s %s -> %s, endpoint %s at %s %.2f ps, other side %.1f ps" \
+        $mode [dict get {max setup min hold} $side] $round [$inst getName] $old [$new getName] \
+        $key $corner $slack $room]
+      puts "eco: $line"
+      puts $log $line
+    }
+    if {!$changed} {
+      puts "eco: $mode [dict get {max setup min hold} $side]: [llength $misses] endpoints below $target ps have no candidate left"
+      break
+    }
+  }
+}
+} message]} { puts $::errorInfo; error $message }
+puts $log "# $swapped swaps"
+close $log
+report_slack after
+write_db $results/$::env(ECO_OUTPUT)
