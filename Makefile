@@ -7,10 +7,10 @@ SIGNOFF = signoff run signoff/goethite_eye.toml
 FLOW = $(MAKE) --no-print-directory -C flow BUILD_DIR=$(CURDIR)/$(BUILD)/flow NUM_CORES=$(NUM_CORES)
 STAMP = $(PYTHON) flow/stamp.py
 
-.PHONY: test bench unit model reset-x doc ci-flow synth floorplan place cts grt route final signoff views clean
+.PHONY: test bench unit model formal reset-x doc ci-flow synth floorplan place cts grt route final signoff views clean
 
 # Checks run on every landing
-test: bench unit model reset-x ci-flow
+test: bench unit model formal reset-x ci-flow
 	@echo "make test: all checks passed"
 
 bench:
@@ -22,6 +22,10 @@ unit:
 
 model:
 	$(PYTHON) model/goethite_eye.py --selftest
+
+# Proofs that mutant survivors 7 and 16 change no port, with their failing cases
+formal:
+	bash tests/formal/run_survivors.sh
 
 # Four-state reset check, with its broken cases
 reset-x:
