@@ -9,7 +9,8 @@ hazards. Each row below is a case that failed, with its severity, the change
 made, and the test or run that covers it. Rows 19 to 22 were found in a second
 pass. Rows 23 to 28 come from the misses of the first routed layout (run r05),
 and rows 29 to 41 from a review of the revised scan plan, worked from the
-requirements and the specification alone. Bench runs are named as ``test=NAME``. The fixes are part of the
+requirements and the specification alone. Rows 42 and 43 come from the
+last misses of the closure runs (r08 to r10). Bench runs are named as ``test=NAME``. The fixes are part of the
 Goethite-EYE specification and the Goethite-EYE interface.
 
 .. list-table::
@@ -389,3 +390,22 @@ Goethite-EYE specification and the Goethite-EYE interface.
      - note
      - None needed. They are not scanned, as the Scan section says
      - ``floorplan_rules`` (every other flip-flop is in a chain)
+   * - 42
+     - The shift hold pass after the tree gave every path the same margin, but a
+       scan input launches from its budget at the clock's mean arrival and shares
+       none of the placement estimate's clock and wire error. ``scan_in[12]``
+       read 32 ps of hold by estimate and -0.9 ps by extraction (r08), and a
+       30 ps margin for all paths added 7,590 buffers to short scan links
+     - serious
+     - The pass keeps the flow's 15 ps margin, and in that session only the scan
+       inputs' minimum delay is 30 ps below the shift constraints'
+     - signoff ``slack`` in ``shift``, runs r09 (flow extraction) and r10
+   * - 43
+     - The flow had no step on the routed database, so a miss that only
+       extraction shows could not be mended without a new run
+     - minor
+     - A timing ECO ends the route stage. It swaps cells on paths below 5 ps of
+       hold or 2 ps of setup for a threshold-voltage twin of the same footprint,
+       so no wire changes. Inserting cells and rerouting was tried on r05 and
+       diverged in routing, so it is not used
+     - ECO log on r08's database (one swap, +4.2 ps) and on r10 (no swap needed)

@@ -93,3 +93,21 @@ ideal.
      - 0 router, 0 deck markers
      - 58,161 placed cells by sign-off
      - 6,910
+   * - r09_scan_input_hold
+     - route, then the ECO (flow extraction; databases lost before sign-off)
+     - +31.8 at SS (flow extraction)
+     - 0
+     - +5.0 func FF, +5.0 shift FF
+     - 0
+     - 0 router violations
+     - not counted
+     - not measured
+   * - r10_clean_checkout
+     - ``make signoff`` from a clean checkout (recorded)
+     - +31.8 at SS (sign-off)
+     - 0
+     - +5.0 func FF, +5.0 shift FF
+     - 0
+     - 0 router, 0 deck markers
+     - 50,664 placed cells by sign-off
+     - 6,363
