@@ -2,66 +2,146 @@
 Goethite-EYE integration notes
 ==============================
 
-Goethite-EYE is delivered as one hard block, ``goethite_eye``, with a
-rectangular outline twice as wide as it is tall, planned near 207 x 104 um of
-core. The ASIC has four of them, one per input channel. These notes give you
-what you need to place and connect the block in the chip floorplan. The ports
-and their behaviour are described in the Goethite-EYE interface, and the
-derivation of the figures below is in the Goethite-EYE specification.
+Goethite-EYE is delivered as one flat hard block, ``goethite_eye``, and the
+ASIC has four of them, one per input channel. These notes give you what you
+need to place the block in the chip floorplan, connect it, and balance the chip
+clock spine against it. The ports and their behaviour are described in the
+Goethite-EYE interface, and the derivation of the budgets below is in the
+Goethite-EYE specification.
+
+Figures measured on the layout come from run r10, a ``make signoff`` on a clean
+checkout of commit c38b282, which has the layout of the release. r10 met every
+timing and IR drop limit. It is not signed off, because its clock trunk check
+failed the layer rule on two branches that run partly on M4 (run record r10).
+
+
+Outline
+=======
+
+The block is a rectangle twice as wide as it is tall. Its size was fixed at the
+RTL freeze, so a later synthesis run does not move it. Coordinates in these
+notes are from the lower left corner of the die.
+
+.. list-table:: Outline (r10)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Width x height (um)
+     - Area (um2)
+   * - Die, the block's outline
+     - 215.46 x 109.89
+     - 23,677
+   * - Core, 2.16 um inside the die on every side
+     - 211.14 x 105.57
+     - 22,290
+
+In r10 the core holds 24 SRAM macros and 50,664 placed standard cells.
 
 
 Pins and edges
 ==============
 
 The pins follow the neighbours' order, so that each neighbour can sit directly
-against its edge. The LEF gives each pin's position and layer.
+against its edge. The table lists each group from west to east on the south
+edge and from south to north on the west and east edges, with the pin centres
+of r10. The LEF gives each pin's exact shape.
 
-.. list-table::
+.. list-table:: Pins (r10)
    :header-rows: 1
-   :widths: 10 30 10 50
+   :widths: 9 51 8 32
 
    * - Edge
-     - Interface
+     - Pins in order
      - Layer
-     - Order
+     - Centres (um)
    * - South
-     - Record input ``rec_sample[127:0]``
+     - ``rec_sample[0]`` to ``rec_sample[63]``, ``rec_bit``, ``rec_valid``,
+       ``trig_stop``, ``core_clk``, ``core_rst_n``, ``rec_sample[64]`` to
+       ``rec_sample[127]``
      - M5
-     - Index order from west to east over the whole edge, about 1.6 um apart.
-       The resampler drives them bit-major across lanes
+     - 0.83 to 214.67 at a pitch of 1.62, with ``core_clk`` at 109.36
    * - South
-     - ``rec_bit``, ``rec_valid``, ``trig_stop``
-     - M5
-     - At the middle of the edge, between ``rec_sample[63]`` and
-       ``rec_sample[64]``, with ``trig_stop`` beside ``rec_valid``
-   * - South
-     - ``core_clk``, ``core_rst_n``
-     -
-     - Middle of the edge, ``core_rst_n`` beside ``core_clk``
-   * - South
-     - Readout stream ``m_axis_tdata[127:0]``, ``m_axis_tlast``,
-       ``m_axis_tvalid``, ``m_axis_tready``
+     - ``m_axis_tdata[0]`` to ``m_axis_tdata[127]``, ``m_axis_tlast``,
+       ``m_axis_tvalid``, ``m_axis_tready``, ``rd_clk``, ``rd_rst_n``
      - M7
-     - In this order from west to east across the middle third of the edge,
-       about 0.5 um apart, above the record pins
-   * - South
-     - ``rd_clk``, ``rd_rst_n``
-     -
-     - East end of the stream group
+     - 72.08 to 143.38 at a pitch of 0.54, over the record pins
    * - West
-     - AXI4-Lite channels AW, W, B, AR, R, then ``cfg_irq``, with ``cfg_clk``
-       and ``cfg_rst_n`` in the group
-     -
-     - Channel order, about 1 um apart
+     - ``cfg_clk``, ``cfg_rst_n``, then the AXI4-Lite channels AW, W, B, AR
+       and R, each with its payload bits from bit 0 followed by its valid and
+       ready, then ``cfg_irq``
+     - M4
+     - 8.56 to 49.26 at a pitch of 0.41
    * - East
-     - ``scan_en``, ``test_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
-     -
-     -
+     - ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``scan_in[15]``,
+       ``scan_out[0]`` to ``scan_out[15]``
+     - M4
+     - 28.28 to 81.61 at a pitch of 1.62
 
-The block's constraints assume that each neighbour's pins lie within 20 um,
-with a ``BUFx2_ASAP7_75t_R`` driving each input and 5 fF on each output.
-Signals inside the block use M1 to M7, and the LEF blocks those layers over the
-whole outline. M8 and M9 carry the block's supply straps.
+The resampler drives ``rec_sample`` bit-major across lanes, as the
+Goethite-EYE interface, section Record input, describes. The block's
+constraints assume that each neighbour's pins lie within 20 um, with a
+``BUFx2_ASAP7_75t_R`` driving each input and 5 fF on each output. Signals
+inside the block use M1 to M7, and the LEF blocks those layers over the whole
+outline. M8 and M9 carry only the block's supply straps.
+
+
+Supply pins and IR drop
+=======================
+
+The block's supply pins are its VDD and VSS straps on M8 and M9, where the chip
+grid lands. Every strap is 1.6 um wide, and each net has one strap in every
+10.8 um on both layers.
+
+.. list-table:: Supply straps (r10)
+   :header-rows: 1
+   :widths: 14 18 20 48
+
+   * - Layer
+     - Direction
+     - Straps per net
+     - Extent
+   * - M8
+     - horizontal
+     - 10
+     - core width, 2.16 to 213.30 um
+   * - M9
+     - vertical
+     - 19
+     - core height, 2.15 to 107.74 um
+
+Static IR drop inside the block must stay within 3% on VDD and on VSS, which is
+21 mV at the typical corner's 0.7 V, where the drop is analysed. That 3% is the
+block's share, and the drop of the chip grid down to the block's M9 straps adds
+to it. Sign-off analysed r10 with ideal supplies on the 19 M9 straps of each
+net, at the power of its workload run (``test=workload``).
+
+.. list-table:: Power and IR drop (r10)
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Figure
+     - Value
+   * - Power at typical, 0.7 V, on the workload
+     - 156.5 mW (estimate)
+   * - The 24 memories in it
+     - 142.4 mW, 6.1 mW for each 128x64 and 5.6 mW for each 64x64 (estimate)
+   * - The standard cells in it
+     - 14.1 mW
+   * - Static drop on VDD
+     - 1.98% (13.9 mV) at ``u_mean.g_ram[1]`` (estimate)
+   * - Static drop on VSS
+     - 2.06% (14.4 mV) at ``u_mean.g_ram[2]`` (estimate)
+   * - Standard-cell power when idle, against full load, at SS, 0.63 V,
+       100 C
+     - 2.18 of 19.25 mW, 11.32% (limit 15%)
+
+Each memory's power is its Liberty power on the workload, 4.5 mW, plus the
+full-load allowance of the Goethite-EYE specification, section Power, which is
+1.6 mW for each 128x64 and 1.1 mW for each 64x64 (34.4 mW for all 24). The
+memories' Liberty is typical-only, so the memory power and both drops are
+estimates. Idle means the clock running, acquisition stopped and the record
+inputs still toggling.
 
 
 Clocks
@@ -79,8 +159,9 @@ Clocks
      - From the acquisition PLL
    * - ``cfg_clk``
      - 1778 ps
-     - Synchronous 2:1 with ``core_clk``. Its rising edges must be aligned
-       with every second ``core_clk`` rising edge at the block's pins
+     - From the same PLL, synchronous 2:1 with ``core_clk``. Its rising edges
+       must be aligned with every second ``core_clk`` rising edge at the
+       block's pins
    * - ``rd_clk``
      - 1250 ps
      - Asynchronous to both
@@ -89,37 +170,149 @@ Clocks
      - Shift mode only, driven on ``core_clk``, ``cfg_clk`` and ``rd_clk``
        together from one tester clock
 
+Clock entry and latency
+-----------------------
+
+``core_clk`` enters the block at the middle of the south edge (x = 109.36 um on
+M5). Its trunk runs north to a root buffer beside the readout and branches from
+there on M5 and M6 to eight regional clock gates and one ungated control
+branch, which are padded to equal mean leaf arrival. ``cfg_clk`` enters on the
+west edge (y = 8.56 um) and ``rd_clk`` on the south edge (x = 142.80 um).
+
+The table gives the arrival at every register and memory clock pin of each
+region, measured from the clock pin with its driving cell, midway between the
+early and late derates, on sign-off's extraction of r10. The ``shift`` mode
+gives the same figures. The chip spine must be balanced against these
+latencies.
+
+.. list-table:: Clock latency per region (r10)
+   :header-rows: 1
+   :widths: 22 12 12 21 12 21
+
+   * - Region
+     - Clock pins
+     - SS mean (ps)
+     - SS min to max (ps)
+     - FF mean (ps)
+     - FF min to max (ps)
+   * - ``front_west``
+     - 210
+     - 298.5
+     - 287.3 to 304.2
+     - 166.5
+     - 158.7 to 171.8
+   * - ``front_east``
+     - 192
+     - 302.9
+     - 299.3 to 307.6
+     - 169.1
+     - 166.7 to 173.3
+   * - ``bank0``
+     - 625
+     - 284.0
+     - 273.6 to 316.1
+     - 162.8
+     - 155.5 to 181.8
+   * - ``bank1``
+     - 625
+     - 298.4
+     - 293.4 to 325.6
+     - 169.4
+     - 165.5 to 184.6
+   * - ``bank2``
+     - 625
+     - 298.0
+     - 288.2 to 327.6
+     - 170.5
+     - 163.1 to 187.7
+   * - ``bank3``
+     - 625
+     - 302.1
+     - 291.0 to 338.1
+     - 174.7
+     - 167.0 to 197.4
+   * - ``mean``
+     - 1,084
+     - 287.6
+     - 278.8 to 317.6
+     - 159.3
+     - 154.0 to 176.6
+   * - ``readout``
+     - 1,246
+     - 293.6
+     - 288.4 to 301.2
+     - 162.1
+     - 157.7 to 168.2
+   * - Control branch
+     - 337
+     - 297.3
+     - 290.4 to 323.1
+     - 173.9
+     - 167.9 to 192.9
+   * - All ``core_clk``
+     - 5,569
+     - 294.1
+     - 273.6 to 338.1, skew 64.6
+     - 165.9
+     - 154.0 to 197.4, skew 43.4
+   * - ``cfg_clk``
+     - 114
+     - 298.7
+     - 293.1 to 301.0
+     - 164.7
+     - 163.4 to 165.6
+   * - ``rd_clk``
+     - 147
+     - 277.8
+     - 275.3 to 287.7
+     - 153.3
+     - 151.2 to 161.3
+
+The limits at SS are 350 ps of ``core_clk`` insertion and 80 ps of skew over
+all regions and the control branch. The region means lie within 18.8 ps of each
+other at SS and 15.4 ps at FF. With the late derate, the latest pin is at
+365.1 ps at SS and 212.3 ps at FF. Each bank region has 8 memory clock pins and
+the mean region 16, and the latest pin at both corners is a memory clock pin in
+``bank3``. Memory pins load the tree as the memories' typical-only view gives,
+so the maxima of the bank and mean regions, the ``core_clk`` maximum and the
+skew are estimates.
+
+Timing against the chip
+-----------------------
+
 Paths between ``core_clk`` and ``cfg_clk`` are timed inside the block as
 synchronous paths in one core period, with no exception. The block builds its
-``cfg_clk`` tree to the mean insertion delay of the ``core_clk`` leaves within
-25 ps, so any offset between the two rising edges at the pins comes straight
-out of that one-period budget. In chip timing, define ``cfg_clk`` from the same
-source as ``core_clk`` so that the crossing is timed rather than cut.
+``cfg_clk`` tree to the mean of the ``core_clk`` leaves within 25 ps. In r10 the
+``cfg_clk`` mean lies 4.7 ps after the ``core_clk`` mean at SS and 1.2 ps
+before it at FF. Any offset between the two rising edges at the pins adds to
+this and comes straight out of the one-period budget. In chip timing, define
+``cfg_clk`` from the same source as ``core_clk`` so that the crossing is timed
+rather than cut.
 
 ``rd_clk`` needs no phase relation. The stream crosses an asynchronous FIFO
 whose pointers and words are bounded inside the block, so at chip level you
 only declare ``rd_clk`` asynchronous to the other two.
 
-The ``core_clk`` insertion delay from the pin to the leaves is planned at
-310 ps at SS, with a limit of 350 ps, and the skew over all regions at 70 ps,
-with a limit of 80 ps. The per-region latency and skew report gives the
-measured figures at every corner and mode (see the run record). Port delays
-are counted from the mean clock arrival at the block's port registers, so the
-chip tree must balance the neighbours' launching and capturing registers
-against the block's ``core_clk`` pin plus that insertion delay.
+Port delays are counted from the mean clock arrival at the block's port
+registers. The chip tree must therefore balance the neighbours' launching and
+capturing registers against the block's clock pin plus that arrival.
 
-.. list-table:: Port budgets
+.. list-table:: Port budgets, with the reference arrival of r10
    :header-rows: 1
-   :widths: 40 60
+   :widths: 28 36 36
 
    * - Interface
      - External delay allowed, each way
+     - Mean arrival at the port registers, SS and FF
    * - Record input and ``trig_stop``
      - 320 ps input delay on ``core_clk``
+     - 293.8 ps and 165.8 ps, 131 registers within 11.8 ps at SS
    * - AXI4-Stream
      - 625 ps input and output delay on ``rd_clk``
+     - 277.8 ps and 153.3 ps, 137 registers within 9.6 ps at SS
    * - AXI4-Lite and ``cfg_irq``
      - 980 ps input and output delay on ``cfg_clk``
+     - 298.7 ps and 164.7 ps, 66 registers within 4.4 ps at SS
 
 
 Resets and power-up
@@ -128,24 +321,24 @@ Resets and power-up
 Each clock domain has its own active-low reset (``core_rst_n``, ``cfg_rst_n``,
 ``rd_rst_n``). Each is asserted asynchronously and released through a
 synchronizer inside the block, so you can release it at any time. The logic
-behind each reset is reset synchronously, so the clocks must run during the
-reset.
+behind each reset is reset synchronously, so the clocks that the table names
+must run during the reset.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 30 50
+   :widths: 20 35 45
 
    * - Reset
      - Minimum length
      - Clocks that must run
    * - ``core_rst_n``
-     - 16 ``core_clk`` cycles
+     - 16 ``core_clk`` cycles (14.2 ns)
      - ``core_clk``, ``cfg_clk``
    * - ``cfg_rst_n``
-     - 8 ``cfg_clk`` cycles
+     - 8 ``cfg_clk`` cycles (14.2 ns)
      - ``cfg_clk``, ``core_clk``
    * - ``rd_rst_n``
-     - 12 ``rd_clk`` cycles
+     - 12 ``rd_clk`` cycles (15.0 ns)
      - ``rd_clk``, ``core_clk``
 
 At power-up, bring up the supplies and the three clocks, assert all three
@@ -164,58 +357,69 @@ Scan
 ====
 
 In ``shift`` mode, ``scan_en`` and ``test_mode`` are 1 and the tester drives
-the three clock ports from one 200 MHz scan clock. ``test_mode`` bypasses the
-reset synchronizers, so the resets come straight from their ports. There are
-16 chains. ``scan_in[13:0]`` and ``scan_out[13:0]`` are the ``core_clk``
-chains, bit 14 is the ``cfg_clk`` chain and bit 15 the ``rd_clk`` chain. The
-chains use SDFH cells, which have only a QN output, so each stage inverts and
-the polarity at ``scan_out`` follows the parity of the chain length. The
-chain lengths come from the stitching step (see the run record).
+the three clock ports together from one 200 MHz scan clock. ``test_mode``
+bypasses the reset synchronizers, so the resets come straight from their ports.
+Every clock gate passes the clock through its ``SE`` pin, and no lockup latch
+is used. In functional operation both ``scan_en`` and ``test_mode`` must be 0.
+
+.. list-table:: Scan chains (r10)
+   :header-rows: 1
+   :widths: 12 34 14 14 26
+
+   * - Chain
+     - Ports
+     - Clock
+     - Length
+     - ``scan_out`` polarity
+   * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - ``core_clk``
+     - 393
+     - inverted
+   * - 1 to 13
+     - ``scan_in[13:1]``, ``scan_out[13:1]``
+     - ``core_clk``
+     - 394
+     - as shifted in
+   * - 14
+     - ``scan_in[14]``, ``scan_out[14]``
+     - ``cfg_clk``
+     - 110
+     - as shifted in
+   * - 15
+     - ``scan_in[15]``, ``scan_out[15]``
+     - ``rd_clk``
+     - 145
+     - inverted
+
+The chains hold all 5,770 scan flip-flops, and the longest sets the shift at
+394 cycles. They use SDFH cells, which have only a QN output, so each stage
+inverts. A bit comes out of ``scan_out`` as many cycles after it went into
+``scan_in`` as its chain has flip-flops, and it is inverted when that number is
+odd. The chain lengths come from the stitching step, so a later layout can
+change them and their polarity. The shift simulation of r10 passed a pattern
+through every chain of the routed netlist with the three resets held high.
+
+The shift constraints let the tester launch ``scan_in`` and strobe
+``scan_out`` within 1 ns of the scan clock's mean arrival at the chains' first
+and last flip-flops, which in r10 is 293.5 ps at SS and 165.5 ps at FF.
 
 
-Power
-=====
+Estimates
+=========
 
-The block's supply pins are its M8 and M9 straps, where the chip grid lands.
-Inside the block, static IR drop is held within 3% on VDD and on VSS, with the
-macros counted at 1.6 mW for each 128x64 and 1.1 mW for each 64x64 at full
-load (34.4 mW for the 24 macros at 16 bins). The drop of the chip grid adds to
-this figure. Standard-cell power at full load and when idle, and the measured
-IR drop, are in the run record. Idle standard-cell power (clock running,
-acquisition stopped) is held to at most 15% of full load.
+The memories have only a typical timing view, which the flow derates by 10%.
+Every figure above that depends on the memories is an estimate. These are the
+power and the IR drop, and the clock arrivals at the memory clock pins with the
+``core_clk`` maximum and the skew. The slack of paths that start or end at a
+memory is an estimate too, and in r10 the worst setup path (+31.8 ps at SS) and
+the worst hold path (+5.0 ps at FF) both end at a bank memory.
 
 
 Hand-off views
 ==============
 
-``make views`` builds the views below from the routed database, into
-``build/views/``.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 66
-
-   * - File
-     - Content
-   * - ``goethite_eye.gds``
-     - Layout of the block
-   * - ``goethite_eye.lef``
-     - Abstract with the outline, pins, obstructions on M1 to M7 and the
-       supply straps on M8 and M9
-   * - ``goethite_eye_ss.lib``, ``goethite_eye_ff.lib``
-     - Liberty timing models at SS and FF in ``func``
-   * - ``goethite_eye.v``
-     - Final netlist with scan chains, clock gates and hold cells
-   * - ``goethite_eye.spef``
-     - Parasitics extracted by the flow
-   * - ``goethite_eye_func.sdc``, ``goethite_eye_shift.sdc``
-     - Constraints for both modes
-   * - ``goethite_eye_clock.md``
-     - Per-region latency and skew report, with insertion from the port,
-       spread within each region and mean per region, at every corner and mode
-
-The macros have only a typical timing view, which the flow derates by 10%.
-Timing in the Liberty models and the clock report therefore rests partly on
-that view and is an estimate. The outline, the timing, the insertion delay and
-the skew that these views carry are those of the latest full run. See the run
-record for each figure.
+The hand-off views are written by ``make views`` from the routed database, into
+``build/views/``. This section is a placeholder, and the list of the views with
+their contents will be added once they have been written from the release
+layout.

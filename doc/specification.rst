@@ -888,8 +888,9 @@ The pins follow the neighbours' order. The 128 ``rec_sample`` bits with
 ``rec_bit``, ``rec_valid`` and ``trig_stop`` spread over the 207 um south edge
 at about 1.6 um. The 131 stream pins share the middle third of that edge
 (69 um, about 0.5 um pitch) on M7, above the record pins on M5. The 101
-AXI4-Lite, ``cfg_irq``, ``cfg_clk`` and ``cfg_rst_n`` pins use the 104 um west
-edge at about 1 um. The Goethite-EYE interface, section Ports, gives each
+AXI4-Lite, ``cfg_irq``, ``cfg_clk`` and ``cfg_rst_n`` pins sit on the west
+edge at about 0.41 um, from 8.6 to 49.3 um above the south edge in the routed
+layout (run r10). The Goethite-EYE interface, section Ports, gives each
 port's edge and order.
 
 
@@ -903,7 +904,9 @@ pins, where the chip grid lands. Signals stay on M1 to M7.
 Static IR drop must stay within 3% on VDD and on VSS (21 mV at the typical
 corner's 0.7 V, where the drop is analysed). The
 analysis adds 1.6 mW for each 128x64 and 1.1 mW for each 64x64 macro at full
-load, which is 16 x 1.6 + 8 x 1.1 = 25.6 + 8.8 = 34.4 mW at 16 bins. Each bank
+load, which is 16 x 1.6 + 8 x 1.1 = 25.6 + 8.8 = 34.4 mW at 16 bins, on top
+of the power that each memory's typical-only Liberty view gives. Sign-off
+analysed 142.4 mW of memory power in all (run r10, an estimate). Each bank
 region carries 6.4 mW of macros and the mean region 8.8 mW on a smaller area,
 so the mean macros' straps carry the highest current density.
 
