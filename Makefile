@@ -64,7 +64,8 @@ signoff: final
 	done; \
 	exit $$failed
 
-views:
+# Hand-off views from the finished database, after any stage whose inputs changed
+views: final
 	$(FLOW) views VIEWS_DIR=$(CURDIR)/$(BUILD)/views
 
 doc:

@@ -84,24 +84,119 @@ final: route
 	$(ORFS) finish
 
 # Hand-off views
-# Each corner's timing model is written in a session of its own, because with both corners
-# loaded the fast model takes the slow clock-to-output.
+# Every view comes from the finished database, its parasitics and its GDS. They are
+# prerequisites without a rule here, so no flow stage runs again. Each mode's SDC is
+# resolved at SS and read back in a session without the sign-off helper. Each corner's
+# timing model is written in a session of its own, because with both corners loaded the
+# fast model takes the slow clock-to-output, and is then timed at the block's boundary
+# against the flat block. A clock limit that the per-region report misses is sign-off's
+# verdict and is listed in the report, so it does not stop the hand-off, but a measurement
+# that could not run does.
 VIEWS_DIR ?= $(PROJECT_ROOT)/build/views
-views: final
-	$(ORFS) do-generate_abstract CORNERS=slow
-	$(ORFS) do-generate_abstract CORNERS=fast
-	mkdir -p $(VIEWS_DIR)
-	cp $(BUILD_DIR)/results/6_final.gds $(VIEWS_DIR)/goethite_eye.gds
-	cp $(BUILD_DIR)/results/6_final.v $(VIEWS_DIR)/goethite_eye.v
-	cp $(BUILD_DIR)/results/6_final.spef $(VIEWS_DIR)/goethite_eye.spef
-	cp $(BUILD_DIR)/results/goethite_eye.lef $(VIEWS_DIR)/goethite_eye.lef
-	cp $(BUILD_DIR)/results/goethite_eye_slow.lib $(VIEWS_DIR)/goethite_eye_ss.lib
-	cp $(BUILD_DIR)/results/goethite_eye_fast.lib $(VIEWS_DIR)/goethite_eye_ff.lib
-	cp $(PROJECT_ROOT)/constraints/func.sdc $(VIEWS_DIR)/goethite_eye_func.sdc
-	cp $(PROJECT_ROOT)/constraints/shift.sdc $(VIEWS_DIR)/goethite_eye_shift.sdc
-	cd $(PROJECT_ROOT) && $(PYTHON) signoff/clock_trunk.py --odb $(BUILD_DIR)/results/6_final.odb \
-	  --report $(VIEWS_DIR)/goethite_eye_clock.md
-	@echo "views: written to $(VIEWS_DIR)"
+VIEWS_WORK = $(VIEWS_DIR)/work
+CLOCK_SPEF ?= $(abspath $(BUILD_DIR)/../signoff/goethite_eye/parasitics)/CORNER.spef
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+corner_libs = $(shell $(ORFS) print-$(1)_LIB_FILES | sed -n 's/^$(1)_LIB_FILES: //p')
+VIEWS = VIEWS_WORK=$(VIEWS_WORK) VIEWS_ODB=$(RESULTS)/6_final.odb VIEWS_SPEF=$(RESULTS)/6_final.spef \
+  openroad -no_splash -no_init -exit -threads $(NUM_CORES) $(PROJECT_ROOT)/flow/views.tcl
+views_log = > $(VIEWS_WORK)/$(1).log 2>&1 || { tail -n 20 $(VIEWS_WORK)/$(1).log; exit 1; }
+VIEWS_CHECK = $(PYTHON) $(PROJECT_ROOT)/signoff/views_timing.py
+VIEWS_FILES = goethite_eye.gds goethite_eye.lef goethite_eye.v goethite_eye_nofill.v goethite_eye.spef \
+  goethite_eye_func.sdc goethite_eye_shift.sdc goethite_eye_ss.lib goethite_eye_ff.lib goethite_eye_clock.md \
+  goethite_eye_sdc_check.md goethite_eye_model_check.md goethite_eye_lef_check.txt
+
+views: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(RESULTS)/6_final.gds $(RESULTS)/6_final.v
+	rm -rf $(VIEWS_WORK)
+	mkdir -p $(VIEWS_WORK)
+	date +%s > $(VIEWS_WORK)/started
+	rm -f $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES)) $(VIEWS_DIR)/goethite_eye_views.txt
+	test -f $(subst CORNER,SS,$(CLOCK_SPEF)) && test -f $(subst CORNER,FF,$(CLOCK_SPEF))
+
+	@echo "views: resolving the functional and shift SDC at SS"
+	VIEWS_STEP=resolve VIEWS_MODE=func VIEWS_LIBS="$(call corner_libs,SLOW)" \
+	  VIEWS_SDC=$(PROJECT_ROOT)/constraints/func.sdc VIEWS_OUT=$(VIEWS_DIR)/goethite_eye_func.sdc \
+	  VIEWS_SLACKS=$(VIEWS_WORK)/func_project.tsv $(VIEWS) $(call views_log,resolve_func)
+	VIEWS_STEP=resolve VIEWS_MODE=shift VIEWS_LIBS="$(call corner_libs,SLOW)" \
+	  VIEWS_SDC=$(PROJECT_ROOT)/constraints/shift.sdc VIEWS_OUT=$(VIEWS_DIR)/goethite_eye_shift.sdc \
+	  VIEWS_SLACKS=$(VIEWS_WORK)/shift_project.tsv $(VIEWS) $(call views_log,resolve_shift)
+
+	@echo "views: reading each SDC back without the sign-off helper"
+	VIEWS_STEP=readback VIEWS_LIBS="$(call corner_libs,SLOW)" VIEWS_SDC=$(VIEWS_DIR)/goethite_eye_func.sdc \
+	  VIEWS_SLACKS=$(VIEWS_WORK)/func_resolved.tsv $(VIEWS) $(call views_log,readback_func)
+	VIEWS_STEP=readback VIEWS_LIBS="$(call corner_libs,SLOW)" VIEWS_SDC=$(VIEWS_DIR)/goethite_eye_shift.sdc \
+	  VIEWS_SLACKS=$(VIEWS_WORK)/shift_resolved.tsv $(VIEWS) $(call views_log,readback_shift)
+	$(VIEWS_CHECK) sdc --mode func --project $(VIEWS_WORK)/func_project.tsv \
+	  --resolved $(VIEWS_WORK)/func_resolved.tsv --report $(VIEWS_DIR)/goethite_eye_sdc_check.md
+	$(VIEWS_CHECK) sdc --mode shift --project $(VIEWS_WORK)/shift_project.tsv \
+	  --resolved $(VIEWS_WORK)/shift_resolved.tsv --report $(VIEWS_DIR)/goethite_eye_sdc_check.md
+
+	@echo "views: reading back a copy with the first record input budget 1 ps short, which must fail"
+	sed '0,/^set_input_delay 320.000000 /s//set_input_delay 319.000000 /' $(VIEWS_DIR)/goethite_eye_func.sdc \
+	  > $(VIEWS_WORK)/func_planted.sdc
+	VIEWS_STEP=readback VIEWS_LIBS="$(call corner_libs,SLOW)" VIEWS_SDC=$(VIEWS_WORK)/func_planted.sdc \
+	  VIEWS_SLACKS=$(VIEWS_WORK)/func_planted.tsv $(VIEWS) $(call views_log,readback_planted)
+	$(VIEWS_CHECK) sdc --mode func --project $(VIEWS_WORK)/func_project.tsv \
+	  --resolved $(VIEWS_WORK)/func_planted.tsv --must-fail
+
+	@echo "views: writing the abstract and the netlists"
+	VIEWS_STEP=abstract VIEWS_LIBS="$(call corner_libs,SLOW)" VIEWS_LEF=$(VIEWS_DIR)/goethite_eye.lef \
+	  VIEWS_NETLIST=$(VIEWS_DIR)/goethite_eye.v VIEWS_NETLIST_NOFILL=$(VIEWS_DIR)/goethite_eye_nofill.v \
+	  VIEWS_FLOW_NETLIST=$(RESULTS)/6_final.v $(VIEWS) $(call views_log,abstract)
+	@grep "^views: " $(VIEWS_WORK)/abstract.log
+
+	@echo "views: writing and timing the SS and FF models"
+	VIEWS_STEP=flat VIEWS_CORNER=ss VIEWS_LIBS="$(call corner_libs,SLOW)" VIEWS_SDC=$(VIEWS_DIR)/goethite_eye_func.sdc \
+	  VIEWS_FLAT=$(VIEWS_WORK)/flat_ss.tsv $(VIEWS) $(call views_log,flat_ss)
+	VIEWS_STEP=model VIEWS_CORNER=ss VIEWS_LIBS="$(call corner_libs,SLOW)" VIEWS_LIB=$(VIEWS_DIR)/goethite_eye_ss.lib \
+	  $(VIEWS) $(call views_log,model_ss)
+	VIEWS_STEP=model_check VIEWS_CORNER=ss VIEWS_LIBS="$(call corner_libs,SLOW)" VIEWS_TECH_LEF=$(TECH_LEF) \
+	  VIEWS_LEF=$(VIEWS_DIR)/goethite_eye.lef VIEWS_LIB=$(VIEWS_DIR)/goethite_eye_ss.lib \
+	  VIEWS_FLAT=$(VIEWS_WORK)/model_ss.tsv $(VIEWS) $(call views_log,model_check_ss)
+	VIEWS_STEP=flat VIEWS_CORNER=ff VIEWS_LIBS="$(call corner_libs,FAST)" VIEWS_SDC=$(VIEWS_DIR)/goethite_eye_func.sdc \
+	  VIEWS_FLAT=$(VIEWS_WORK)/flat_ff.tsv $(VIEWS) $(call views_log,flat_ff)
+	VIEWS_STEP=model VIEWS_CORNER=ff VIEWS_LIBS="$(call corner_libs,FAST)" VIEWS_LIB=$(VIEWS_DIR)/goethite_eye_ff.lib \
+	  $(VIEWS) $(call views_log,model_ff)
+	VIEWS_STEP=model_check VIEWS_CORNER=ff VIEWS_LIBS="$(call corner_libs,FAST)" VIEWS_TECH_LEF=$(TECH_LEF) \
+	  VIEWS_LEF=$(VIEWS_DIR)/goethite_eye.lef VIEWS_LIB=$(VIEWS_DIR)/goethite_eye_ff.lib \
+	  VIEWS_FLAT=$(VIEWS_WORK)/model_ff.tsv $(VIEWS) $(call views_log,model_check_ff)
+	$(VIEWS_CHECK) liberty --corner ss $(VIEWS_WORK)/flat_ss.tsv $(VIEWS_WORK)/model_ss.tsv \
+	  --corner ff $(VIEWS_WORK)/flat_ff.tsv $(VIEWS_WORK)/model_ff.tsv --report $(VIEWS_DIR)/goethite_eye_model_check.md
+	$(VIEWS_CHECK) liberty --corner ss $(VIEWS_WORK)/flat_ss.tsv $(VIEWS_WORK)/model_ss.tsv \
+	  --corner ff $(VIEWS_WORK)/flat_ff.tsv $(VIEWS_WORK)/model_ff.tsv --self-check > $(VIEWS_WORK)/model_self_check.txt \
+	  || { cat $(VIEWS_WORK)/model_self_check.txt; exit 1; }
+	@tail -n 1 $(VIEWS_WORK)/model_self_check.txt
+
+	@echo "views: copying the layout and parasitics, and checking the abstract against the layout"
+	cp $(RESULTS)/6_final.gds $(VIEWS_DIR)/goethite_eye.gds
+	cp $(RESULTS)/6_final.spef $(VIEWS_DIR)/goethite_eye.spef
+	$(KLAYOUT_PYTHON) $(PROJECT_ROOT)/signoff/lef_check.py --lef $(VIEWS_DIR)/goethite_eye.lef \
+	  --gds $(VIEWS_DIR)/goethite_eye.gds > $(VIEWS_DIR)/goethite_eye_lef_check.txt \
+	  || { cat $(VIEWS_DIR)/goethite_eye_lef_check.txt; exit 1; }
+	@cat $(VIEWS_DIR)/goethite_eye_lef_check.txt
+	$(KLAYOUT_PYTHON) $(PROJECT_ROOT)/signoff/lef_check.py --lef $(VIEWS_DIR)/goethite_eye.lef \
+	  --gds $(VIEWS_DIR)/goethite_eye.gds --self-check
+
+	@echo "views: measuring clock latency and skew per region at SS and FF"
+	cd $(PROJECT_ROOT) && $(PYTHON) signoff/clock_trunk.py --odb $(RESULTS)/6_final.odb --spef $(CLOCK_SPEF) \
+	  --report $(VIEWS_WORK)/clock/goethite_eye_clock.md --threads $(NUM_CORES) > $(VIEWS_WORK)/clock_trunk.log 2>&1 \
+	  || echo "views: the clock report misses a sign-off limit"
+	@if ! test -s $(VIEWS_WORK)/clock/goethite_eye_clock.md \
+	  || grep -q "openroad stopped\|no database" $(VIEWS_WORK)/clock/goethite_eye_clock.md; then \
+	  tail -n 20 $(VIEWS_WORK)/clock_trunk.log; echo "views: the clock report could not be measured"; exit 1; \
+	fi
+	cp $(VIEWS_WORK)/clock/goethite_eye_clock.md $(VIEWS_DIR)/goethite_eye_clock.md
+	@sed -n '/^## Result/,$$p' $(VIEWS_DIR)/goethite_eye_clock.md
+
+	@cd $(VIEWS_DIR) && { \
+	  commit=$$(git -C $(PROJECT_ROOT) rev-parse --short HEAD); \
+	  if [ -n "$$(git -C $(PROJECT_ROOT) status --porcelain --untracked-files=no)" ]; then commit="$$commit with local changes"; fi; \
+	  echo "Goethite-EYE hand-off views from $(RESULTS)/6_final.odb"; \
+	  echo "Checkout: commit $$commit"; \
+	  echo "Written in $$(( $$(date +%s) - $$(cat $(VIEWS_WORK)/started) )) s"; \
+	  echo; \
+	  for name in $(VIEWS_FILES); do printf '%-30s %12s bytes\n' $$name $$(stat -c %s $$name); done; \
+	} > goethite_eye_views.txt && cat goethite_eye_views.txt
 
 reports: global-place
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/report_place.tcl RUN_LOG_NAME_STEM=report_place

@@ -111,3 +111,12 @@ ideal.
      - 0 router, 0 deck markers
      - 50,664 placed cells by sign-off
      - 6,363
+   * - r11_clean_checkout
+     - ``make signoff`` from a clean checkout (recorded), SIGNOFF PASS
+     - +31.8 at SS (sign-off)
+     - 0
+     - +5.0 func FF, +5.0 shift FF
+     - 0
+     - 0 router, 0 deck markers
+     - 50,664 placed cells by sign-off
+     - 6,363

@@ -7,49 +7,66 @@ eight planes chosen by the previous, current and next bit, and adds the samples 
 mean waveform. The host sets it up over AXI4-Lite, and the planes are drained over a 128-bit AXI4-Stream after
 a stop. It is hardened flat in ASAP7 as one level, `goethite_eye`, at 1.125 GHz (889 ps), with 24 SRAM macros.
 
-![Routed layout](runs/images/r07_routed.png)
+![Routed layout](runs/images/r10_routed.png)
 
-The picture is the routed layout of run r07 (cells coloured by the unit that they serve, macros grey).
+The picture is the routed layout of run r10, which r11 repeated exactly. Cells are coloured by the unit that they serve: bank regions 0 to
+3 orange, yellow, teal and light green from west to east, the mean unit blue, the readout green, the front end
+(record input) red, the csr purple, the clock cells black and other logic light grey. The 24 macros are dark
+grey.
 
 ## Targets and results
 
-Figures come from run r07, a `make signoff` on a clean checkout of commit 1c521cf with an empty build folder
+Figures come from run r11, a `make signoff` on a clean checkout of commit 4661783 with an empty build folder
 (RTL of commit 6ca9823), with `signoff`'s own figures where it measures them. Slack that ends at a macro,
 power and IR drop rest on the macros' typical-only views and are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput | 1 UI per cycle | 1.0 (`bench_ui_per_cycle`) | bench, test=workload |
-| Size | about 50,000 placed instances, 24 macros | 50,650 placed cells, 24 macros | `signoff` |
+| Size | about 50,000 placed instances, 24 macros | 50,664 placed cells, 24 macros | `signoff` |
 | Outline | fixed at freeze, 53% starting utilization | core 211.14 x 105.57 um, die 215.46 x 109.89 um, 52.99% | `floorplan_rules` |
-| Setup at SS | 889 ps, 27 ps uncertainty, 5% OCV | +25.9 ps (func) | `signoff` |
-| Hold at FF and SS | 8 ps uncertainty | func +4.8 ps (FF); shift +10.6 ps (SS), -0.4 ps (FF, 1 endpoint) | `signoff` |
-| core_clk insertion | at most 350 ps | 272.9 to 338.7 ps at SS, mean 293.5 | `clock_trunk` |
-| core_clk skew | at most 80 ps | 65.8 ps at SS, 46.1 ps at FF | `clock_trunk` |
-| Regional gate enables | met without exceptions | +373.0 ps setup (SS), +255.4 ps hold, worst of 8 gates | `clock_trunk` |
-| Trunk layers | M5 to M7 | branches on M5 and M6; one left its buffer on 4.1 um of M4 (failed the rule of that run) | `clock_trunk` |
-| Idle power | at most 15% of full load | 11.11% (idle 2.06 mW, full load 18.55 mW, placement parasitics) | `idle_power` |
+| Setup at SS | 889 ps, 27 ps uncertainty, 5% OCV | +31.8 ps (func) | `signoff` |
+| Hold at FF and SS | 8 ps uncertainty | func +5.0 ps (FF), +35.5 ps (SS); shift +5.0 ps (FF), +27.2 ps (SS) | `signoff` |
+| core_clk insertion | at most 350 ps | 273.6 to 338.1 ps at SS, mean 294.1 | `clock_trunk` |
+| core_clk skew | at most 80 ps | 64.6 ps at SS, 43.4 ps at FF | `clock_trunk` |
+| Regional gate enables | met without exceptions | +380.2 ps setup (SS), +137.7 ps hold (FF), worst of 8 gates | `clock_trunk` |
+| Trunk layers | M5 to M7 | **missed**: 2.4 um and 1.1 um of M4 on the mean and front_west branches away from their pins | `clock_trunk` |
+| Idle power | at most 15% of full load | 11.32% (idle 2.18 mW, full load 19.25 mW, sign-off's SPEF) | `idle_power` |
 | SLVT share | at most 25% of cells | 13.36% | `slvt_share` |
 | Static IR drop | 3% per rail | 2.06% (14.4 mV) | `signoff` |
 | Scan chains | longest within 15% of the core mean | 14 core chains of 393 to 394, cfg_clk 110, rd_clk 145; 5,770 flip-flops shifted | `scan_shift` |
 | DRC, LVS, routing | clean | 0 router and 0 deck violations, LVS clean | `signoff` |
-| Sign-off | SIGNOFF PASS | FAIL: slack (shift hold) and gatesim (a bench race) | `signoff`, r07 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks passed) | `signoff`, r11 |
 
 ## Status
 
-The design is not signed off. r08, a `make signoff` from a clean checkout of commit d281256 (recorded in
-`runs/signoff.csv`), passed every `signoff` check but one, and every own check (`clock_trunk`, `scan_shift`,
-`slvt_share` 11.66%, `idle_power` 10.76%, `reset_x`, `floorplan_rules`). The open item, in `signoff/pending`:
-hold in shift at FF misses by 0.9 ps from `scan_in[12]` into its chain's first `SI`. r08's 30 ps margin for
-the shift hold pass did not reach that path and added 7,590 buffers on scan links, which raised the block to
-58,161 placed cells and cut setup at SS to +13.9 ps, so that margin is to be undone and the path given its
-delay after routing. The table gives r07 (commit 1c521cf), the last run with the 15 ps margin.
+`signoff` gives SIGNOFF PASS for `goethite_eye`: r11, a `make signoff` on a clean checkout of commit 4661783
+(recorded in `runs/signoff.csv`), passed all 28 of its checks. The block is not signed off at every target,
+because one of the project's own checks still fails: `clock_trunk` met insertion, skew and every gate enable,
+but found two trunk branches partly on M4, so `make signoff` exits non-zero on it. Every other own check passed
+(`scan_shift`, `slvt_share` 13.36%, `idle_power` 11.32%, `reset_x`, `floorplan_rules`). r10, on commit c38b282,
+had the same layout; its sign-off failed only on a pending row for a hold miss that was no longer there.
 
-Closed since r05: setup at SS (+25.9 ps, the memory inputs now get hold delay on their own branch), static IR
-drop (2.06%, M8 and M9 at 10.8 um), the fixed outline, balanced scan chains across regions, the trunk on M5 to
-M7, and hold repair in shift after the tree. Open: the ECO stage on the routed database was tried and not
-kept (its reroute diverged, see r06), so `make final` has no ECO step. Mutant survivors 7, 16 and 25 change
-nothing at the ports (reasoned, not proved). `make views` has not been run.
+Open items:
+
+- Trunk layers (`clock_trunk` in `signoff/pending`). The non-leaf clock nets are held to M5 to M7 in global
+  routing only. Beside the root's cluster of branch buffers, where nine branches leave on M6 with double
+  spacing, the detailed router ran two branches on M4 for 2.4 um and 1.1 um. Insertion and skew are met.
+  Spreading the branch buffers or reserving their M6 tracks has not been tried.
+- The timing ECO (`flow/eco.tcl`) mends misses only by threshold-voltage swaps, with no new cells and no
+  rerouting. An ECO that inserts cells and reroutes diverged in routing on r05 and is not in the flow.
+- Mutant survivor 25 (`rtl/readout.sv`, `state_next[0]` stuck at 1 in the clearing compare of the clock
+  requests) opens the bank and mean clock gates while idle and changes no port. No bench check observes the
+  regional clocks, so it survives. Survivors 7 and 16 are proved equal at the ports (`make formal`).
+- Reset tests that the bench lacks: an AXI4-Lite write in the first cycle after each reset, a stream access in
+  the first rd_clk cycle after `rd_rst_n`, `rd_rst_n` alone in test mode, and a reset in each cycle of the
+  event crossing from core_clk to cfg_clk. The FIFO word crossing is hit at offsets that are not tied to the
+  pointer synchronizers' phase.
+- `make views` has been run on r11's database only as described in the integration notes; release 1.0 is not tagged.
+
+Closed: setup at SS, hold in both modes at both corners (the scan inputs' hold budget is tightened in the
+shift hold pass, see the Timing closure section of the specification), static IR drop, the fixed outline,
+balanced scan chains across regions, and hold repair in shift after the tree.
 
 RTL freeze: the RTL is frozen at commit 6ca9823. The core is fixed at 211.14 x 105.57 um and the die at
 215.46 x 109.89 um (23,677 um2), sized once from the frozen netlist at 53% starting utilization; the floorplan
@@ -59,12 +76,13 @@ rounding. A later RTL change needs a reason from a report, a review or a failing
 ## Using it
 
 Tools: the installed `signoff` command (the project's sign-off, required), OpenROAD with ORFS in `$FLOW_HOME`,
-Yosys, Verilator, Icarus Verilog, KLayout, Python 3.
+Yosys, Verilator, Icarus Verilog, SymbiYosys with Yices, KLayout, Python 3.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI checks: lock, design, bench, mutants and coverage in `signoff`, the unit benches, the flow through global placement, `signoff run --early` on the placed database, and the floorplan rules |
+| `make test` | the CI checks: lock, design, bench, mutants and coverage in `signoff`, the unit benches, the mutant survivor proofs, the flow through global placement, `signoff run --early` on the placed database, and the floorplan rules |
 | `make bench` | lock, design, bench, mutants and coverage only |
+| `make formal` | the proofs that mutant survivors 7 and 16 change no port, with their failing cases (SymbiYosys) |
 | `make place` | synthesis, floorplan and placement under `build/` |
 | `make final` | every stage to GDS |
 | `make signoff` | every stage to GDS, then `signoff run` and the project's own checks; `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
