@@ -419,7 +419,38 @@ the worst hold path (+5.0 ps at FF) both end at a bank memory.
 Hand-off views
 ==============
 
-The hand-off views are written by ``make views`` from the routed database, into
-``build/views/``. This section is a placeholder, and the list of the views with
-their contents will be added once they have been written from the release
-layout.
+You get the views from ``make views``, which writes them into ``build/views/``
+from the routed database without running a flow stage again. They are the GDS,
+an abstract LEF, the netlist with and without physical-only cells, the routed
+SPEF, one SDC for each mode, Liberty models at SS and FF for the functional
+mode, and the per-region clock report. A listing with sizes and the commit is
+written beside them.
+
+.. list-table:: Checks that ``make views`` makes
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Check
+   * - SDC, ``func`` and ``shift``
+     - Resolved at SS on the routed parasitics, so it needs no sign-off helper.
+       Read back, it must give the project constraints' slack at every port and
+       endpoint within 0.1 ps
+   * - Liberty, SS and FF
+     - Written one corner a session, from a copy of the SDC with input
+       transitions in place of driving cells and without port loads, so that
+       your own drivers and loads are not counted twice. Input setup and hold
+       and the latest clock-to-output at the record, AXI4-Stream and
+       AXI4-Lite pins must match the flat block within 3 ps
+   * - LEF
+     - Every pin must lie on its GDS pin shape and layer, VDD and VSS on M8 and
+       M9, and the obstructions must cover the outline on M1 to M9
+   * - Netlist without physical-only cells
+     - Must equal the flow's final netlist
+
+The models carry only the latest clock-to-output, so check hold at your
+receiving registers with the flat netlist, whose earliest output can be up to
+77 ps earlier at SS. The models carry no derate either, so add about 25 ps of
+margin to the setup and hold requirements at the block's inputs. On
+``scan_out`` the models are 6 to 17 ps optimistic. These figures come from
+``make views`` on r11's database (``runs/reports/r11_views.md``).

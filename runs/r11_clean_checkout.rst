@@ -34,3 +34,10 @@ the same two branches::
 
 So ``make signoff`` exits non-zero on that one own check, which stays in
 ``signoff/pending``. The whole run took 96 minutes on 8 threads.
+
+``signoff run signoff/goethite_eye.toml --release`` on the same database gave
+``SIGNOFF PASS goethite_eye: 29 passed``, with ``record`` comparing all 20
+figures to ``runs/signoff.csv``. ``make views`` then wrote and checked the
+hand-off views in 8 minutes on 4 threads (``runs/reports/r11_views.md``). The
+SDC readback matched every port and endpoint, the models matched the flat
+block within 2.4 ps where judged, and the LEF matched the GDS.

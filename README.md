@@ -62,11 +62,19 @@ Open items:
   the first rd_clk cycle after `rd_rst_n`, `rd_rst_n` alone in test mode, and a reset in each cycle of the
   event crossing from core_clk to cfg_clk. The FIFO word crossing is hit at offsets that are not tied to the
   pointer synchronizers' phase.
-- `make views` has been run on r11's database only as described in the integration notes; release 1.0 is not tagged.
 
 Closed: setup at SS, hold in both modes at both corners (the scan inputs' hold budget is tightened in the
 shift hold pass, see the Timing closure section of the specification), static IR drop, the fixed outline,
 balanced scan chains across regions, and hold repair in shift after the tree.
+
+## Release notes
+
+Release 1.0 is the layout of run r11 (commit 4661783) with the hand-off views that `make views` wrote from it.
+`signoff run signoff/goethite_eye.toml --release` on r11's database gives SIGNOFF PASS (29 checks, its figures
+equal to `runs/signoff.csv`). It contains the GDS, LEF, netlists with and without physical-only cells, SPEF,
+SDC for `func` and `shift`, Liberty at SS and FF and the per-region clock report, each checked as the
+integration notes describe. The design is not signed off at every target: the trunk layer rule of
+`clock_trunk` is still missed, as listed above.
 
 RTL freeze: the RTL is frozen at commit 6ca9823. The core is fixed at 211.14 x 105.57 um and the die at
 215.46 x 109.89 um (23,677 um2), sized once from the frozen netlist at 53% starting utilization; the floorplan
