@@ -1,8 +1,17 @@
 # Goethite-EYE functional mode
 
+# Core clock period
+# One variable sets it for the flow and for both sign-offs: 889 ps at 1.125 GHz, the
+# specification's, and 833 ps for the 1.2 GHz grade. cfg_clk runs at half the rate.
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+  set core_period $::env(CORE_PERIOD_PS)
+} else {
+  set core_period 889
+}
+
 # Clocks
-create_clock -name core_clk -period 889 [get_ports core_clk]
-create_clock -name cfg_clk -period 1778 -waveform {0 889} [get_ports cfg_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name cfg_clk -period [expr {2 * $core_period}] -waveform [list 0 $core_period] [get_ports cfg_clk]
 create_clock -name rd_clk -period 1250 [get_ports rd_clk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -64,7 +73,7 @@ set_output_delay {*}$settings_outside -min 0 $settings_outputs
 # that sees it. The timed path is replaced by a bound of one core period, the fastest clock
 # that any of them reaches.
 set reset_ports [get_ports {core_rst_n cfg_rst_n rd_rst_n}]
-set_max_delay 889 -ignore_clock_latency -from $reset_ports
+set_max_delay $core_period -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # Stream FIFO crossing
@@ -84,12 +93,12 @@ set read_pointer [registers_matching {^u_stream_fifo\.read_(gray|pointer)\\?\[}]
 set fifo_words [registers_matching {^u_stream_fifo\.storage}]
 set write_pointer_first [registers_matching {^u_stream_fifo\.g_write_sync.*\.first_stage}]
 set read_pointer_first [registers_matching {^u_stream_fifo\.g_read_sync.*\.first_stage}]
-set_max_delay 889 -ignore_clock_latency -from $write_pointer -to $write_pointer_first
+set_max_delay $core_period -ignore_clock_latency -from $write_pointer -to $write_pointer_first
 set_false_path -hold -from $write_pointer -to $write_pointer_first
-set_max_delay 889 -ignore_clock_latency -from $read_pointer -to $read_pointer_first
+set_max_delay $core_period -ignore_clock_latency -from $read_pointer -to $read_pointer_first
 set_false_path -hold -from $read_pointer -to $read_pointer_first
 set stream_registers [all_registers -clock rd_clk -edge_triggered]
-set_max_delay 889 -ignore_clock_latency -from $fifo_words -to $stream_registers
+set_max_delay $core_period -ignore_clock_latency -from $fifo_words -to $stream_registers
 set_false_path -hold -from $fifo_words -to $stream_registers
 
 # Scan ports
@@ -109,8 +118,8 @@ if {[info exists ::scan_ports_free] && $::scan_ports_free} {
     }
   }
 } else {
-  set_max_delay 889 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+  set_max_delay $core_period -ignore_clock_latency -from [get_ports {scan_in[*]}]
   set_false_path -hold -from [get_ports {scan_in[*]}]
-  set_max_delay 889 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+  set_max_delay $core_period -ignore_clock_latency -to [get_ports {scan_out[*]}]
   set_false_path -hold -to [get_ports {scan_out[*]}]
 }

@@ -13,7 +13,8 @@ jitter and ISI. You set the block up and issue commands over AXI4-Lite, and you
 read the planes out over a 128-bit AXI4-Stream after a stop.
 
 The block is hardened flat in ASAP7 as one level, ``goethite_eye``, with a core
-clock of 889 ps (1.125 GHz). Its ports, registers and the outcome of each
+clock of 889 ps (1.125 GHz). One layout serves two speed grades, the 1.125 GHz
+block and a 1.2 GHz grade with a core clock of 833 ps (see Clocks and resets). Its ports, registers and the outcome of each
 request are given in the Goethite-EYE interface. This document describes how
 the block is built and derives its sizes and margins.
 
@@ -135,12 +136,17 @@ stages that follow.
    * - 5
      -
      - Macro read, with read data 218 ps after the edge. The write stage
-       registers (write address, field, count bit, mark) load
+       registers (write address, field, count bit, mark) load, and so do the
+       registered forward selects
    * - 6
      -
-     - The merged word is written. ``wdata``, ``wen`` and ``wmask`` come
-       combinationally from the merge loop
-   * - 7 to 9
+     - The commit registers load the merged word, its address, field, write
+       enable and mark
+   * - 7
+     -
+     - The committed word is written. ``wdata``, ``waddr``, ``wen`` and
+       ``wmask`` come from the commit registers
+   * - 8, 9
      -
      - Reserved for transport registers between the south strip and the far
        regions
@@ -153,10 +159,12 @@ b[n+1], b[n+2]} with b[n-3] as bit 5, ``plane[2:0]`` = ``pattern[3:1]`` =
 ``mark`` (record n carries the stop mark).
 
 A record's counters must be written within 9 cycles of its input register, so
-that a stop lands on a known UI. The write is at edge 6. If placement shows
-that the wires from the south strip need transport registers, they use edges 7
-to 9, and the stop logic follows the real depth because each region closes on
-its own sighting of the mark.
+that a stop lands on a known UI. The write is at edge 7. The commit stage at
+edge 6 was added for the 1.2 GHz grade, so that the merge loops end at
+flip-flops and the macro's 50 ps write setup falls outside them. If placement
+shows that the wires from the south strip need transport registers, they use
+edges 8 and 9, and the stop logic follows the real depth because each region
+closes on its own sighting of the mark.
 
 Each stage carries the count bit with its record, and each macro write is
 qualified by it, so the eye planes and the mean table qualify the same records.
@@ -222,9 +230,9 @@ whose window ends at record 100, still would be.
 
 The stop is captured at edge E. Record 101 is captured at E+1, and record 100
 leaves the alignment stage at E+2, so the front regions stay clocked through
-E+2. Record 99 is written at its own edge 6, which is E+5. At that same edge
-the write stage registers load the mark of record 100, so ``mark_written``
-rises and each bank region and the mean region can close after E+5.
+E+2. Record 99 is written at its own edge 7, which is E+6. At that same edge
+the commit registers load the mark of record 100, so ``mark_written`` rises
+and each bank region and the mean region can close after E+6.
 
 
 Memories and word maps
@@ -289,34 +297,63 @@ Merge rules
 Eye bank
 --------
 
-The read for a record is issued at edge 5 and its write lands at edge 6, which
-is the edge of the next record's read. Only the previous write can be in
-flight, and collisions are per word, not per counter. The bank keeps the whole
-64-bit word of its last write in a forward register with a valid flag. When
-the word address of the record in the read stage equals the address of the
-record written at the previous edge, and that record was written (counted and
-in the window), the bank takes the forward register instead of ``rdata``. It
-then selects field ``bin[1:0]``, increments it with saturation at 65,535 and
-writes it back. The macro write may use ``wmask`` to write the field alone,
-with ``wdata`` holding four copies of the new counter, while the forward
-register loads the full merged word. The valid flag clears on a flush (CLEAR,
-a START or a gate reopening) and on reset.
+The read for a record is issued at edge 5 and its word is committed at edge 6
+and written at edge 7. Two earlier writes can therefore be in flight at a
+read. The record one ahead is still in the commit registers, and the record two
+ahead is written at the edge of the read itself, where the macro returns
+random data. Collisions are per word, not per counter.
 
-As an example, record n falls in amplitude bin 33 and record n+1 in bin 34,
-both on plane 111. Both map to word {111, 1000} (address 120), fields 1 and 2.
-Record n+1 is read at the edge where record n is written, so the macro returns
-random data. The addresses match and record n was written, so record n+1 takes
-the forward register, which already holds field 1 incremented, and increments
-field 2. Records two or more apart need no forwarding, because the earlier
+The bank keeps both words. The commit registers hold the whole 64-bit merged
+word of the record one ahead, and an older register holds the word of the
+record two ahead, loaded from the commit registers at every edge. At edge 5
+the bank compares the word address of the record entering the write stage with
+the address in the write stage and with the address in the commit stage, and
+registers the two results (``hit_newer``, ``hit_older``), each qualified by
+that record's count bit. In the write stage the bank takes the commit word on
+``hit_newer``, else the older word on ``hit_older``, else ``rdata``. It then
+selects field ``bin[1:0]``, increments it with saturation at 65,535 and loads
+the result into the commit registers. The macro write uses ``wmask`` to write
+the field alone, with ``wdata`` taken from the commit word, which holds the new
+counter in that field. A CLEAR commits a word of zeros with all four fields
+selected and is not forwarded. The forward selects and the commit count bit
+clear on a flush (CLEAR, a START or a gate reopening) and on reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Same word as record n
+     - Read of record n+k sees
+     - Source of the old word for record n+k
+   * - k = 1
+     - Record n still in commit
+     - Commit word (``hit_newer``)
+   * - k = 2
+     - Record n written at the read's edge
+     - Older word (``hit_older``), unless record n+1 also hit
+   * - k >= 3
+     - Record n written
+     - ``rdata``, unless a nearer record hit
+
+As an example, record n falls in amplitude bin 33, record n+1 in bin 34 and
+record n+2 in bin 33, all on plane 111. All map to word {111, 1000} (address
+120). Record n+1 takes the commit word, which holds field 1 incremented, and
+increments field 2. Record n+2 matches both records in flight and takes the
+commit word of record n+1, which holds both increments, and increments field 1
+again. Records three or more apart need no forwarding, because the earlier
 write is in the macro by the time of the later read.
 
 Mean unit
 ---------
 
-The mean unit does the same on its 6-bit row address. For each counted record,
-``sum[t]`` increases by ``sample[t]`` for each bin t in the window, and the
-count increases by one. The row cap compare runs in parallel with the adds on
-the same word.
+The mean unit does the same on its 6-bit row address, with the 512-bit packed
+row in its commit and older registers and all eight macros written from the
+commit row. For each counted record, ``sum[t]`` increases by ``sample[t]`` for
+each bin t in the window, and the count increases by one. The row cap compare
+runs in parallel with the adds on the same row. A full row is loaded into the
+commit registers but neither written nor forwarded, because its forward selects
+and write enable are qualified by the accumulate decision, not by the count
+bit.
 
 
 Window, saturation and row cap
@@ -437,25 +474,37 @@ Clocks and resets
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 12 74
+   :widths: 14 12 12 62
 
    * - Clock
-     - Period
+     - 1.125 GHz
+     - 1.2 GHz
      - Use
    * - ``core_clk``
      - 889 ps
+     - 833 ps
      - Datapath, banks, mean unit, readout and the FIFO write side
    * - ``cfg_clk``
      - 1778 ps
+     - 1666 ps
      - AXI4-Lite and the registers. Synchronous to ``core_clk``, with its
        rising edges aligned with every second ``core_clk`` rising edge at the
        ports
    * - ``rd_clk``
      - 1250 ps
+     - 1250 ps
      - AXI4-Stream and the FIFO read side. Asynchronous
    * - ``scan_clk``
      - 5000 ps
+     - 5000 ps
      - Scan shift only, driven on all three clock ports together
+
+The core period is one variable, ``CORE_PERIOD_PS``, which the functional
+constraints, the flow and the project's own clock and power checks read. The
+layout is built at 833 ps and signed off twice on the same database, at 889 ps
+by the specification's limits and at 833 ps by the grade's, which tighten the
+two periods and change nothing else. Port budgets, uncertainty, derates and
+every other limit are the same in both grades.
 
 The modes are ``func`` and ``shift``. Uncertainty is 27 ps for setup and 8 ps
 for hold in both.
@@ -711,7 +760,7 @@ then has
    889 - 27 (uncertainty) - 155 (leaf to gate) - 62 (ICG setup)
    - 82 (clock to Q) = 563 ps
 
-for wire, with no logic. The gate enables must be met without exceptions.
+for wire, with no logic, and 507 ps at 833 ps. The gate enables must be met without exceptions.
 
 Macro clock pins lead the flip-flops that drive them by at most 20 ps at SS.
 That lead shrinks at FF, where the macros' hold of 55 ps with derate still
@@ -737,8 +786,8 @@ macros' typical-only timing.
      - ps
    * - Macro read, 218 + 10%
      - 240
-   * - Forward mux, 64 bits
-     - 35
+   * - Forward muxes, two levels, 64 bits
+     - 50
    * - Field select
      - 35
    * - 16-bit saturating increment
@@ -747,18 +796,20 @@ macros' typical-only timing.
      - 30
    * - Wire
      - 60
-   * - Macro setup, 50 + 10%
-     - 55
+   * - Commit register setup
+     - 25
    * - Uncertainty
      - 27
    * - OCV
      - 15
    * - Total
-     - 647 of 889, margin 242
+     - 632 of 833, margin 201
 
-The address compare works on registered addresses (the write stage register
-and the last written address), so it runs in parallel with the macro read and
-only drives the forward mux select.
+The address compares are made one stage earlier and registered, so the loop
+starts at the macro read or at the commit registers and ends at the commit
+registers. The commit word then goes to the macro's write port from
+flip-flops, in a path of its own with the whole cycle for wire and the macro's
+55 ps setup.
 
 .. list-table:: Mean merge loop
    :header-rows: 1
@@ -768,20 +819,20 @@ only drives the forward mux select.
      - ps
    * - Macro read, 218 + 10%
      - 240
-   * - Forward mux
-     - 30
+   * - Forward muxes, two levels
+     - 45
    * - 30-bit add
      - 200
    * - Wire
      - 60
-   * - Macro setup, 50 + 10%
-     - 55
+   * - Commit register setup
+     - 25
    * - Uncertainty
      - 27
    * - OCV
      - 15
    * - Total
-     - 627 of 889, margin 262
+     - 612 of 833, margin 221
 
 Port delays count from the mean clock arrival at the port registers. The SDC
 sets a driver of ``BUFx2_ASAP7_75t_R`` and a load of 5 fF on each port, for a
@@ -795,23 +846,24 @@ neighbour whose pins lie within 20 um.
      - Budget
      - Left for the block
    * - Record and stop inputs
-     - 889 - 320 input delay - 27
-     - 542 ps less register setup, about 500 ps from pin to register
+     - 833 - 320 input delay - 27
+     - 486 ps less register setup, about 450 ps from pin to register (542 ps
+       at 889 ps)
    * - AXI4-Stream, each way
      - 1250 - 625 - 27
      - 598 ps
    * - AXI4-Lite and ``cfg_irq``, each way
-     - 1778 - 980 - 27
-     - 771 ps
+     - 1666 - 980 - 27
+     - 659 ps (771 ps at 1778 ps)
    * - ``core_clk`` to ``cfg_clk``
      - one core period, trees within 25 ps
-     - 889 ps less the tree offset
+     - 833 ps less the tree offset
 
 Each lane's inputs span the whole south edge, so the wires from the south strip
 to a bank region are up to 200 um long. The longest run from the alignment
 registers to binner stage 1, which also holds the subtract and the multiply.
 If placement shows that this path needs it, a transport register is added on
-the reserved edges 7 to 9.
+the reserved edges 8 and 9.
 
 
 Timing closure

@@ -232,5 +232,14 @@ puts "Memory inputs: $isolated isolation buffers"
 detailed_placement
 estimate_parasitics -placement
 
-repair_timing_helper
+repair_timing_helper -setup
+
+# Repair hold with the delay cells allowed
+# The commit registers drive the memories' data pins straight from flip-flops, 768 nets that
+# each need about 50 ps of hold at FF, and buffers alone took 7,857 cells on trial r14b. The
+# platform's dont-use list bars the HB delay cells with every xp cell, so they are freed here.
+set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+unset_dont_use $delay_cells
+repair_timing_helper -hold
+set_dont_use $delay_cells
 detailed_placement

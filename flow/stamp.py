@@ -2,6 +2,7 @@
 
 import argparse
 import hashlib
+import os
 import pathlib
 import sys
 import time
@@ -45,6 +46,8 @@ def main():
     digest = ""
     keep = True
 
+    # A core period given on the command line or in the environment changes synthesis onward
+    digest = "CORE_PERIOD_PS=" + os.environ.get("CORE_PERIOD_PS", "")
     for name, prefix, patterns in STAGES:
         digest = stage_digest(root, patterns, digest)
         stamp = stamps / f"{name}.sha"

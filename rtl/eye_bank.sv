@@ -37,17 +37,21 @@ module eye_bank (
   logic        write_count;
   logic        write_clear;
   logic        write_mark;
-  logic        forward_valid;
-  logic [6:0]  forward_addr;
-  logic [63:0] forward_word;
-  logic        forward_hit;
+  logic        hit_newer;
+  logic        hit_older;
   logic [63:0] merged_word;
   logic [15:0] old_counter;
   logic        counter_full;
   logic [15:0] new_counter;
   logic [63:0] next_word;
-  logic        ram_wen;
-  logic [63:0] ram_wdata;
+  logic        commit_wen;
+  logic        commit_count;
+  logic        commit_mark;
+  logic [6:0]  commit_addr;
+  logic [3:0]  commit_field;
+  logic [15:0] commit_counter;
+  logic [63:0] commit_word;
+  logic [63:0] older_word;
   logic [63:0] ram_wmask;
 
   // Bin the sample
@@ -122,10 +126,24 @@ module eye_bank (
     end
   end
 
-  // Forward the word written at the previous edge
-  // A read at the edge that writes the same word returns undefined data, so that word comes from here.
-  assign forward_hit = forward_valid & (forward_addr == write_addr);
-  assign merged_word = forward_hit ? forward_word : ram_rdata;
+  // Compare the addresses one edge early
+  // Two earlier records may be missing from the word that a read returns: the one in the write
+  // stage, whose word the memory takes two edges later, and the one in the commit stage, whose
+  // word the memory takes at the edge of the read itself, where a read returns undefined data.
+  // Both compares are made against the record in the read stage and registered, so that the
+  // merge selects come straight from flip-flops. The newer record wins.
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      hit_newer <= 1'b0;
+      hit_older <= 1'b0;
+    end else begin
+      hit_newer <= write_count & (write_addr == read_addr);
+      hit_older <= commit_count & (commit_addr == read_addr);
+    end
+  end
+
+  // Merge the words in flight
+  assign merged_word = hit_newer ? commit_word : hit_older ? older_word : ram_rdata;
 
   // Select and increment the counter
   always_comb begin
@@ -138,30 +156,49 @@ module eye_bank (
   assign counter_full = &old_counter;
   assign new_counter = counter_full ? old_counter : old_counter + 16'd1;
 
-  // Write the field only
-  // The write mask selects the field, so the data is four copies of the counter and no insert sits before the macro.
-  assign ram_wen = write_count | write_clear;
-  assign ram_wdata = write_clear ? 64'd0 : {4{new_counter}};
-
   for (genvar field = 0; field < 4; field++) begin : g_field
-    assign ram_wmask[16*field +: 16] = {16{write_field[field]}};
     assign next_word[16*field +: 16] = write_field[field] ? new_counter : merged_word[16*field +: 16];
   end
 
-  // Keep the merged word
+  // Register the write
+  // The macro takes four copies of the new counter under the field's mask, so its 64 data pins
+  // hang on 16 flip-flops, and each of those carries the macro's hold delay cells once. The
+  // whole merged word is kept beside it for forwarding.
   always_ff @(posedge clk) begin
-    if (write_count) begin
-      forward_word <= next_word;
-      forward_addr <= write_addr;
+    if (write_count || write_clear) begin
+      commit_word <= write_clear ? 64'd0 : next_word;
+      commit_counter <= write_clear ? 16'd0 : new_counter;
+      commit_addr <= write_addr;
+      commit_field <= write_field;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      commit_wen <= 1'b0;
+      commit_mark <= 1'b0;
+    end else begin
+      commit_wen <= write_count | write_clear;
+      commit_mark <= write_mark;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst || flush) begin
-      forward_valid <= 1'b0;
+      commit_count <= 1'b0;
     end else begin
-      forward_valid <= write_count;
+      commit_count <= write_count;
     end
+  end
+
+  // Keep the word written at the previous edge
+  always_ff @(posedge clk) begin
+    older_word <= commit_word;
+  end
+
+  // Write the field only
+  for (genvar field = 0; field < 4; field++) begin : g_mask
+    assign ram_wmask[16*field +: 16] = {16{commit_field[field]}};
   end
 
   // Report saturation
@@ -178,13 +215,13 @@ module eye_bank (
     .raddr (ram_raddr),
     .ren   (ram_ren),
     .rdata (ram_rdata),
-    .waddr (write_addr),
-    .wen   (ram_wen),
-    .wdata (ram_wdata),
+    .waddr (commit_addr),
+    .wen   (commit_wen),
+    .wdata ({4{commit_counter}}),
     .wmask (ram_wmask)
   );
 
   assign drain_data = ram_rdata;
-  assign mark_written = write_mark;
+  assign mark_written = commit_mark;
 
 endmodule

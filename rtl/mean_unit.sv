@@ -41,11 +41,9 @@ module mean_unit #(
   logic                   write_mark;
   logic [ROW_BITS-1:0]    ram_rdata;
   logic [5:0]             next_write_addr;
-  logic [29:0]            forward_sum [TIME_BINS];
-  logic [31:0]            forward_count;
-  logic                   forward_hit;
-  logic [29:0]            read_sum [TIME_BINS];
-  logic [31:0]            read_count;
+  logic                   hit_newer;
+  logic                   hit_older;
+  logic [ROW_BITS-1:0]    merged_row;
   logic [29:0]            old_sum [TIME_BINS];
   logic [29:0]            new_sum [TIME_BINS];
   logic [31:0]            old_count;
@@ -53,8 +51,12 @@ module mean_unit #(
   logic                   full;
   logic                   accumulate;
   logic [ROW_BITS-1:0]    next_row;
-  logic                   ram_wen;
-  logic [ROW_BITS-1:0]    ram_wdata;
+  logic                   commit_wen;
+  logic                   commit_accumulate;
+  logic                   commit_mark;
+  logic [5:0]             commit_addr;
+  logic [ROW_BITS-1:0]    commit_row;
+  logic [ROW_BITS-1:0]    older_row;
 
   // Register the record
   // Samples outside the window are zeroed here, so the sums add nothing for them.
@@ -114,24 +116,23 @@ module mean_unit #(
     end
   end
 
+  // Merge the rows in flight
+  // The row in the commit stage is written at the next edge and the older row at the edge of
+  // this record's read, where a read returns undefined data, so either may be missing from the
+  // row read. The newer one wins. The selects come from registers (below).
+  assign merged_row = hit_newer ? commit_row : hit_older ? older_row : ram_rdata;
+
   // Unpack the row
   for (genvar bin = 0; bin < TIME_BINS; bin++) begin : g_unpack_sum
-    assign read_sum[bin] = ram_rdata[64*(bin/2) + 30*(bin%2) +: 30];
+    assign old_sum[bin] = merged_row[64*(bin/2) + 30*(bin%2) +: 30];
   end
 
   for (genvar ram = 0; ram < PAIRS; ram++) begin : g_unpack_count
-    assign read_count[4*ram +: 4] = ram_rdata[64*ram + 60 +: 4];
+    assign old_count[4*ram +: 4] = merged_row[64*ram + 60 +: 4];
   end
 
   if (COUNT_LOW < 32) begin : g_unpack_count_high
-    assign read_count[31:COUNT_LOW] = ram_rdata[64*PAIRS +: 32-COUNT_LOW];
-  end
-
-  // Forward the row written at the previous edge
-  assign old_count = forward_hit ? forward_count : read_count;
-
-  for (genvar bin = 0; bin < TIME_BINS; bin++) begin : g_forward
-    assign old_sum[bin] = forward_hit ? forward_sum[bin] : read_sum[bin];
+    assign old_count[31:COUNT_LOW] = merged_row[64*PAIRS +: 32-COUNT_LOW];
   end
 
   // Add the record
@@ -155,9 +156,40 @@ module mean_unit #(
     assign next_row[64*PAIRS +: 64] = 64'(new_count[31:COUNT_LOW]);
   end
 
-  // Write whole rows
-  assign ram_wen = accumulate | write_clear;
-  assign ram_wdata = write_clear ? '0 : next_row;
+  // Register the write
+  // The packed row, its address and its enable wait one edge in the commit stage and go to the
+  // memories from flip-flops. A CLEAR commits a row of zeros. The row is loaded for a full row
+  // too, but then neither written nor forwarded, because accumulate is low; this keeps the late
+  // row cap decision off the enables of the 512 commit registers.
+  always_ff @(posedge clk) begin
+    if (write_count || write_clear) begin
+      commit_row <= write_clear ? '0 : next_row;
+      commit_addr <= write_addr;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      commit_wen <= 1'b0;
+      commit_mark <= 1'b0;
+    end else begin
+      commit_wen <= accumulate | write_clear;
+      commit_mark <= write_mark;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      commit_accumulate <= 1'b0;
+    end else begin
+      commit_accumulate <= accumulate;
+    end
+  end
+
+  // Keep the row written at the previous edge
+  always_ff @(posedge clk) begin
+    older_row <= commit_row;
+  end
 
   for (genvar ram = 0; ram < MEAN_RAMS; ram++) begin : g_ram
     mean_ram u_ram (
@@ -165,33 +197,23 @@ module mean_unit #(
       .raddr (read_addr),
       .ren   (count_read | drain_read),
       .rdata (ram_rdata[64*ram +: 64]),
-      .waddr (write_addr),
-      .wen   (ram_wen),
-      .wdata (ram_wdata[64*ram +: 64]),
+      .waddr (commit_addr),
+      .wen   (commit_wen),
+      .wdata (commit_row[64*ram +: 64]),
       .wmask ({64{1'b1}})
     );
   end
 
-  // Keep the merged row
-  // The load is not held back for a full row, because forward_hit already drops then. This keeps the late
-  // row cap decision off the enables of the forward registers.
-  always_ff @(posedge clk) begin
-    if (write_count) begin
-      for (int bin = 0; bin < TIME_BINS; bin++) begin
-        forward_sum[bin] <= new_sum[bin];
-      end
-      forward_count <= new_count;
-    end
-  end
-
-  // Register the forward select
-  // The address compare is done one edge early, against the record entering the write stage, so that the
-  // select of the 512 forward muxes comes straight from a register.
+  // Register the forward selects
+  // The address compares are made one edge early, against the records entering the write and
+  // commit stages, so that the selects of the 1,024 merge muxes come straight from registers.
   always_ff @(posedge clk) begin
     if (rst || flush) begin
-      forward_hit <= 1'b0;
+      hit_newer <= 1'b0;
+      hit_older <= 1'b0;
     end else begin
-      forward_hit <= accumulate & (next_write_addr == write_addr);
+      hit_newer <= accumulate & (next_write_addr == write_addr);
+      hit_older <= commit_accumulate & (next_write_addr == commit_addr);
     end
   end
 
@@ -205,6 +227,6 @@ module mean_unit #(
   end
 
   assign drain_row = ram_rdata;
-  assign mark_written = write_mark;
+  assign mark_written = commit_mark;
 
 endmodule
