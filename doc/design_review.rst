@@ -10,7 +10,10 @@ made, and the test or run that covers it. Rows 19 to 22 were found in a second
 pass. Rows 23 to 28 come from the misses of the first routed layout (run r05),
 and rows 29 to 41 from a review of the revised scan plan, worked from the
 requirements and the specification alone. Rows 42 and 43 come from the
-last misses of the closure runs (r08 to r10). Bench runs are named as ``test=NAME``. The fixes are part of the
+last misses of the closure runs (r08 to r10). Rows 45 to 51 come from a review
+of the commit stage added for the 1.2 GHz grade, worked from the requirements,
+the specification and the change alone, with cycle tables and small benches of
+its own for every case listed there. Bench runs are named as ``test=NAME``. The fixes are part of the
 Goethite-EYE specification and the Goethite-EYE interface.
 
 .. list-table::
@@ -429,3 +432,59 @@ Goethite-EYE specification and the Goethite-EYE interface.
        its own routing cell
      - ``clock_trunk`` trunk layers on runs r12 and r13 (0.0 um beyond pin
        access on every trunk net)
+   * - 45
+     - The commit stage adds about 1,700 flip-flops, which the outline sized at
+       53% starting utilization cannot absorb at 53%, and the size, scan and
+       status figures of the specification were those of release 1.1
+     - serious
+     - The outline is fixed for the chip, so the floorplan rule now checks the
+       outline itself and reports the placed utilization. The size figures
+       follow the grade's synthesis (1,918 flip-flops added, 48,080 cells)
+     - ``floorplan_rules``; runs r14a to r14c
+   * - 46
+     - The last CLEAR word is now written two edges after it enters the bank.
+       If the regions closed one edge after the last clear, as before, the
+       word would wait in the commit registers for the next region edge
+     - serious
+     - None needed in the RTL. The clear sequence keeps the bank and mean
+       regions clocked for one edge after the last commit write. The
+       specification now states that margin
+     - ``tests/guard``: in all 12 bench runs no commit write is pending at a
+       core edge that its region misses, and a CLEAR ended one edge earlier
+       fails every run
+   * - 47
+     - A DRAIN read loaded at the edge after the last clear write would read
+       that word at the edge where it is written and get random data
+     - minor
+     - None needed. The clear runs in ascending order and a drain can only
+       start after clear-done, three edges after the last clear enters the
+       banks. The specification states the order
+     - ``tests/guard``: no drain read meets a commit write of its word in any
+       bench run
+   * - 48
+     - The stopping state ended when the mark passed the write stage, which no
+       longer writes
+     - minor
+     - The state ends on ``mark_written``, raised by the mark in the commit
+       registers at edge 6
+     - Specification text; bench runs ``test=stops`` and ``test=directed``
+   * - 49
+     - The core reset row did not say which records in flight reach the macros
+     - minor
+     - A record in the commit registers at the first reset edge is written
+       whole and later ones are dropped, in the banks and the mean unit alike
+     - Review benches at 11 reset positions; bench ``test=reset_timing``
+   * - 50
+     - The qualifier of each forward select, the mean row's width at 12 bins
+       and the edge-4 read address text were ambiguous or wrong
+     - minor
+     - Text corrected in the Pipeline and Merge rules sections
+     - Specification text
+   * - 51
+     - The change names only a speed grade as its reason, and its cost in SLVT
+       share and idle power was not worked out
+     - minor
+     - The change cites trial r14a, whose 833 ps report shows the merge loops
+       ending in the memories. SLVT share and idle power are measured on the
+       release run of the grade
+     - Runs r14a to r14c and the grade's release run

@@ -35,7 +35,12 @@ into 64-bit macro words, so the mean unit needs
 macros. At 16 bins the row is 512 bits in 8 macros, and at 12 bins it is 392
 bits in 7 macros.
 
-The cell estimate below is for 16 bins.
+The cell estimate below is for 16 bins and was made before the commit stage
+(see Pipeline) was added. The commit stage adds 1,930 register bits, 88 in each
+bank and 522 in the mean unit, and the synthesized netlist grows from 5,782 to
+7,700 flip-flops and from 45,636 to 48,080 cells. With the memory hold cells, trial r14c placed 58,105
+instances at global routing (54,365 without the stage, r14a), and the
+standard-cell area rose from 6,463 to 7,452 um2 inside the fixed outline.
 
 .. list-table::
    :header-rows: 1
@@ -131,7 +136,7 @@ stages that follow.
    * - 4
      -
      - Binner stage 2 registers the clamped bin, and the word address
-       {plane, bin[5:2]} goes into the macro read address register. The mean
+       {plane, bin[5:2]} is presented to the macro's read address. The mean
        unit loads the row address, which is the pattern
    * - 5
      -
@@ -271,7 +276,7 @@ that ``wmask_in`` selects.
 
 The macros have only a typical timing view. Read data is taken as 218 ps after
 the clock and setup and hold as 50 ps, each with a 10% derate (240 ps and
-55 ps). The figures below that rest on these numbers is an estimate.
+55 ps). The figures below that rest on these numbers are estimates.
 
 Eye bank word
 -------------
@@ -309,13 +314,16 @@ record two ahead, loaded from the commit registers at every edge. At edge 5
 the bank compares the word address of the record entering the write stage with
 the address in the write stage and with the address in the commit stage, and
 registers the two results (``hit_newer``, ``hit_older``), each qualified by
-that record's count bit. In the write stage the bank takes the commit word on
+the count bit of the record in flight that it matches (the write stage's for
+``hit_newer``, the commit stage's for ``hit_older``). In the write stage the bank takes the commit word on
 ``hit_newer``, else the older word on ``hit_older``, else ``rdata``. It then
 selects field ``bin[1:0]``, increments it with saturation at 65,535 and loads
 the result into the commit registers. The macro write uses ``wmask`` to write
-the field alone, with ``wdata`` taken from the commit word, which holds the new
-counter in that field. A CLEAR commits a word of zeros with all four fields
-selected and is not forwarded. The forward selects and the commit count bit
+the field alone, with ``wdata`` holding four copies of a 16-bit commit counter
+that loads the new counter beside the commit word. The memory's data pins then
+hang on 16 flip-flops, each of which carries the memory's hold delay once. A
+CLEAR commits a word of zeros with all four fields selected and is not
+forwarded. The forward selects and the commit count bit
 clear on a flush (CLEAR, a START or a gate reopening) and on reset.
 
 .. list-table::
@@ -346,9 +354,9 @@ write is in the macro by the time of the later read.
 Mean unit
 ---------
 
-The mean unit does the same on its 6-bit row address, with the 512-bit packed
-row in its commit and older registers and all eight macros written from the
-commit row. For each counted record, ``sum[t]`` increases by ``sample[t]`` for
+The mean unit does the same on its 6-bit row address, with the packed row in
+its commit and older registers and every mean macro written from the commit
+row (512 bits in 8 macros at 16 bins). For each counted record, ``sum[t]`` increases by ``sample[t]`` for
 each bin t in the window, and the count increases by one. The row cap compare
 runs in parallel with the adds on the same row. A full row is loaded into the
 commit registers but neither written nor forwarded, because its forward selects
@@ -411,11 +419,14 @@ table by state is in the Goethite-EYE interface, section Commands.
      - Control branch only
      - On a command
    * - clearing
-     - Zeros are written to all words of all macros in 128 cycles.
+     - Zeros are written to all words of all macros in 128 cycles, in
+       ascending address order.
        ``UI_COUNT`` and ``STOP_INDEX`` are cleared, the settings are taken,
        the forward registers are flushed and the cleared flag is set
      - Banks, mean, readout
-     - After 128 cycles, to idle, with the clear-done event
+     - Three cycles after the last clear enters the banks, to idle, with the
+       clear-done event. The last commit write lands one edge before that,
+       so the regions stay clocked one edge beyond it
    * - acquiring
      - Records are counted
      - Front, the banks whose bins meet the window, mean
@@ -423,7 +434,8 @@ table by state is in the Goethite-EYE interface, section Commands.
    * - stopping
      - The pipeline empties up to the stop mark
      - As acquiring, each region closing after the mark has passed it
-     - When the mark has passed the write stage of every open region, to
+     - When ``mark_written`` (the mark in the commit registers, edge 6) has
+       been seen in every open region, to
        frozen, with ``STOP_INDEX`` latched and the stop-done event
    * - frozen
      - Nothing, the planes hold
@@ -544,8 +556,10 @@ one domain alone does the following.
    * - ``core_rst_n``
      - The pipeline, command state, hold slot, acquisition state,
        ``UI_COUNT`` and ``STOP_INDEX`` are cleared. The cleared flag goes to 0,
-       so START is refused until a CLEAR has run. Macro contents are kept. A
-       drain in progress is aborted. The FIFO, its write pointer and the
+       so START is refused until a CLEAR has run. Macro contents are kept.
+       A record in the commit registers at the first reset edge is written
+       whole, and records that reach edge 6 at or after it are dropped, in
+       the banks and the mean unit alike. A drain in progress is aborted. The FIFO, its write pointer and the
        stream side are not reset
    * - ``cfg_rst_n``
      - The registers return to their defaults (``EVENTS``, ``IRQ_ENABLE`` and
@@ -1081,7 +1095,8 @@ are not scanned.
    * - 0 to 13
      - ``scan_in[13:0]``, ``scan_out[13:0]``
      - ``core_clk``
-     - All ``core_clk`` scan flip-flops (about 5,500), about 394 per chain
+     - All ``core_clk`` scan flip-flops (about 7,430 with the commit stage),
+       about 531 per chain
    * - 14
      - ``scan_in[14]``, ``scan_out[14]``
      - ``cfg_clk``

@@ -127,11 +127,9 @@ module eye_bank (
   end
 
   // Compare the addresses one edge early
-  // Two earlier records may be missing from the word that a read returns: the one in the write
-  // stage, whose word the memory takes two edges later, and the one in the commit stage, whose
-  // word the memory takes at the edge of the read itself, where a read returns undefined data.
-  // Both compares are made against the record in the read stage and registered, so that the
-  // merge selects come straight from flip-flops. The newer record wins.
+  // The word read can miss the two writes in flight, because the memory takes the commit
+  // stage's word at the read's own edge and the write stage's one edge later. Registering
+  // both compares keeps them off the merge loop.
   always_ff @(posedge clk) begin
     if (rst || flush) begin
       hit_newer <= 1'b0;

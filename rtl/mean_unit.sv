@@ -117,9 +117,7 @@ module mean_unit #(
   end
 
   // Merge the rows in flight
-  // The row in the commit stage is written at the next edge and the older row at the edge of
-  // this record's read, where a read returns undefined data, so either may be missing from the
-  // row read. The newer one wins. The selects come from registers (below).
+  // The row read can miss both, because the older row was written at the read's own edge.
   assign merged_row = hit_newer ? commit_row : hit_older ? older_row : ram_rdata;
 
   // Unpack the row
@@ -157,10 +155,8 @@ module mean_unit #(
   end
 
   // Register the write
-  // The packed row, its address and its enable wait one edge in the commit stage and go to the
-  // memories from flip-flops. A CLEAR commits a row of zeros. The row is loaded for a full row
-  // too, but then neither written nor forwarded, because accumulate is low; this keeps the late
-  // row cap decision off the enables of the 512 commit registers.
+  // A full row is loaded too but neither written nor forwarded, because accumulate is low. This
+  // keeps the late row cap decision off the enables of the commit registers.
   always_ff @(posedge clk) begin
     if (write_count || write_clear) begin
       commit_row <= write_clear ? '0 : next_row;
@@ -205,8 +201,7 @@ module mean_unit #(
   end
 
   // Register the forward selects
-  // The address compares are made one edge early, against the records entering the write and
-  // commit stages, so that the selects of the 1,024 merge muxes come straight from registers.
+  // The compares are made one edge early, so that the merge mux selects come from registers.
   always_ff @(posedge clk) begin
     if (rst || flush) begin
       hit_newer <= 1'b0;

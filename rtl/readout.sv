@@ -58,7 +58,7 @@ module readout
   localparam int PAIRS            = (MEAN_RAMS + 1) / 2;
   localparam int PAIR_WIDTH       = (PAIRS > 1) ? $clog2(PAIRS) : 1;
   localparam int CLEAR_WORDS      = 128;
-  // The last zero write lands three edges after the sequencer's last address, so clearing runs that much longer.
+  // The last zero write lands four edges after the sequencer's last address, and clearing runs one edge longer.
   localparam logic [7:0] CLEAR_LAST = 8'(CLEAR_WORDS + 3);
 
   state_t state;

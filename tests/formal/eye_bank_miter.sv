@@ -122,15 +122,24 @@ module eye_bank_miter #(
 
   always_comb begin
     if (settled) begin
-      cover (gold.forward_valid != gate.forward_valid);
-      cover (released && gold.forward_valid != gate.forward_valid);
+`ifdef COVER_COMMIT
+      cover (gold.commit_count != gate.commit_count);
+      cover (released && gold.commit_count != gate.commit_count);
+`elsif COVER_ADDRESS
+      cover (gold.commit_addr != gate.commit_addr);
+      cover (released && gold.commit_addr != gate.commit_addr);
+`else
+      cover (gold.hit_older != gate.hit_older);
+      cover (released && gold.hit_newer != gate.hit_newer);
+`endif
     end
   end
 
 `ifndef PORTS_ONLY
   // Check that the internal state of both copies agrees
-  // These invariants keep the induction short. The forward registers need to agree only while a record
-  // is in the write stage, so the mutant's forward_valid may differ for one cycle after a reset.
+  // These invariants keep the induction short. A register that a mutant fails to reset needs to agree
+  // only where a later stage uses it, so the selects may differ while no record is in the write stage
+  // and the commit count bit while no record is in the read stage.
   always_comb begin
     if (settled) begin
       assert (gold.count_product == gate.count_product);
@@ -141,6 +150,8 @@ module eye_bank_miter #(
       assert (gold.write_count == gate.write_count);
       assert (gold.write_clear == gate.write_clear);
       assert (gold.write_mark == gate.write_mark);
+      assert (gold.commit_wen == gate.commit_wen);
+      assert (gold.commit_mark == gate.commit_mark);
       assert (gold.plane_product == gate.plane_product);
       for (int row = 0; row < 3; row++) begin
         assert (gold.u_binner.product_rows[row] == gate.u_binner.product_rows[row]);
@@ -148,6 +159,7 @@ module eye_bank_miter #(
       if (gold.count_read) begin
         assert (gold.plane_read == gate.plane_read);
         assert (gold.bin == gate.bin);
+        assert (gold.commit_count == gate.commit_count);
       end
       if (gold.drain_read) begin
         assert (gold.drain_read_addr == gate.drain_read_addr);
@@ -157,11 +169,19 @@ module eye_bank_miter #(
         assert (gold.write_field == gate.write_field);
       end
       if (gold.write_count) begin
-        assert (gold.forward_valid == gate.forward_valid);
+        assert (gold.hit_newer == gate.hit_newer);
+        assert (gold.hit_older == gate.hit_older);
       end
-      if (gold.write_count && gold.forward_valid) begin
-        assert (gold.forward_addr == gate.forward_addr);
-        assert (gold.forward_word == gate.forward_word);
+      if (gold.commit_wen) begin
+        assert (gold.commit_addr == gate.commit_addr);
+        assert (gold.commit_field == gate.commit_field);
+        assert (gold.commit_word == gate.commit_word);
+      end
+      if (gold.commit_count) begin
+        assert (gold.commit_wen);
+      end
+      if (gold.write_count && gold.hit_older) begin
+        assert (gold.older_word == gate.older_word);
       end
     end
   end

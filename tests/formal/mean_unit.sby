@@ -1,19 +1,26 @@
-# Survivor 7, mean unit forward_hit
+# Mean unit mutants that change no port
 [tasks]
-survivor
-survivor_cover
+selects
+selects_cover
+commit
+commit_cover
+both
 no_reset
-flush0
+selects_flush0
+commit_flush0
 flush0_ports
 
 [options]
 mode prove
 flush0_ports: mode bmc
-survivor_cover: mode cover
-depth 6
+selects_cover: mode cover
+commit_cover: mode cover
+~flush0_ports: depth 6
+flush0_ports: depth 8
 timeout 120
 no_reset: expect fail
-flush0: expect fail
+selects_flush0: expect fail
+commit_flush0: expect fail
 flush0_ports: expect fail
 
 [engines]
@@ -22,10 +29,14 @@ flush0_ports: abc bmc3
 
 [script]
 read_verilog -formal free_value.v
-survivor: read_slang -G RESET_CYCLES=1 --top mean_unit_miter memory_cut.sv mean_unit.sv mutant.sv mean_unit_miter.sv
-survivor_cover: read_slang -G RESET_CYCLES=1 --top mean_unit_miter memory_cut.sv mean_unit.sv mutant.sv mean_unit_miter.sv
+selects: read_slang -G RESET_CYCLES=1 --top mean_unit_miter memory_cut.sv mean_unit.sv mutant.sv mean_unit_miter.sv
+selects_cover: read_slang -G RESET_CYCLES=1 --top mean_unit_miter memory_cut.sv mean_unit.sv mutant.sv mean_unit_miter.sv
+commit: read_slang -G RESET_CYCLES=1 --top mean_unit_miter memory_cut.sv mean_unit.sv mutant.sv mean_unit_miter.sv
+both: read_slang -G RESET_CYCLES=1 --top mean_unit_miter memory_cut.sv mean_unit.sv mutant.sv mean_unit_miter.sv
+commit_cover: read_slang -G RESET_CYCLES=1 -D COVER_COMMIT --top mean_unit_miter memory_cut.sv mean_unit.sv mutant.sv mean_unit_miter.sv
 no_reset: read_slang -G RESET_CYCLES=0 --top mean_unit_miter memory_cut.sv mean_unit.sv mutant.sv mean_unit_miter.sv
-flush0: read_slang -G RESET_CYCLES=1 --top mean_unit_miter memory_cut.sv mean_unit.sv mutant.sv mean_unit_miter.sv
+selects_flush0: read_slang -G RESET_CYCLES=1 --top mean_unit_miter memory_cut.sv mean_unit.sv mutant.sv mean_unit_miter.sv
+commit_flush0: read_slang -G RESET_CYCLES=1 --top mean_unit_miter memory_cut.sv mean_unit.sv mutant.sv mean_unit_miter.sv
 flush0_ports: read_slang -G RESET_CYCLES=1 -D PORTS_ONLY --top mean_unit_miter memory_cut.sv mean_unit.sv mutant.sv mean_unit_miter.sv
 prep -top mean_unit_miter
 flatten
@@ -36,8 +47,12 @@ free_value.v
 memory_cut.sv
 mean_unit_miter.sv
 ../../rtl/mean_unit.sv
-survivor: mutant.sv build/mutants/mean_unit_rst0.sv
-survivor_cover: mutant.sv build/mutants/mean_unit_rst0.sv
-no_reset: mutant.sv build/mutants/mean_unit_rst0.sv
-flush0: mutant.sv build/mutants/mean_unit_flush0.sv
-flush0_ports: mutant.sv build/mutants/mean_unit_flush0.sv
+selects: mutant.sv build/mutants/mean_unit_selects_rst0.sv
+selects_cover: mutant.sv build/mutants/mean_unit_selects_rst0.sv
+commit: mutant.sv build/mutants/mean_unit_commit_rst0.sv
+commit_cover: mutant.sv build/mutants/mean_unit_commit_rst0.sv
+both: mutant.sv build/mutants/mean_unit_both_rst0.sv
+no_reset: mutant.sv build/mutants/mean_unit_selects_rst0.sv
+selects_flush0: mutant.sv build/mutants/mean_unit_selects_flush0.sv
+commit_flush0: mutant.sv build/mutants/mean_unit_commit_flush0.sv
+flush0_ports: mutant.sv build/mutants/mean_unit_selects_flush0.sv

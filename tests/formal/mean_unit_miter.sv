@@ -121,15 +121,21 @@ module mean_unit_miter #(
 
   always_comb begin
     if (settled) begin
-      cover (gold.forward_hit != gate.forward_hit);
-      cover (released && gold.forward_hit != gate.forward_hit);
+`ifdef COVER_COMMIT
+      cover (gold.commit_accumulate != gate.commit_accumulate);
+      cover (released && gold.commit_accumulate != gate.commit_accumulate);
+`else
+      cover (gold.hit_older != gate.hit_older);
+      cover (released && gold.hit_newer != gate.hit_newer);
+`endif
     end
   end
 
 `ifndef PORTS_ONLY
   // Check that the internal state of both copies agrees
-  // These invariants keep the induction short. The forward registers need to agree only while a record
-  // is in the write stage, so the mutant's forward_hit may differ for one cycle after a reset.
+  // These invariants keep the induction short. A register that a mutant fails to reset needs to agree
+  // only where a later stage uses it, so the selects may differ while no record is in the write stage
+  // and the commit accumulate bit while no record is in the read stage.
   always_comb begin
     if (settled) begin
       assert (gold.count_input == gate.count_input);
@@ -140,10 +146,13 @@ module mean_unit_miter #(
       assert (gold.write_count == gate.write_count);
       assert (gold.write_clear == gate.write_clear);
       assert (gold.write_mark == gate.write_mark);
+      assert (gold.commit_wen == gate.commit_wen);
+      assert (gold.commit_mark == gate.commit_mark);
       assert (gold.samples_input == gate.samples_input);
       assert (gold.pattern_input == gate.pattern_input);
       if (gold.count_read) begin
         assert (gold.samples_read == gate.samples_read);
+        assert (gold.commit_accumulate == gate.commit_accumulate);
       end
       if (gold.count_read || gold.drain_read) begin
         assert (gold.read_addr == gate.read_addr);
@@ -153,13 +162,18 @@ module mean_unit_miter #(
       end
       if (gold.write_count) begin
         assert (gold.samples_write == gate.samples_write);
-        assert (gold.forward_hit == gate.forward_hit);
+        assert (gold.hit_newer == gate.hit_newer);
+        assert (gold.hit_older == gate.hit_older);
       end
-      if (gold.write_count && gold.forward_hit) begin
-        assert (gold.forward_count == gate.forward_count);
-        for (int bin = 0; bin < 16; bin++) begin
-          assert (gold.forward_sum[bin] == gate.forward_sum[bin]);
-        end
+      if (gold.commit_wen) begin
+        assert (gold.commit_addr == gate.commit_addr);
+        assert (gold.commit_row == gate.commit_row);
+      end
+      if (gold.commit_accumulate) begin
+        assert (gold.commit_wen);
+      end
+      if (gold.write_count && gold.hit_older) begin
+        assert (gold.older_row == gate.older_row);
       end
     end
   end

@@ -16,21 +16,34 @@ for tool in sby yosys yosys-smtbmc yices-smt2 python3; do
 done
 
 # Make the mutants from the RTL
+# Each unit has two flush-cleared registers under 'if (rst || flush)', picked by the line that follows.
 rm -rf "$out"
 mkdir -p "$out/mutants"
 mutate() {
-  local design=$1 name=$2 replace=$3
-  if ! python3 mutate.py "$root/rtl/$design.sv" "$out/mutants/${design}_$name.sv" \
-      --module "${design}_mutant" --find "if (rst || flush)" --replace "$replace"; then
+  local design=$1 name=$2 replace=$3 anchor=$4 source=${5:-$root/rtl/$1.sv}
+  if ! python3 mutate.py "$source" "$out/mutants/${design}_$name.sv" \
+      --module "${design}_mutant" --find "if (rst || flush)" --replace "$replace" --before "$anchor"; then
     echo "run_survivors: mutant $design $name not made"
     exit 1
   fi
 }
 
-mutate mean_unit rst0 "if (1'b0 || flush)"
-mutate mean_unit flush0 "if (rst || 1'b0)"
-mutate eye_bank rst0 "if (1'b0 || flush)"
-mutate eye_bank flush0 "if (rst || 1'b0)"
+for design in mean_unit eye_bank; do
+  if [ "$design" = mean_unit ]; then commit=commit_accumulate; else commit=commit_count; fi
+  mutate "$design" selects_rst0 "if (1'b0 || flush)" "hit_newer <= 1'b0;"
+  mutate "$design" selects_flush0 "if (rst || 1'b0)" "hit_newer <= 1'b0;"
+  mutate "$design" commit_rst0 "if (1'b0 || flush)" "$commit <= 1'b0;"
+  mutate "$design" commit_flush0 "if (rst || 1'b0)" "$commit <= 1'b0;"
+  mutate "$design" both_rst0 "if (1'b0 || flush)" "$commit <= 1'b0;" "$out/mutants/${design}_selects_rst0.sv"
+done
+
+# Load the commit address at every edge, survivor 91 of the draw with seed 2
+if ! python3 mutate.py "$root/rtl/eye_bank.sv" "$out/mutants/eye_bank_address_load.sv" --module eye_bank_mutant \
+    --find $'      commit_addr <= write_addr;\n      commit_field <= write_field;\n    end\n' \
+    --replace $'      commit_field <= write_field;\n    end\n    commit_addr <= write_addr;\n'; then
+  echo "run_survivors: mutant eye_bank address_load not made"
+  exit 1
+fi
 
 # Run each task against its expected result
 # A proof must end in PASS and a bad case in FAIL with a trace, so a timeout or an undecided induction
@@ -56,16 +69,21 @@ run() {
   fi
 }
 
-run mean_unit survivor PASS
-run mean_unit survivor_cover PASS
-run mean_unit no_reset FAIL
-run mean_unit flush0 FAIL
-run mean_unit flush0_ports FAIL
-run eye_bank survivor PASS
-run eye_bank survivor_cover PASS
-run eye_bank no_reset FAIL
-run eye_bank flush0 FAIL
-run eye_bank flush0_ports FAIL
+for design in mean_unit eye_bank; do
+  run "$design" selects PASS
+  run "$design" selects_cover PASS
+  run "$design" commit PASS
+  run "$design" commit_cover PASS
+  run "$design" both PASS
+  if [ "$design" = eye_bank ]; then
+    run "$design" address PASS
+    run "$design" address_cover PASS
+  fi
+  run "$design" no_reset FAIL
+  run "$design" selects_flush0 FAIL
+  run "$design" commit_flush0 FAIL
+  run "$design" flush0_ports FAIL
+done
 
 echo "run_survivors: total $((SECONDS - start)) s"
 echo "run_survivors: $passed passed, $failed failed"

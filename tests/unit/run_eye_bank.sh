@@ -2,15 +2,17 @@
 # Eye bank unit test
 set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out=$root/build/unit/eye_bank_tb
+rtl=${RTL_DIR:-$root/rtl}
+tests=${TB_DIR:-$root/tests/unit}
+out=${UNIT_BUILD:-$root/build/unit}/eye_bank_tb
 mkdir -p "$out"
 
 # Build with Verilator
-echo "Building eye_bank_tb in $out"
+echo "Building eye_bank_tb from $rtl in $out"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 \
   --top-module eye_bank_tb --Mdir "$out" -o eye_bank_tb \
-  "$root/tests/unit/eye_bank_tb.sv" \
-  "$root/rtl/eye_bank.sv" "$root/rtl/sample_binner.sv" "$root/rtl/eye_bank_ram.sv" \
+  "$tests/eye_bank_tb.sv" \
+  "$rtl/eye_bank.sv" "$rtl/sample_binner.sv" "$rtl/eye_bank_ram.sv" \
   "$root/tb/macros/fakeregfile_128x64.sv" > "$out/build.log"
 
 # Run

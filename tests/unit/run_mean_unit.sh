@@ -2,15 +2,19 @@
 # Mean unit test
 set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out=$root/build/unit/mean_unit_tb
+rtl=${RTL_DIR:-$root/rtl}
+tests=${TB_DIR:-$root/tests/unit}
+out=${UNIT_BUILD:-$root/build/unit}/mean_unit_tb
 mkdir -p "$out"
 
 # Build with Verilator
-echo "Building mean_unit_tb in $out"
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 \
+# The unroll limit keeps the testbench's 16-bin loops from being copied into every inlined task call,
+# which takes the C++ build from seconds to more than 10 minutes.
+echo "Building mean_unit_tb from $rtl in $out"
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --unroll-count 8 -j 2 \
   --top-module mean_unit_tb --Mdir "$out" -o mean_unit_tb \
-  "$root/tests/unit/mean_unit_tb.sv" \
-  "$root/rtl/mean_unit.sv" "$root/rtl/mean_ram.sv" \
+  "$tests/mean_unit_tb.sv" \
+  "$rtl/mean_unit.sv" "$rtl/mean_ram.sv" \
   "$root/tb/macros/fakeregfile_64x64.sv" > "$out/build.log"
 
 # Run
