@@ -7,10 +7,10 @@ SIGNOFF = signoff run signoff/goethite_eye.toml
 FLOW = $(MAKE) --no-print-directory -C flow BUILD_DIR=$(CURDIR)/$(BUILD)/flow NUM_CORES=$(NUM_CORES)
 STAMP = $(PYTHON) flow/stamp.py
 
-.PHONY: test bench unit model formal reset-x doc ci-flow synth floorplan place cts grt route final signoff views clean
+.PHONY: test bench unit model formal guard reset-x doc ci-flow synth floorplan place cts grt route final signoff signoff-1g2 views clean
 
 # Checks run on every landing
-test: bench unit model formal reset-x ci-flow
+test: bench unit model formal guard reset-x ci-flow
 	@echo "make test: all checks passed"
 
 bench:
@@ -23,9 +23,14 @@ unit:
 model:
 	$(PYTHON) model/goethite_eye.py --selftest
 
-# Proofs that mutant survivors 7 and 16 change no port, with their failing cases
+# Proofs that the lost-reset and commit address mutants change no port, with their failing cases
 formal:
 	bash tests/formal/run_survivors.sh
+
+# Commit stage guard on every bench run, then on a planted CLEAR that must fail it
+guard:
+	bash tests/guard/run_commit_guard.sh
+	bash tests/guard/run_commit_guard.sh --planted
 
 # Four-state reset check, with its broken cases
 reset-x:
@@ -42,31 +47,48 @@ synth floorplan place cts grt route final:
 	$(FLOW) $@
 	$(STAMP) record $(BUILD)/flow
 
-# Whole sign-off: every stage, the command, then the project's own checks
+# Core periods of the two speed grades in ps, given to the functional SDC as CORE_PERIOD_PS
+# They have names of their own because CORE_PERIOD_PS on the command line or in the
+# environment enters the flow's stamps and would rebuild every stage.
+PERIOD_PS = 889
+PERIOD_1G2_PS = 833
+
+# Own checks of one grade: $(1) its sign-off run, $(2) its core period, $(3) the clock report, $(4) the power folder
 FINAL = $(BUILD)/flow/results
-OWN_CHECKS = \
-  "clock_trunk|$(PYTHON) signoff/clock_trunk.py --odb $(FINAL)/6_final.odb --spef $(BUILD)/signoff/goethite_eye/parasitics/CORNER.spef --report $(BUILD)/signoff/clock_trunk.md" \
+own_checks = \
+  "clock_trunk|$(PYTHON) signoff/clock_trunk.py --odb $(FINAL)/6_final.odb --core-period-ps $(2) --spef $(BUILD)/signoff/$(1)/parasitics/CORNER.spef --report $(3)" \
   "scan_shift|$(PYTHON) signoff/scan_shift.py --flow $(BUILD)/flow --odb $(FINAL)/6_final.odb" \
   "slvt_share|$(PYTHON) signoff/slvt_share.py --odb $(FINAL)/6_final.odb" \
-  "idle_power|$(PYTHON) signoff/idle_power.py --flow $(BUILD)/flow --spef $(BUILD)/signoff/goethite_eye/parasitics/SS.spef" \
+  "idle_power|$(PYTHON) signoff/idle_power.py --flow $(BUILD)/flow --core-period-ps $(2) --spef $(BUILD)/signoff/$(1)/parasitics/SS.spef --out $(4)" \
   "reset_x|$(PYTHON) signoff/reset_x.py --self-check" \
   "floorplan_rules|$(MAKE) --no-print-directory -C flow check check-bad BUILD_DIR=$(CURDIR)/$(BUILD)/flow"
+OWN_CHECKS = $(call own_checks,goethite_eye,$(PERIOD_PS),$(BUILD)/signoff/clock_trunk.md,$(BUILD)/idle_power)
+OWN_CHECKS_1G2 = $(call own_checks,goethite_eye-1g2,$(PERIOD_1G2_PS),$(BUILD)/signoff/clock_trunk-1g2/clock_trunk.md,$(BUILD)/idle_power-1g2)
 
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
-SIGNOFF_FLAGS ?=
-signoff: final
-	$(SIGNOFF) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/goethite_eye; \
+# Sign-off of one grade: $(1) the run, $(2) its variables, $(3) its own checks
+signoff_grade = $(SIGNOFF) $(SIGNOFF_FLAGS) $(2) --out $(BUILD)/signoff/$(1); \
 	failed=$$?; \
-	for entry in $(OWN_CHECKS); do \
+	for entry in $(3); do \
 	  name=$${entry%%|*}; \
-	  echo "make signoff: $$name"; \
-	  if ! sh -c "$${entry#*|}"; then echo "make signoff: $$name failed"; failed=1; fi; \
+	  echo "make $@: $$name"; \
+	  if ! sh -c "$${entry#*|}"; then echo "make $@: $$name failed"; failed=1; fi; \
 	done; \
 	exit $$failed
 
+# Whole sign-off: every stage, the command, then the project's own checks
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, under the grade's name.
+SIGNOFF_FLAGS ?=
+signoff: final
+	$(call signoff_grade,goethite_eye,-D core_period_ps=$(PERIOD_PS),$(OWN_CHECKS))
+
+# The 1.2 GHz grade on the same database
+signoff-1g2: final
+	$(call signoff_grade,goethite_eye-1g2,-D grade=-1g2 -D core_period_ps=$(PERIOD_1G2_PS),$(OWN_CHECKS_1G2))
+
 # Hand-off views from the finished database, after any stage whose inputs changed
+# Each grade's clock report reads the parasitics of that grade's sign-off, so run both first.
 views: final
-	$(FLOW) views VIEWS_DIR=$(CURDIR)/$(BUILD)/views
+	$(FLOW) views VIEWS_DIR=$(CURDIR)/$(BUILD)/views PERIOD_PS=$(PERIOD_PS) PERIOD_1G2_PS=$(PERIOD_1G2_PS)
 
 doc:
 	$(PYTHON) -m docutils --halt=1 doc/specification.rst $(BUILD)/doc/specification.html

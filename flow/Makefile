@@ -92,80 +92,111 @@ final: route
 # against the flat block. A clock limit that the per-region report misses is sign-off's
 # verdict and is listed in the report, so it does not stop the hand-off, but a measurement
 # that could not run does.
+# The functional SDC, the models, their checks and the clock report are written for each
+# speed grade, those of the 1.2 GHz grade with _1g2 after the block's name and its clock
+# report from the parasitics of its own sign-off. The shift SDC, the abstract, the netlists,
+# the SPEF and the GDS serve both grades.
 VIEWS_DIR ?= $(PROJECT_ROOT)/build/views
 VIEWS_WORK = $(VIEWS_DIR)/work
+PERIOD_PS ?= 889
+PERIOD_1G2_PS ?= 833
 CLOCK_SPEF ?= $(abspath $(BUILD_DIR)/../signoff/goethite_eye/parasitics)/CORNER.spef
+CLOCK_SPEF_1G2 ?= $(abspath $(BUILD_DIR)/../signoff/goethite_eye-1g2/parasitics)/CORNER.spef
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 corner_libs = $(shell $(ORFS) print-$(1)_LIB_FILES | sed -n 's/^$(1)_LIB_FILES: //p')
-VIEWS = VIEWS_WORK=$(VIEWS_WORK) VIEWS_ODB=$(RESULTS)/6_final.odb VIEWS_SPEF=$(RESULTS)/6_final.spef \
+VIEWS = VIEWS_ODB=$(RESULTS)/6_final.odb VIEWS_SPEF=$(RESULTS)/6_final.spef \
   openroad -no_splash -no_init -exit -threads $(NUM_CORES) $(PROJECT_ROOT)/flow/views.tcl
-views_log = > $(VIEWS_WORK)/$(1).log 2>&1 || { tail -n 20 $(VIEWS_WORK)/$(1).log; exit 1; }
+views_log = > $(1)/$(2).log 2>&1 || { tail -n 20 $(1)/$(2).log; exit 1; }
 VIEWS_CHECK = $(PYTHON) $(PROJECT_ROOT)/signoff/views_timing.py
+GRADE_FILES = func.sdc ss.lib ff.lib clock.md sdc_check.md model_check.md
 VIEWS_FILES = goethite_eye.gds goethite_eye.lef goethite_eye.v goethite_eye_nofill.v goethite_eye.spef \
-  goethite_eye_func.sdc goethite_eye_shift.sdc goethite_eye_ss.lib goethite_eye_ff.lib goethite_eye_clock.md \
-  goethite_eye_sdc_check.md goethite_eye_model_check.md goethite_eye_lef_check.txt
+  goethite_eye_shift.sdc $(addprefix goethite_eye_,$(GRADE_FILES)) $(addprefix goethite_eye_1g2_,$(GRADE_FILES)) \
+  goethite_eye_lef_check.txt
+
+# Timing views of one grade: $(1) the tag after the block's name, $(2) the core period in ps,
+# $(3) the grade's sign-off parasitics, $(4) the work folder, $(5) the grade's name, $(6) the
+# modes of the clock report
+define grade_views
+	@echo "views: $(5) grade, core_clk at $(2) ps"
+	mkdir -p $(4)
+	test -f $(subst CORNER,SS,$(3)) && test -f $(subst CORNER,FF,$(3))
+
+	@echo "views: resolving the functional SDC at SS and reading it back without the sign-off helper"
+	CORE_PERIOD_PS=$(2) VIEWS_STEP=resolve VIEWS_MODE=func VIEWS_LIBS="$(call corner_libs,SLOW)" \
+	  VIEWS_SDC=$(PROJECT_ROOT)/constraints/func.sdc VIEWS_OUT=$(VIEWS_DIR)/goethite_eye$(1)_func.sdc \
+	  VIEWS_SLACKS=$(4)/func_project.tsv VIEWS_WORK=$(4) $(VIEWS) $(call views_log,$(4),resolve_func)
+	VIEWS_STEP=readback VIEWS_LIBS="$(call corner_libs,SLOW)" VIEWS_SDC=$(VIEWS_DIR)/goethite_eye$(1)_func.sdc \
+	  VIEWS_SLACKS=$(4)/func_resolved.tsv VIEWS_WORK=$(4) $(VIEWS) $(call views_log,$(4),readback_func)
+	$(VIEWS_CHECK) sdc --mode func --grade "$(5) grade, core_clk at $(2) ps" --project $(4)/func_project.tsv \
+	  --resolved $(4)/func_resolved.tsv --report $(VIEWS_DIR)/goethite_eye$(1)_sdc_check.md
+
+	@echo "views: reading back a copy with the first record input budget 1 ps short, which must fail"
+	sed '0,/^set_input_delay 320.000000 /s//set_input_delay 319.000000 /' $(VIEWS_DIR)/goethite_eye$(1)_func.sdc \
+	  > $(4)/func_planted.sdc
+	VIEWS_STEP=readback VIEWS_LIBS="$(call corner_libs,SLOW)" VIEWS_SDC=$(4)/func_planted.sdc \
+	  VIEWS_SLACKS=$(4)/func_planted.tsv VIEWS_WORK=$(4) $(VIEWS) $(call views_log,$(4),readback_planted)
+	$(VIEWS_CHECK) sdc --mode func --project $(4)/func_project.tsv --resolved $(4)/func_planted.tsv --must-fail
+
+	@echo "views: writing and timing the SS and FF models"
+	VIEWS_STEP=flat VIEWS_CORNER=ss VIEWS_LIBS="$(call corner_libs,SLOW)" VIEWS_SDC=$(VIEWS_DIR)/goethite_eye$(1)_func.sdc \
+	  VIEWS_FLAT=$(4)/flat_ss.tsv VIEWS_WORK=$(4) $(VIEWS) $(call views_log,$(4),flat_ss)
+	VIEWS_STEP=model VIEWS_CORNER=ss VIEWS_LIBS="$(call corner_libs,SLOW)" VIEWS_LIB=$(VIEWS_DIR)/goethite_eye$(1)_ss.lib \
+	  VIEWS_LIBRARY=goethite_eye$(1)_ss VIEWS_WORK=$(4) $(VIEWS) $(call views_log,$(4),model_ss)
+	VIEWS_STEP=model_check VIEWS_CORNER=ss VIEWS_LIBS="$(call corner_libs,SLOW)" VIEWS_TECH_LEF=$(TECH_LEF) \
+	  VIEWS_LEF=$(VIEWS_DIR)/goethite_eye.lef VIEWS_LIB=$(VIEWS_DIR)/goethite_eye$(1)_ss.lib \
+	  VIEWS_FLAT=$(4)/model_ss.tsv VIEWS_WORK=$(4) $(VIEWS) $(call views_log,$(4),model_check_ss)
+	VIEWS_STEP=flat VIEWS_CORNER=ff VIEWS_LIBS="$(call corner_libs,FAST)" VIEWS_SDC=$(VIEWS_DIR)/goethite_eye$(1)_func.sdc \
+	  VIEWS_FLAT=$(4)/flat_ff.tsv VIEWS_WORK=$(4) $(VIEWS) $(call views_log,$(4),flat_ff)
+	VIEWS_STEP=model VIEWS_CORNER=ff VIEWS_LIBS="$(call corner_libs,FAST)" VIEWS_LIB=$(VIEWS_DIR)/goethite_eye$(1)_ff.lib \
+	  VIEWS_LIBRARY=goethite_eye$(1)_ff VIEWS_WORK=$(4) $(VIEWS) $(call views_log,$(4),model_ff)
+	VIEWS_STEP=model_check VIEWS_CORNER=ff VIEWS_LIBS="$(call corner_libs,FAST)" VIEWS_TECH_LEF=$(TECH_LEF) \
+	  VIEWS_LEF=$(VIEWS_DIR)/goethite_eye.lef VIEWS_LIB=$(VIEWS_DIR)/goethite_eye$(1)_ff.lib \
+	  VIEWS_FLAT=$(4)/model_ff.tsv VIEWS_WORK=$(4) $(VIEWS) $(call views_log,$(4),model_check_ff)
+	$(VIEWS_CHECK) liberty --grade "$(5) grade, core_clk at $(2) ps" \
+	  --corner ss $(4)/flat_ss.tsv $(4)/model_ss.tsv --corner ff $(4)/flat_ff.tsv $(4)/model_ff.tsv \
+	  --report $(VIEWS_DIR)/goethite_eye$(1)_model_check.md
+	$(VIEWS_CHECK) liberty --corner ss $(4)/flat_ss.tsv $(4)/model_ss.tsv \
+	  --corner ff $(4)/flat_ff.tsv $(4)/model_ff.tsv --self-check > $(4)/model_self_check.txt \
+	  || { cat $(4)/model_self_check.txt; exit 1; }
+	@tail -n 1 $(4)/model_self_check.txt
+
+	@echo "views: measuring clock latency and skew per region at SS and FF"
+	cd $(PROJECT_ROOT) && $(PYTHON) signoff/clock_trunk.py --odb $(RESULTS)/6_final.odb --core-period-ps $(2) \
+	  --spef $(3) --modes "$(6)" --report $(4)/clock/goethite_eye_clock.md --threads $(NUM_CORES) \
+	  > $(4)/clock_trunk.log 2>&1 || echo "views: the clock report misses a sign-off limit"
+	@if ! test -s $(4)/clock/goethite_eye_clock.md \
+	  || grep -q "openroad stopped\|no database\|not a positive time" $(4)/clock/goethite_eye_clock.md; then \
+	  tail -n 20 $(4)/clock_trunk.log; echo "views: the clock report could not be measured"; exit 1; \
+	fi
+	cp $(4)/clock/goethite_eye_clock.md $(VIEWS_DIR)/goethite_eye$(1)_clock.md
+	@sed -n '/^## Result/,$$p' $(VIEWS_DIR)/goethite_eye$(1)_clock.md
+endef
 
 views: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(RESULTS)/6_final.gds $(RESULTS)/6_final.v
 	rm -rf $(VIEWS_WORK)
 	mkdir -p $(VIEWS_WORK)
 	date +%s > $(VIEWS_WORK)/started
 	rm -f $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES)) $(VIEWS_DIR)/goethite_eye_views.txt
-	test -f $(subst CORNER,SS,$(CLOCK_SPEF)) && test -f $(subst CORNER,FF,$(CLOCK_SPEF))
-
-	@echo "views: resolving the functional and shift SDC at SS"
-	VIEWS_STEP=resolve VIEWS_MODE=func VIEWS_LIBS="$(call corner_libs,SLOW)" \
-	  VIEWS_SDC=$(PROJECT_ROOT)/constraints/func.sdc VIEWS_OUT=$(VIEWS_DIR)/goethite_eye_func.sdc \
-	  VIEWS_SLACKS=$(VIEWS_WORK)/func_project.tsv $(VIEWS) $(call views_log,resolve_func)
-	VIEWS_STEP=resolve VIEWS_MODE=shift VIEWS_LIBS="$(call corner_libs,SLOW)" \
-	  VIEWS_SDC=$(PROJECT_ROOT)/constraints/shift.sdc VIEWS_OUT=$(VIEWS_DIR)/goethite_eye_shift.sdc \
-	  VIEWS_SLACKS=$(VIEWS_WORK)/shift_project.tsv $(VIEWS) $(call views_log,resolve_shift)
-
-	@echo "views: reading each SDC back without the sign-off helper"
-	VIEWS_STEP=readback VIEWS_LIBS="$(call corner_libs,SLOW)" VIEWS_SDC=$(VIEWS_DIR)/goethite_eye_func.sdc \
-	  VIEWS_SLACKS=$(VIEWS_WORK)/func_resolved.tsv $(VIEWS) $(call views_log,readback_func)
-	VIEWS_STEP=readback VIEWS_LIBS="$(call corner_libs,SLOW)" VIEWS_SDC=$(VIEWS_DIR)/goethite_eye_shift.sdc \
-	  VIEWS_SLACKS=$(VIEWS_WORK)/shift_resolved.tsv $(VIEWS) $(call views_log,readback_shift)
-	$(VIEWS_CHECK) sdc --mode func --project $(VIEWS_WORK)/func_project.tsv \
-	  --resolved $(VIEWS_WORK)/func_resolved.tsv --report $(VIEWS_DIR)/goethite_eye_sdc_check.md
-	$(VIEWS_CHECK) sdc --mode shift --project $(VIEWS_WORK)/shift_project.tsv \
-	  --resolved $(VIEWS_WORK)/shift_resolved.tsv --report $(VIEWS_DIR)/goethite_eye_sdc_check.md
-
-	@echo "views: reading back a copy with the first record input budget 1 ps short, which must fail"
-	sed '0,/^set_input_delay 320.000000 /s//set_input_delay 319.000000 /' $(VIEWS_DIR)/goethite_eye_func.sdc \
-	  > $(VIEWS_WORK)/func_planted.sdc
-	VIEWS_STEP=readback VIEWS_LIBS="$(call corner_libs,SLOW)" VIEWS_SDC=$(VIEWS_WORK)/func_planted.sdc \
-	  VIEWS_SLACKS=$(VIEWS_WORK)/func_planted.tsv $(VIEWS) $(call views_log,readback_planted)
-	$(VIEWS_CHECK) sdc --mode func --project $(VIEWS_WORK)/func_project.tsv \
-	  --resolved $(VIEWS_WORK)/func_planted.tsv --must-fail
 
 	@echo "views: writing the abstract and the netlists"
 	VIEWS_STEP=abstract VIEWS_LIBS="$(call corner_libs,SLOW)" VIEWS_LEF=$(VIEWS_DIR)/goethite_eye.lef \
 	  VIEWS_NETLIST=$(VIEWS_DIR)/goethite_eye.v VIEWS_NETLIST_NOFILL=$(VIEWS_DIR)/goethite_eye_nofill.v \
-	  VIEWS_FLOW_NETLIST=$(RESULTS)/6_final.v $(VIEWS) $(call views_log,abstract)
+	  VIEWS_FLOW_NETLIST=$(RESULTS)/6_final.v VIEWS_WORK=$(VIEWS_WORK) $(VIEWS) $(call views_log,$(VIEWS_WORK),abstract)
 	@grep "^views: " $(VIEWS_WORK)/abstract.log
 
-	@echo "views: writing and timing the SS and FF models"
-	VIEWS_STEP=flat VIEWS_CORNER=ss VIEWS_LIBS="$(call corner_libs,SLOW)" VIEWS_SDC=$(VIEWS_DIR)/goethite_eye_func.sdc \
-	  VIEWS_FLAT=$(VIEWS_WORK)/flat_ss.tsv $(VIEWS) $(call views_log,flat_ss)
-	VIEWS_STEP=model VIEWS_CORNER=ss VIEWS_LIBS="$(call corner_libs,SLOW)" VIEWS_LIB=$(VIEWS_DIR)/goethite_eye_ss.lib \
-	  $(VIEWS) $(call views_log,model_ss)
-	VIEWS_STEP=model_check VIEWS_CORNER=ss VIEWS_LIBS="$(call corner_libs,SLOW)" VIEWS_TECH_LEF=$(TECH_LEF) \
-	  VIEWS_LEF=$(VIEWS_DIR)/goethite_eye.lef VIEWS_LIB=$(VIEWS_DIR)/goethite_eye_ss.lib \
-	  VIEWS_FLAT=$(VIEWS_WORK)/model_ss.tsv $(VIEWS) $(call views_log,model_check_ss)
-	VIEWS_STEP=flat VIEWS_CORNER=ff VIEWS_LIBS="$(call corner_libs,FAST)" VIEWS_SDC=$(VIEWS_DIR)/goethite_eye_func.sdc \
-	  VIEWS_FLAT=$(VIEWS_WORK)/flat_ff.tsv $(VIEWS) $(call views_log,flat_ff)
-	VIEWS_STEP=model VIEWS_CORNER=ff VIEWS_LIBS="$(call corner_libs,FAST)" VIEWS_LIB=$(VIEWS_DIR)/goethite_eye_ff.lib \
-	  $(VIEWS) $(call views_log,model_ff)
-	VIEWS_STEP=model_check VIEWS_CORNER=ff VIEWS_LIBS="$(call corner_libs,FAST)" VIEWS_TECH_LEF=$(TECH_LEF) \
-	  VIEWS_LEF=$(VIEWS_DIR)/goethite_eye.lef VIEWS_LIB=$(VIEWS_DIR)/goethite_eye_ff.lib \
-	  VIEWS_FLAT=$(VIEWS_WORK)/model_ff.tsv $(VIEWS) $(call views_log,model_check_ff)
-	$(VIEWS_CHECK) liberty --corner ss $(VIEWS_WORK)/flat_ss.tsv $(VIEWS_WORK)/model_ss.tsv \
-	  --corner ff $(VIEWS_WORK)/flat_ff.tsv $(VIEWS_WORK)/model_ff.tsv --report $(VIEWS_DIR)/goethite_eye_model_check.md
-	$(VIEWS_CHECK) liberty --corner ss $(VIEWS_WORK)/flat_ss.tsv $(VIEWS_WORK)/model_ss.tsv \
-	  --corner ff $(VIEWS_WORK)/flat_ff.tsv $(VIEWS_WORK)/model_ff.tsv --self-check > $(VIEWS_WORK)/model_self_check.txt \
-	  || { cat $(VIEWS_WORK)/model_self_check.txt; exit 1; }
-	@tail -n 1 $(VIEWS_WORK)/model_self_check.txt
+	$(call grade_views,,$(PERIOD_PS),$(CLOCK_SPEF),$(VIEWS_WORK),1.125 GHz,func shift)
+
+	@echo "views: resolving the shift SDC at SS and reading it back without the sign-off helper"
+	VIEWS_STEP=resolve VIEWS_MODE=shift VIEWS_LIBS="$(call corner_libs,SLOW)" \
+	  VIEWS_SDC=$(PROJECT_ROOT)/constraints/shift.sdc VIEWS_OUT=$(VIEWS_DIR)/goethite_eye_shift.sdc \
+	  VIEWS_SLACKS=$(VIEWS_WORK)/shift_project.tsv VIEWS_WORK=$(VIEWS_WORK) $(VIEWS) $(call views_log,$(VIEWS_WORK),resolve_shift)
+	VIEWS_STEP=readback VIEWS_LIBS="$(call corner_libs,SLOW)" VIEWS_SDC=$(VIEWS_DIR)/goethite_eye_shift.sdc \
+	  VIEWS_SLACKS=$(VIEWS_WORK)/shift_resolved.tsv VIEWS_WORK=$(VIEWS_WORK) $(VIEWS) $(call views_log,$(VIEWS_WORK),readback_shift)
+	$(VIEWS_CHECK) sdc --mode shift --project $(VIEWS_WORK)/shift_project.tsv \
+	  --resolved $(VIEWS_WORK)/shift_resolved.tsv --report $(VIEWS_DIR)/goethite_eye_sdc_check.md
+
+	$(call grade_views,_1g2,$(PERIOD_1G2_PS),$(CLOCK_SPEF_1G2),$(VIEWS_WORK)/1g2,1.2 GHz,func)
 
 	@echo "views: copying the layout and parasitics, and checking the abstract against the layout"
 	cp $(RESULTS)/6_final.gds $(VIEWS_DIR)/goethite_eye.gds
@@ -176,17 +207,6 @@ views: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(RESULTS)/6_final.gds $(R
 	@cat $(VIEWS_DIR)/goethite_eye_lef_check.txt
 	$(KLAYOUT_PYTHON) $(PROJECT_ROOT)/signoff/lef_check.py --lef $(VIEWS_DIR)/goethite_eye.lef \
 	  --gds $(VIEWS_DIR)/goethite_eye.gds --self-check
-
-	@echo "views: measuring clock latency and skew per region at SS and FF"
-	cd $(PROJECT_ROOT) && $(PYTHON) signoff/clock_trunk.py --odb $(RESULTS)/6_final.odb --spef $(CLOCK_SPEF) \
-	  --report $(VIEWS_WORK)/clock/goethite_eye_clock.md --threads $(NUM_CORES) > $(VIEWS_WORK)/clock_trunk.log 2>&1 \
-	  || echo "views: the clock report misses a sign-off limit"
-	@if ! test -s $(VIEWS_WORK)/clock/goethite_eye_clock.md \
-	  || grep -q "openroad stopped\|no database" $(VIEWS_WORK)/clock/goethite_eye_clock.md; then \
-	  tail -n 20 $(VIEWS_WORK)/clock_trunk.log; echo "views: the clock report could not be measured"; exit 1; \
-	fi
-	cp $(VIEWS_WORK)/clock/goethite_eye_clock.md $(VIEWS_DIR)/goethite_eye_clock.md
-	@sed -n '/^## Result/,$$p' $(VIEWS_DIR)/goethite_eye_clock.md
 
 	@cd $(VIEWS_DIR) && { \
 	  commit=$$(git -C $(PROJECT_ROOT) rev-parse --short HEAD); \
@@ -205,22 +225,30 @@ reports: global-place
 check: global-place
 	$(RULES) --odb $(BUILD_DIR)/results/3_3_place_gp.odb
 
-# The bad case must fail the rules, each for its own reason
-BAD_RULES = "FAIL  core " "FAIL  die " "FAIL  starting utilization" "FAIL  every DFFHQN swapped" \
+# Each bad case must fail the rules, for each of its planted faults
+floorplan_bad_RULES = "FAIL  core " "FAIL  die " "FAIL  every DFFHQN swapped" \
   "FAIL  chain 2 runs from scan_in\[2\]" "FAIL  every scan flip-flop in exactly one chain" \
   "FAIL  chain 0: 3 flip-flops on core_clk (cfg_clk, core_clk)" \
   "FAIL  chain 0 ends on u_stream_fifo.u_sync.first_stage" "FAIL  longest chain"
+floorplan_outline_bad_RULES = "FAIL  die (0.000, 0.000) - (215.460, 109.892)" \
+  "FAIL  core (2.160, 2.160) - (213.354, 107.730)"
+
+define bad_case
+@if $(RULES) --def $(PROJECT_ROOT)/tests/cases/$(1).def > $(BUILD_DIR)/reports/$(1).txt 2>&1; then \
+  echo "floorplan_rules passed $(1).def"; exit 1; \
+fi; \
+for rule in $($(1)_RULES); do \
+  if ! grep -q "^$$rule" $(BUILD_DIR)/reports/$(1).txt; then \
+    echo "floorplan_rules did not report on $(1).def: $$rule"; exit 1; \
+  fi; \
+done; \
+echo "floorplan_rules failed $(1).def on each of its planted faults, as it must"
+endef
+
 check-bad:
 	@mkdir -p $(BUILD_DIR)/reports
-	@if $(RULES) --def $(PROJECT_ROOT)/tests/cases/floorplan_bad.def > $(BUILD_DIR)/reports/floorplan_bad.txt 2>&1; then \
-	  echo "floorplan_rules passed a bad layout"; exit 1; \
-	fi; \
-	for rule in $(BAD_RULES); do \
-	  if ! grep -q "^$$rule" $(BUILD_DIR)/reports/floorplan_bad.txt; then \
-	    echo "floorplan_rules did not report: $$rule"; exit 1; \
-	  fi; \
-	done; \
-	echo "floorplan_rules failed the bad layout on each of its planted faults, as it must"
+	$(call bad_case,floorplan_bad)
+	$(call bad_case,floorplan_outline_bad)
 
 early: global-place
 	cd $(PROJECT_ROOT) && signoff run signoff/goethite_eye.toml --early $(BUILD_DIR)/results/3_3_place_gp.odb

@@ -4,6 +4,7 @@ import argparse
 import hashlib
 import os
 import pathlib
+import re
 import sys
 import time
 
@@ -47,7 +48,13 @@ def main():
     keep = True
 
     # A core period given on the command line or in the environment changes synthesis onward
-    digest = "CORE_PERIOD_PS=" + os.environ.get("CORE_PERIOD_PS", "")
+    # The flow settings' default counts as unset, so that naming it rebuilds nothing.
+    default = re.search(r"^export CORE_PERIOD_PS \?= *(\S+)", (root / "flow/config.mk").read_text(), re.M)
+    if not default:
+        print("stamp: no CORE_PERIOD_PS default in flow/config.mk")
+        return 1
+    period = os.environ.get("CORE_PERIOD_PS", default.group(1))
+    digest = "" if period == default.group(1) else "CORE_PERIOD_PS=" + period
     for name, prefix, patterns in STAGES:
         digest = stage_digest(root, patterns, digest)
         stamp = stamps / f"{name}.sha"

@@ -151,12 +151,23 @@ if {$step eq "resolve"} {
   set ::clock_tree_built 1
   read_sdc $::env(VIEWS_SDC)
   read_spef $::env(VIEWS_SPEF)
+
+  # Check the grade's core period
+  set title "Goethite-EYE $::env(VIEWS_MODE) mode"
+  if {[llength [get_clocks -quiet core_clk]]} {
+    set period [get_property [get_clocks core_clk] period]
+    if {![info exists ::env(CORE_PERIOD_PS)] || abs($period - $::env(CORE_PERIOD_PS)) > 0.5} {
+      error "views: core_clk has a period of $period ps, not the grade's CORE_PERIOD_PS"
+    }
+    append title ", core_clk at [format %g $period] ps"
+  }
+
   write_sdc -no_timestamp -digits 6 $::env(VIEWS_OUT).part
   set in [open $::env(VIEWS_OUT).part]
   set text [read $in]
   close $in
   set out [open $::env(VIEWS_OUT) w]
-  puts $out "# Goethite-EYE $::env(VIEWS_MODE) mode, resolved at [string toupper $corner] on the routed database"
+  puts $out "# $title, resolved at [string toupper $corner] on the routed database"
   puts -nonewline $out $text
   close $out
   file delete $::env(VIEWS_OUT).part
@@ -270,7 +281,7 @@ if {$step eq "model"} {
     set arrival [get_property [sta::find_pin $name] arrival_max_rise]
     if {$arrival != 0} { error "views: $name arrives at $arrival ps, so its driving cell is still set" }
   }
-  write_timing_model -library_name goethite_eye_$corner -cell_name goethite_eye $::env(VIEWS_LIB)
+  write_timing_model -library_name $::env(VIEWS_LIBRARY) -cell_name goethite_eye $::env(VIEWS_LIB)
   exit
 }
 

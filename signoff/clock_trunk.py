@@ -62,6 +62,7 @@ def measure(args, corner, mode):
             "CLOCK_TRUNK_RC": os.path.join(args.flow_home, "platforms", "asap7", "setRC.tcl"),
             "CLOCK_TRUNK_CLOCK_LAYER": args.clock_layer,
             "CLOCK_TRUNK_OUT": out,
+            "CORE_PERIOD_PS": f"{args.core_period_ps:g}",
         })
         command = ["openroad", "-no_splash", "-no_init", "-exit", "-threads", str(args.threads),
                    os.path.join(ROOT, "signoff", "clock_trunk.tcl")]
@@ -97,7 +98,7 @@ def summary(values):
     return min(values), statistics.fmean(values), max(values)
 
 
-def analyse(records, corner, mode, report):
+def analyse(args, records, corner, mode, report):
     clocks = MODE_CLOCKS[mode]
     sinks = []
     unmeasured = []
@@ -105,6 +106,7 @@ def analyse(records, corner, mode, report):
     drivers = {}
     enables = []
     slack = None
+    period = None
     for record in records:
         kind = record[0]
         if kind == "sink":
@@ -124,8 +126,14 @@ def analyse(records, corner, mode, report):
             enables.append((record[1], record[2], record[3]))
         elif kind == "slack":
             slack = (float(record[1]), float(record[2]))
+        elif kind == "period":
+            period = float(record[1])
 
     label = f"{corner} {mode}"
+    if mode == "func" and period is None:
+        fail(f"{label}: the SDC gave core_clk no period")
+    elif mode == "func" and abs(period - args.core_period_ps) > 0.5:
+        fail(f"{label}: the SDC set core_clk to {period:g} ps, not {args.core_period_ps:g} ps")
     if unmeasured:
         fail(f"{label}: {len(unmeasured)} clock pins have no arrival, such as {unmeasured[0]}")
     reached = {sink["name"] for sink in sinks if sink["kind"] == "macro"}
@@ -258,8 +266,10 @@ def trunk_layers(args, report):
 def main():
     parser = argparse.ArgumentParser(
         description="Per-region clock latency and skew",
-        epilog="The stock tree must fail: clock_trunk.py --odb build/int/flow/results/4_cts.odb --must-fail")
+        epilog="The stock tree must fail: clock_trunk.py --odb build/int/flow/results/4_cts.odb --core-period-ps 889 --must-fail")
     parser.add_argument("--odb", required=True)
+    parser.add_argument("--core-period-ps", type=float, required=True,
+                        help="core_clk period for the functional SDC, as CORE_PERIOD_PS (889, or 833 for the 1.2 GHz grade)")
     parser.add_argument("--spef", default="", help="routed parasitics, with CORNER for the corner's name (SS, FF)")
     parser.add_argument("--clock-layer", default="M5", help="layer for estimated clock wires, empty for the platform's")
     parser.add_argument("--report", default=os.path.join(ROOT, "build", "clock_trunk", "report.md"))
@@ -275,6 +285,9 @@ def main():
     if not os.path.exists(args.odb):
         fail(f"no database at {args.odb}")
         return 0 if args.must_fail else 1
+    if not args.core_period_ps > 0:
+        fail(f"core period {args.core_period_ps:g} ps is not a positive time")
+        return 0 if args.must_fail else 1
 
     parasitics = "routed parasitics" if args.spef else (
         f"placement estimates, clock wires as {args.clock_layer}" if args.clock_layer else "placement estimates")
@@ -284,14 +297,16 @@ def main():
               f"midway between the early and late derates, from {parasitics}. One corner is loaded at a time. "
               f"The limits are {INSERTION_LIMIT:.0f} ps of core_clk insertion, {SKEW_LIMIT:.0f} ps of skew over all regions "
               f"and the control branch, a memory lead of {MACRO_LEAD_LIMIT:.0f} ps at the slow corner, and "
-              f"{CFG_OFFSET_LIMIT:.0f} ps between the cfg_clk and core_clk means.", ""]
+              f"{CFG_OFFSET_LIMIT:.0f} ps between the cfg_clk and core_clk means. The functional mode runs "
+              f"core_clk at {args.core_period_ps:g} ps and cfg_clk at {2 * args.core_period_ps:g} ps, and its regional "
+              f"gate enables must meet setup and hold there.", ""]
     for corner in args.corners.split():
         for mode in args.modes.split():
             print(f"measuring {corner} {mode}", flush=True)
             records = measure(args, corner, mode)
             if records is None:
                 continue
-            analyse(records, corner, mode, report)
+            analyse(args, records, corner, mode, report)
     if args.placed:
         report.append("The trunk layers are not judged on an unrouted database.\n")
     else:

@@ -153,6 +153,11 @@ foreach name $gate_pins {
   record $out enable [get_full_name $enable] $setup $hold
 }
 
+# Record the core period as read
+if {$::env(CLOCK_TRUNK_MODE) eq "func"} {
+  record $out period [get_property [get_clocks core_clk] period]
+}
+
 # Time every path
 record $out slack [sta::worst_slack -max] [sta::worst_slack -min]
 close $out

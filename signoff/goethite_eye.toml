@@ -1,5 +1,10 @@
 # Goethite-EYE sign-off configuration
-include = "signoff/goethite_eye.limits.toml"
+# Speed grade, "" for the specification's 1.125 GHz or -1g2 for 1.2 GHz
+# The first clock entry that matches binds, and limits files are read ahead of any other
+# include. The grade's file is therefore a limits file, listed first, or its tighter periods
+# would never be reached.
+include = ["signoff/grade$grade.limits.toml", "signoff/goethite_eye.limits.toml"]
+name = "goethite_eye$grade"
 design = "design.json"
 patience = 4
 
@@ -7,9 +12,12 @@ patience = 4
 related_clocks = [["core_clk", "cfg_clk"]]
 
 # Trial runs on earlier stages: -D stage=4_cts -D flow=build/int/flow
+# The 1.2 GHz grade: -D grade=-1g2 -D core_period_ps=833
 [vars]
 flow = "build/flow"
 stage = "6_final"
+grade = ""
+core_period_ps = "889"
 
 [files]
 synth = "$flow/results/1_2_yosys.v"
@@ -24,9 +32,11 @@ model = ["tb/macros/fakeregfile_128x64.sv"]
 name = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.sv"]
 
+# The functional SDC takes the core period from the environment, so each grade times its own.
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "$core_period_ps" }
 
 [[mode]]
 name = "shift"

@@ -55,6 +55,7 @@ POWER_SCRIPT = """set_thread_count 1
 read_db {odb}
 {liberty}
 read_sdc {sdc}
+puts "idle_power: core_clk period [get_property [get_clocks core_clk] period]"
 {parasitics}
 read_vcd -scope {scope} {vcd}
 puts "idle_power: activity"
@@ -194,11 +195,11 @@ def simulate(args, netlist, design):
     vcd = os.path.join(args.out, "workload.vcd")
     if os.path.exists(vcd):
         os.remove(vcd)
-    period_ns = design["clocks"][0]["period_ns"]
-    command = [os.path.join(mdir, "power_bench"), "+test=workload", f"+period_ns={period_ns}", f"+vcd={vcd}"]
+    period_ns = args.core_period_ps / 1000
+    command = [os.path.join(mdir, "power_bench"), "+test=workload", f"+period_ns={period_ns:.3f}", f"+vcd={vcd}"]
     log = os.path.join(args.out, "workload.log")
     started = time.time()
-    say("running +test=workload on the netlist")
+    say(f"running +test=workload on the netlist, core_clk at {args.core_period_ps} ps")
     code = run(command, log, cwd=ROOT)
     with open(log) as handle:
         lines = handle.read().splitlines()
@@ -321,6 +322,8 @@ def parse_annotation(text):
 
 def main():
     parser = argparse.ArgumentParser(description="Standard-cell power of the idle window over the full-load window")
+    parser.add_argument("--core-period-ps", type=int, required=True,
+                        help="core_clk period of the workload and of the functional SDC (889, or 833 for the 1.2 GHz grade)")
     parser.add_argument("--flow", default=os.path.join(ROOT, "build/flow"))
     parser.add_argument("--odb", help="design database, default: <flow>/results/6_final.odb")
     parser.add_argument("--netlist", help="netlist to simulate, default: <flow>/results/6_final.v for the final "
@@ -343,6 +346,13 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     with open(os.path.join(ROOT, "design.json")) as handle:
         design = json.load(handle)
+
+    # Check the period
+    # The bench counts the period in whole ps and would hang on a clock of zero length, so a
+    # period that it cannot run is refused before anything is built.
+    if args.core_period_ps <= 0:
+        fail(f"core period {args.core_period_ps} ps is not a positive time")
+    say(f"core_clk at {args.core_period_ps} ps, cfg_clk at {2 * args.core_period_ps} ps")
 
     # Find the design, netlist and parasitics
     final = not args.odb
@@ -386,6 +396,10 @@ def main():
     if args.reuse_activity and os.path.exists(windows_path):
         with open(windows_path) as handle:
             figures = json.load(handle)
+        kept = figures.get("core_period_ps")
+        if kept != args.core_period_ps:
+            fail(f"the kept activity was simulated with core_clk at {kept} ps, not {args.core_period_ps} ps"
+                 if kept else "the kept activity records no core period")
         window_files = {name: os.path.join(args.out, f"{name}.vcd") for name in WINDOWS}
         say("reusing the window activity of the last run")
     else:
@@ -409,7 +423,7 @@ def main():
         say(f"cut in {time.time() - split_started:.0f} s")
         os.remove(vcd)
         with open(windows_path, "w") as handle:
-            json.dump(figures, handle)
+            json.dump(dict(figures, core_period_ps=args.core_period_ps), handle)
     for path in window_files.values():
         if not os.path.exists(path):
             fail(f"window activity {path} is missing")
@@ -438,7 +452,8 @@ def main():
                                              parasitics=parasitics, scope=SCOPE, vcd=vcd))
         log = open(os.path.join(args.out, f"power_{name}.log"), "w")
         processes[name] = (subprocess.Popen(["openroad", "-no_init", "-no_splash", "-exit", script],
-                                            stdout=log, stderr=subprocess.STDOUT), log)
+                                            stdout=log, stderr=subprocess.STDOUT,
+                                            env=dict(os.environ, CORE_PERIOD_PS=str(args.core_period_ps))), log)
     say("reporting power of both windows at SS, 0.63 V, 100 C")
     results = {}
     for name, (process, log) in processes.items():
@@ -448,6 +463,10 @@ def main():
             text = handle.read()
         if code or "idle_power: report done" not in text:
             fail(f"openroad did not report the {name} window, see {log.name}")
+        found = re.search(r"^idle_power: core_clk period (\S+)", text, re.M)
+        if not found or abs(float(found.group(1)) - args.core_period_ps) > 0.5:
+            fail(f"the SDC read for the {name} window set core_clk to "
+                 f"{found.group(1) if found else 'nothing'}, not {args.core_period_ps} ps")
         groups = parse_power(text)
         if "Total" not in groups:
             fail(f"no power table in {log.name}")
@@ -482,7 +501,7 @@ def main():
     say(f"{time.time() - started:.0f} s, parasitics {parasitics_note}")
     verdict = "PASS" if ratio <= args.limit else "FAIL"
     say(f"{verdict} idle_power_pct {ratio:.2f} (idle {1000.0 * idle:.4f} mW, full {1000.0 * full:.4f} mW, "
-        f"limit {args.limit:g})")
+        f"limit {args.limit:g}, core_clk at {args.core_period_ps} ps)")
     sys.exit(0 if verdict == "PASS" else 1)
 
 

@@ -41,11 +41,12 @@ derated column applies the SDC's global derates to both. Judged figures must agr
 """
 
 
-def append(path, title, text):
+def append(path, title, text, grade=None):
     fresh = not os.path.exists(path)
     with open(path, "a") as handle:
         if fresh:
-            handle.write(title + "\n")
+            first, rest = title.split("\n", 1)
+            handle.write((f"{first}, {grade}\n{rest}" if grade else title) + "\n")
         handle.write(text + "\n")
 
 
@@ -151,7 +152,7 @@ def check_sdc(args):
     text = "\n".join(report)
     print(text)
     if args.report:
-        append(args.report, SDC_TITLE, text)
+        append(args.report, SDC_TITLE, text, args.grade)
     if args.must_fail:
         print("the SDC check failed the planted SDC, as it must" if failures else "the SDC check passed a planted SDC")
         return 0 if failures else 1
@@ -253,7 +254,7 @@ def check_liberty(args):
               else "the model check passed the crossed corners")
         return 0 if failures else 1
     if args.report:
-        append(args.report, MODEL_TITLE, text)
+        append(args.report, MODEL_TITLE, text, args.grade)
     return 1 if failures else 0
 
 
@@ -265,10 +266,12 @@ def main():
     sdc.add_argument("--project", required=True)
     sdc.add_argument("--resolved", required=True)
     sdc.add_argument("--report", help="markdown file to append the table to")
+    sdc.add_argument("--grade", help="speed grade for the report's title, such as '1.2 GHz grade, core_clk at 833 ps'")
     sdc.add_argument("--must-fail", action="store_true", help="exit 0 only when the two disagree")
     liberty = commands.add_parser("liberty", help="each corner's model against flat timing at the same pins")
     liberty.add_argument("--corner", nargs=3, action="append", required=True, metavar=("NAME", "FLAT", "MODEL"))
     liberty.add_argument("--report", help="markdown file to append the table to")
+    liberty.add_argument("--grade", help="speed grade for the report's title")
     liberty.add_argument("--self-check", action="store_true",
                          help="compare each corner's flat timing with another corner's model, which must fail")
     args = parser.parse_args()

@@ -1,0 +1,12 @@
+# Goethite-EYE 1.2 GHz grade
+
+# Functional clocks, tighter than the specification's
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.833
+
+[[timing.clock]]
+name = "cfg_clk"
+modes = ["func"]
+period_ns = 1.666
