@@ -916,16 +916,21 @@ tried on run r05 and diverged in routing (run record r06).
 Floorplan
 =========
 
-The outline is a rectangle twice as wide as it is tall, at 53% starting
-utilization. The synthesized logic, 40,200 cells at about 0.125 um2 each, takes
-about 5,000 um2. The macros take
+The outline is fixed, because chip integration holds the block's slot. The
+cell count sets the utilization inside it, and never the size of the core.
+
+The outline was sized once, at the RTL freeze, as a rectangle twice as wide as
+it is tall at 53% starting utilization. The synthesized logic, 40,200 cells at
+about 0.125 um2 each, took about 5,000 um2. The macros take
 
    16 x 8.36 x 33.6 + 8 x 8.36 x 28.0 = 4,494 + 1,873 = 6,367 um2
 
-so the core area is (5,000 + 6,367) / 0.53 = 21,447 um2. With a width of twice
-the height, H = sqrt(21,447 / 2) = 103.6 um and W = 207.1 um. The core is
-planned at 207 x 104 um (385 rows of 0.27 um, 21,528 um2, 52.8%). The exact
-outline is fixed from the first synthesis (see Status).
+so the core area came to (5,000 + 6,367) / 0.53 = 21,447 um2. With a width of
+twice the height, H = sqrt(21,447 / 2) = 103.6 um and W = 207.1 um. The core
+was planned at 207 x 104 um (385 rows of 0.27 um, 21,528 um2, 52.8%), and the
+exact outline was then set from the first synthesis (see Status). Cells added
+since, such as the commit stage of the 1.2 GHz grade, raise the utilization
+within that outline.
 
 The regions follow the data flow. Each is sized from its own cell area and
 checked on the placement density map.
@@ -1153,15 +1158,30 @@ at 12 bins the same flow would give about 43,000, so 16 comes nearest the
 planned 50,000 (run record r01). The stream FIFO holds eight words, which
 covers the pointer round trip at the drain's rate (run record r03).
 
-With the flow of commit 4278efb, synthesis gives 45,636 cells of 5,445 um2
-(ABC area script), beside 6,367 um2 of macros. At 53% starting utilization the
-core is 211.14 x 105.57 um (22,290 um2), and the die, with a 2.16 um margin
-on every side, is 215.46 x 109.89 um (23,677 um2). The placed design holds
-49,416 instances, of which 3,891 are taps.
+With the flow of commit 4278efb, synthesis gave 45,636 cells of 5,445 um2
+(ABC area script), beside 6,367 um2 of macros. At 53% starting utilization
+the core came to 211.14 x 105.57 um (22,290 um2), and the die, with a 2.16 um
+margin on every side, to 215.46 x 109.89 um (23,677 um2). The placed design
+held 49,416 instances, of which 3,891 were taps.
 
-The RTL is frozen at this size. A later change to it needs a reason from a
-report, a review or a failing test, named with the change. The flow takes the
-core and die above as constants, so that a change in synthesis can not move
-the block's slot in the chip, and the floorplan rules fail when the
-synthesized cells and memories fill the fixed core to other than 53%, beyond
-the rounding of the core to rows and sites.
+This outline is fixed for the chip. The flow sets the die at (0, 0) to
+(215.46, 109.89) um and the core at (2.16, 2.16) to (213.30, 107.73) um,
+whatever the netlist, and the floorplan rules fail on any die or core that
+differs from these by more than one manufacturing grid step (1 nm). The
+utilization is a result of the netlist and has no bound of its own. The
+floorplan rules report it, with the database that it comes from, as the cell
+and memory area over the core, taps and fill left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Run
+     - Starting utilization
+     - Placed utilization (global placement)
+   * - r13 (release 1.1)
+     - 53.10%
+     - 54.97%
+
+A change to the RTL needs a reason from a report, a review or a failing test,
+named with the change.

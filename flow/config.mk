@@ -22,10 +22,14 @@ MACRO_LIBS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
 export ADDITIONAL_LIBS = $(MACRO_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
+# Core clock period in ps, read by constraints/func.sdc as well
+# The layout is built for the 1.2 GHz grade (833 ps) and signed off at both 889 and 833 ps.
+export CORE_PERIOD_PS ?= 833
+
 # Synthesis
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
-export ABC_CLOCK_PERIOD_IN_PS = 889
+export ABC_CLOCK_PERIOD_IN_PS = $(CORE_PERIOD_PS)
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
@@ -39,8 +43,8 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 
 # Floorplan
-export FLOORPLAN_UTILIZATION = 53
-export FLOORPLAN_ASPECT = 2.0
+# The die and core are fixed in outline.tcl, not sized from a utilization, so cells added to the
+# netlist raise the utilization and leave the block's slot in the chip where it is.
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl

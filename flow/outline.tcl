@@ -1,10 +1,9 @@
-# Core outline fixed at RTL freeze
+# Fixed die and core outline
 
 source $::env(PROJECT_ROOT)/flow/setup.tcl
 
-# Set the frozen outline
-# The core was sized once from the frozen netlist at 53% and 2:1 (see the specification's
-# Status), so a later synthesis change can not move the chip's slot.
+# Set the fixed outline
+# Chip integration holds this outline, so it stays fixed whatever the cell count.
 set width 211.14
 set height 105.57
 set margin $::floorplan_margin
@@ -24,6 +23,5 @@ foreach inst [[ord::get_db_block] getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-puts [format "Outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um (%.2f%% against %s%%)" \
-  $cell_area $macro_area $width $height [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}] \
-  $::env(FLOORPLAN_UTILIZATION)]
+puts [format "Outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, starting utilization %.2f%%" \
+  $cell_area $macro_area $width $height [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]]

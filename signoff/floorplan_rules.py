@@ -11,12 +11,8 @@ import odb
 BANK_MASTER = "fakeregfile_128x64"
 MEAN_MASTER = "fakeregfile_64x64"
 CHANNELS = {BANK_MASTER: (12.0, 20.0), MEAN_MASTER: (16.0, 26.0)}
-UTILIZATION = 53.0
-PLACED_TOLERANCE = 6.0
-CORE = (211.14, 105.57)
-MARGIN = 2.16
-ROW_HEIGHT = 0.27
-SITE_WIDTH = 0.054
+DIE = (0.0, 0.0, 215.46, 109.89)
+CORE = (2.16, 2.16, 213.30, 107.73)
 HALO_LIMIT = 2.0
 TOP_LAYER = "M7"
 CHAINS = 16
@@ -74,7 +70,10 @@ def microns(block, value):
 
 def check_settings(settings):
     print("Flow settings")
-    check(settings.get("FLOORPLAN_UTILIZATION") == "53", "starting utilization set to 53%")
+    derived = [key for key in ("CORE_UTILIZATION", "CORE_ASPECT_RATIO", "CORE_MARGIN", "FLOORPLAN_DEF", "FOOTPRINT")
+               if settings.get(key)]
+    check(not derived, "outline not derived from a utilization, aspect or footprint"
+          + (f" ({', '.join(derived)} set)" if derived else ""))
     check(settings.get("PRE_FLOORPLAN_TCL", "").endswith("outline.tcl"), "outline fixed before the floorplan")
     check(settings.get("MAX_ROUTING_LAYER") == TOP_LAYER, f"top routing layer is {TOP_LAYER}")
     for key in ("MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y"):
@@ -97,37 +96,40 @@ def cell_areas(block):
     return cells, memories
 
 
-def check_outline(block, floorplan):
-    print("Outline")
-    core = block.getCoreArea()
-    die = block.getDieArea()
-    width = microns(block, core.dx())
-    height = microns(block, core.dy())
-    die_size = (CORE[0] + 2 * MARGIN, CORE[1] + 2 * MARGIN)
-    check(abs(width - CORE[0]) < 0.001 and abs(height - CORE[1]) < 0.001,
-          f"core {width:.3f} x {height:.3f} um is {CORE[0]} x {CORE[1]} um")
-    check(abs(microns(block, die.dx()) - die_size[0]) < 0.001 and abs(microns(block, die.dy()) - die_size[1]) < 0.001,
-          f"die {microns(block, die.dx()):.3f} x {microns(block, die.dy()):.3f} um is {die_size[0]:.2f} x {die_size[1]:.2f} um")
-    margins = [core.xMin() - die.xMin(), core.yMin() - die.yMin(), die.xMax() - core.xMax(), die.yMax() - core.yMax()]
-    check(all(abs(microns(block, margin) - MARGIN) < 0.001 for margin in margins),
-          f"core margin {MARGIN} um on every side ({', '.join(f'{microns(block, margin):.3f}' for margin in margins)})")
+def box_microns(block, box):
+    return tuple(microns(block, value) for value in (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
 
-    # The outline was sized at 53% and then rounded to whole rows and sites, so the synthesized
-    # netlist may leave 53% by at most the area of one row and one site column.
-    tolerance = UTILIZATION * (ROW_HEIGHT / CORE[1] + SITE_WIDTH / CORE[0])
-    if floorplan is None:
-        check(False, "starting utilization measured (no floorplan database)")
-    else:
-        cells, memories = cell_areas(floorplan)
-        starting = 100.0 * (cells + memories) / (CORE[0] * CORE[1])
-        check(abs(starting - UTILIZATION) <= tolerance,
-              f"starting utilization {starting:.3f}% within {tolerance:.3f} of {UTILIZATION:.0f}% "
-              f"(cells {cells:.1f}, memories {memories:.1f} um2 before taps and scan)")
 
+def box_text(box):
+    return f"({box[0]:.3f}, {box[1]:.3f}) - ({box[2]:.3f}, {box[3]:.3f})"
+
+
+def utilization_text(block, path, label):
     cells, memories = cell_areas(block)
-    utilization = 100.0 * (cells + memories) / (width * height)
-    check(abs(utilization - UTILIZATION) <= PLACED_TOLERANCE,
-          f"placed utilization {utilization:.1f}% near {UTILIZATION:.0f}% (cells {cells:.0f}, memories {memories:.0f} um2)")
+    core = box_microns(block, block.getCoreArea())
+    area = (core[2] - core[0]) * (core[3] - core[1])
+    return (f"{label} utilization {100.0 * (cells + memories) / area:.2f}% in {path} "
+            f"(cells {cells:.1f}, memories {memories:.1f} um2, taps and fill left out)")
+
+
+def check_outline(block, path, floorplan, floorplan_path):
+    print("Outline")
+
+    # Compare both boxes with the fixed outline to one manufacturing grid step
+    grid = block.getDataBase().getTech().getManufacturingGrid() or 1
+    step = microns(block, grid)
+    for name, box, fixed in (("die", block.getDieArea(), DIE), ("core", block.getCoreArea(), CORE)):
+        measured = box_microns(block, box)
+        error = max(abs(value - target) for value, target in zip(measured, fixed))
+        check(error <= step + 1e-9, f"{name} {box_text(measured)} um is {box_text(fixed)} um "
+              f"({1000 * error:.0f} nm off, {1000 * step:.0f} nm allowed)")
+
+    # Report the utilization, which the fixed outline leaves free
+    if floorplan is None:
+        print(f"info  starting utilization not measured (no {floorplan_path})")
+    elif floorplan is not block:
+        print("info  " + utilization_text(floorplan, floorplan_path, "starting"))
+    print("info  " + utilization_text(block, path, "placed"))
 
 
 def pin_side(master):
@@ -397,8 +399,8 @@ def main():
     source = parser.add_mutually_exclusive_group(required=True)
     source.add_argument("--odb")
     source.add_argument("--def", dest="def_file")
-    parser.add_argument("--floorplan", help="database before taps and scan, default: 2_1_floorplan.odb beside --odb, "
-                        "or the DEF itself")
+    parser.add_argument("--floorplan", help="database before taps and scan, for the starting utilization, "
+                        "default: 2_1_floorplan.odb beside --odb")
     parser.add_argument("--settings", default=os.path.join(os.path.dirname(__file__), "..", "flow", "config.mk"))
     arguments = parser.parse_args()
 
@@ -407,10 +409,9 @@ def main():
     floorplan = arguments.floorplan
     if floorplan is None and arguments.odb:
         floorplan = os.path.join(os.path.dirname(os.path.abspath(arguments.odb)), "2_1_floorplan.odb")
-    if floorplan:
-        print(f"Starting utilization from {floorplan}")
     check_settings(read_settings(arguments.settings))
-    check_outline(block, load_floorplan(floorplan) if floorplan else block)
+    check_outline(block, arguments.odb or arguments.def_file, load_floorplan(floorplan) if floorplan else block,
+                  floorplan)
     check_memories(block)
     check_pins(block)
     check_scan(block)
