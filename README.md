@@ -24,7 +24,7 @@ power and IR drop rest on the macros' typical-only views and are estimates.
 |---|---|---|---|
 | Throughput | 1 UI per cycle | 1.0 (`bench_ui_per_cycle`) | bench, test=workload |
 | Size | about 50,000 placed instances, 24 macros | 50,645 placed cells, 24 macros | `signoff` |
-| Outline | fixed at freeze, 53% starting utilization | core 211.14 x 105.57 um, die 215.46 x 109.89 um, 52.99% | `floorplan_rules` |
+| Outline | die 215.46 x 109.89 um and core 211.14 x 105.57 um, exactly | as fixed, 54.97% placed (r13) | `floorplan_rules` |
 | Setup at SS | 889 ps, 27 ps uncertainty, 5% OCV | +22.9 ps (func), ending at a bank memory (estimate) | `signoff` |
 | Hold at FF and SS | 8 ps uncertainty | func +5.9 ps (FF), +34.4 ps (SS); shift +5.9 ps (FF), +32.2 ps (SS) | `signoff` |
 | core_clk insertion | at most 350 ps | 276.0 to 339.1 ps at SS, mean 296.8 | `clock_trunk` |
@@ -42,11 +42,12 @@ power and IR drop rest on the macros' typical-only views and are estimates.
 
 ## Status
 
-The block is signed off at every target. r13, a `make signoff` on a clean checkout of commit 4fb2cda
-(recorded in `runs/signoff.csv`), gave SIGNOFF PASS, and every one of the project's own checks passed, so
-`make signoff` exited 0. `signoff/pending` is empty. r13 repeated the trial build r12 exactly
-(`runs/r12_trunk_drivers.rst`), which moved the clock trunk's branch drivers apart to meet the trunk layer
-rule that r11 missed.
+HEAD is not signed off yet. It holds the 1.2 GHz grade: a commit stage in each bank and the mean unit
+(the specification's Pipeline and Merge rules), a layout built at a core period of 833 ps, and two
+sign-offs of that one database, `make signoff` at 1.125 GHz and `make signoff-1g2` at 1.2 GHz. The trials
+at global routing (`runs/r14_grade_trials.rst`) met 833 ps with +29.7 ps and no overflow, and the release
+run of HEAD has not finished. The figures in the table above are those of release 1.1, which stays signed
+off at commit f792e46 (`git checkout f792e46; make signoff`).
 
 Limitations and open points:
 
@@ -89,9 +90,9 @@ timing tests and the idle clock check. The RTL is unchanged.
 Release 1.0 was the layout of run r11 (commit 4661783). It met every target but the trunk layer rule.
 
 RTL freeze: the RTL is frozen at commit 6ca9823. The core is fixed at 211.14 x 105.57 um and the die at
-215.46 x 109.89 um (23,677 um2), sized once from the frozen netlist at 53% starting utilization; the floorplan
-rules fail if the synthesized cells and memories leave 53% of that core by more than the row and site
-rounding. A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
+215.46 x 109.89 um (23,677 um2), sized once from the frozen netlist at 53% starting utilization and fixed
+since for the chip. The floorplan rules fail on any other die or core and report the utilization as a
+figure. A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
 ## Using it
 
@@ -102,11 +103,25 @@ Yosys, Verilator, Icarus Verilog, SymbiYosys with Yices, KLayout, Python 3.
 |---|---|
 | `make test` | the CI checks: lock, design, bench, mutants and coverage in `signoff`, the unit benches, the mutant survivor proofs, the flow through global placement, `signoff run --early` on the placed database, and the floorplan rules |
 | `make bench` | lock, design, bench, mutants and coverage only |
-| `make formal` | the proofs that mutant survivors 7 and 16 change no port, with their failing cases (SymbiYosys) |
+| `make formal` | the proofs that the lost-reset mutants of the forward selects and commit count bits, and the commit address load, change no port, with their failing cases (SymbiYosys) |
+| `make guard` | the commit stage guard bound into every bench run, then a planted CLEAR that must fail it |
 | `make place` | synthesis, floorplan and placement under `build/` |
 | `make final` | every stage to GDS |
-| `make signoff` | every stage to GDS, then `signoff run` and the project's own checks; `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
-| `make views` | the hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC for both modes) |
+| `make signoff` | every stage to GDS, then `signoff run` at 1.125 GHz (core_clk 889 ps) and the project's own checks at that period; `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
+| `make signoff-1g2` | every stage to GDS, then `signoff run` at 1.2 GHz (core_clk 833 ps, cfg_clk 1666 ps) and the own checks at that period, into `build/signoff/goethite_eye-1g2/`; `SIGNOFF_FLAGS=--record` records its figures under `goethite_eye-1g2` |
+| `make views` | the hand-off views of both grades from the finished database (GDS, LEF, netlist, SPEF and shift SDC once; functional SDC, Liberty at SS and FF and clock report for each grade); needs the parasitics of both sign-offs |
+
+The layout is built once, for 1.2 GHz, and signed off at both speed grades. `make signoff` and
+`make signoff-1g2` judge the same database and differ only in the core period that they give the functional
+SDC. The grade's clock limits (core_clk 0.833 ns, cfg_clk 1.666 ns) are in `signoff/grade-1g2.limits.toml`,
+and every other limit is the specification's. Run both before `make views`, because each grade's clock
+report reads the parasitics of its own sign-off. By hand, the grade's sign-off is
+
+    signoff run signoff/goethite_eye.toml -D grade=-1g2 -D core_period_ps=833 --out build/signoff/goethite_eye-1g2
+
+and the own checks that depend on the period take it as an argument (`--core-period-ps`). The flow reads
+`CORE_PERIOD_PS` from `flow/config.mk` (833). A different value in the environment or on the `make` command
+line rebuilds every stage.
 
 `build/` may be a link to a cache folder. A stage runs again when the content of its inputs changes.
 
