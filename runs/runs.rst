@@ -138,3 +138,30 @@ ideal.
      - 0 router, 0 deck markers
      - 50,645 placed cells by sign-off
      - 6,362
+   * - r14a_grade_trials (release 1.1 RTL at 833 ps)
+     - global routing
+     - -84.1 before repair, +10.1 after (flow, 833 ps)
+     - 0 after repair
+     - +15.0 (flow, FF)
+     - 0
+     - not routed
+     - 54,365
+     - 6,463
+   * - r14b_grade_trials (commit stage at 833 ps)
+     - global routing
+     - +5.6 before repair, +15.5 after (flow, 833 ps)
+     - 0
+     - +15.0 (flow, FF), 7,857 hold buffers after the tree
+     - 0
+     - not routed
+     - 62,385
+     - 7,588
+   * - r14c_grade_trials (commit counter, HB delay cells, 833 ps)
+     - global routing
+     - +3.6 before repair, +29.7 after (flow, 833 ps)
+     - 0
+     - +14.1 (flow, FF), 347 hold buffers after the tree
+     - 0
+     - not routed
+     - 58,105
+     - 7,452

@@ -57,8 +57,12 @@ while IFS= read -r plusargs; do
   guards=$(grep -c "commit_guard: .*: clean over" "$log")
   if [ $status -ne 0 ] || grep -q "commit_guard: .*FAIL" "$log" || [ "$guards" -ne "$expected" ]; then
     failed=$((failed + 1))
-    echo "commit_guard: $plusargs FAILED (exit $status, see $log)"
-    grep -m 4 "commit_guard:" "$log" | sed 's/^/    /'
+    if [ $planted -eq 1 ]; then
+      echo "commit_guard: $plusargs failed on the planted CLEAR"
+    else
+      echo "commit_guard: $plusargs FAILED (exit $status, see $log)"
+      grep -m 4 "commit_guard:" "$log" | sed 's/^/    /'
+    fi
   else
     echo "commit_guard: $plusargs passed"
   fi
