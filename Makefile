@@ -71,7 +71,7 @@ signoff_grade = $(SIGNOFF) $(SIGNOFF_FLAGS) $(2) --out $(BUILD)/signoff/$(1); \
 	for entry in $(3); do \
 	  name=$${entry%%|*}; \
 	  echo "make $@: $$name"; \
-	  if ! sh -c "$${entry#*|}"; then echo "make $@: $$name failed"; failed=1; fi; \
+	  if ! sh -c "$${entry\#*|}"; then echo "make $@: $$name failed"; failed=1; fi; \
 	done; \
 	exit $$failed
 
