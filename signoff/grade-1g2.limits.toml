@@ -10,3 +10,7 @@ period_ns = 0.833
 name = "cfg_clk"
 modes = ["func"]
 period_ns = 1.666
+
+# Workload for power and IR drop, with core_clk at the grade's period
+[power]
+workload = "test=workload +period_ns=0.833"
