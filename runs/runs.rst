@@ -165,3 +165,12 @@ ideal.
      - not routed
      - 58,105
      - 7,452
+   * - r15_clean_checkout
+     - ``make signoff`` from a clean checkout at 833 ps, both grades recorded, SIGNOFF PASS at 889 and 833 ps; ``clock_trunk`` trunk layers missed
+     - +73.9 at 889 ps, +46.6 at 833 ps (sign-off, SS)
+     - 0
+     - +8.9 func FF, +8.9 shift FF
+     - 0
+     - 0 router, 0 deck markers
+     - 54,190 placed cells by sign-off
+     - 7,339

@@ -5,94 +5,98 @@ acquisition ASIC. In every core cycle it takes one unit interval (16 samples of 
 valid) from the resampler, counts each sample into a 64-bin amplitude histogram for its time bin on one of
 eight planes chosen by the previous, current and next bit, and adds the samples into per-pattern sums for the
 mean waveform. The host sets it up over AXI4-Lite, and the planes are drained over a 128-bit AXI4-Stream after
-a stop. It is hardened flat in ASAP7 as one level, `goethite_eye`, at 1.125 GHz (889 ps), with 24 SRAM macros.
+a stop. It is hardened flat in ASAP7 as one level, `goethite_eye`, with 24 SRAM macros. One layout serves two
+speed grades: 1.125 GHz (core_clk 889 ps), the specification's, and 1.2 GHz (833 ps).
 
-![Routed layout](runs/images/r12_routed.png)
+![Routed layout](runs/images/r15_routed.png)
 
-The picture is the routed layout of run r12, which r13 repeated exactly. Cells are coloured by the unit that they serve: bank regions 0 to
-3 orange, yellow, teal and light green from west to east, the mean unit blue, the readout green, the front end
-(record input) red, the csr purple, the clock cells black and other logic light grey. The 24 macros are dark
-grey.
+The picture is the routed layout of run r15, built at 833 ps. Cells are coloured by the unit that they serve:
+bank regions 0 to 3 orange, yellow, teal and light green from west to east, the mean unit blue, the readout
+green, the front end (record input) red, the csr purple, the clock cells black and other logic light grey. The
+24 macros are dark grey.
 
 ## Targets and results
 
-Figures come from run r13, a `make signoff` on a clean checkout of commit 4fb2cda with an empty build folder
-(RTL of commit 6ca9823), with `signoff`'s own figures where it measures them. Slack that ends at a macro,
-power and IR drop rest on the macros' typical-only views and are estimates.
+Figures come from run r15 (`runs/r15_clean_checkout.rst`): the flow from a clean checkout of commit abc5c0c
+with an empty build folder, and both sign-offs of that database, at 889 ps on commit 16cd0ff and at 833 ps on
+commit 1dbead5, which change only the sign-off recipe and the grade's power workload (every flow stamp kept).
+`signoff`'s own figures are used where it measures them. Slack that ends at a macro, power and IR drop rest on
+the macros' typical-only views and are estimates.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Throughput | 1 UI per cycle | 1.0 (`bench_ui_per_cycle`) | bench, test=workload |
-| Size | about 50,000 placed instances, 24 macros | 50,645 placed cells, 24 macros | `signoff` |
-| Outline | die 215.46 x 109.89 um and core 211.14 x 105.57 um, exactly | as fixed, 54.97% placed (r13) | `floorplan_rules` |
-| Setup at SS | 889 ps, 27 ps uncertainty, 5% OCV | +22.9 ps (func), ending at a bank memory (estimate) | `signoff` |
-| Hold at FF and SS | 8 ps uncertainty | func +5.9 ps (FF), +34.4 ps (SS); shift +5.9 ps (FF), +32.2 ps (SS) | `signoff` |
-| core_clk insertion | at most 350 ps | 276.0 to 339.1 ps at SS, mean 296.8 | `clock_trunk` |
-| core_clk skew | at most 80 ps | 63.0 ps at SS, 42.8 ps at FF | `clock_trunk` |
-| Regional gate enables | met without exceptions | +400.4 ps setup (SS), +135.6 ps hold (FF), worst of 8 gates | `clock_trunk` |
-| Trunk layers | M5 to M7 | met: no trunk wire below M5 beyond pin access | `clock_trunk` |
-| Idle power | at most 15% of full load | 11.28% (idle 2.17 mW, full load 19.25 mW, sign-off's SPEF) | `idle_power` |
-| SLVT share | at most 25% of cells | 13.36% | `slvt_share` |
-| Static IR drop | 3% per rail | VDD 1.98% (13.9 mV), VSS 2.06% (14.4 mV) | `signoff` |
-| Scan chains | longest within 15% of the core mean | 14 core chains of 393 to 394, cfg_clk 110, rd_clk 145; 5,770 flip-flops shifted | `scan_shift` |
-| Reset | no X at the outputs after reset | clean, both broken inputs caught | `reset_x` |
-| DRC, LVS, routing | clean | 0 router and 0 deck violations, LVS clean | `signoff` |
-| Bench | every run passes, mutants caught | 12 runs pass on the RTL, `gatesim` 24 of 24 on the synthesized and final netlists, each from four start states; 28 of 30 mutants caught (7 and 16 proved equal at the ports) | `signoff`, `make formal` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks passed) | `signoff`, r13 |
+| Target | Limit | 1.125 GHz (889 ps) | 1.2 GHz (833 ps) | Source |
+|---|---|---|---|---|
+| Throughput | 1 UI per cycle | 1.0 (`bench_ui_per_cycle`) | the same RTL | bench, test=workload |
+| Size | about 50,000 placed instances, 24 macros | 54,190 placed cells, 24 macros | the same layout | `signoff` |
+| Outline | die 215.46 x 109.89 um and core 211.14 x 105.57 um, exactly | as fixed, 62.0% utilization | the same | `floorplan_rules`, `signoff` |
+| Setup at SS | the period, 27 ps uncertainty, 5% OCV | +73.9 ps (func) | +46.6 ps (func), from a bank memory read (estimate) | `signoff` |
+| Hold at FF and SS | 8 ps uncertainty | func and shift +8.9 ps (FF), +32.5 ps (SS), at a bank memory (estimate) | the same | `signoff` |
+| core_clk insertion | at most 350 ps | 269.3 to 328.1 ps at SS, mean 285.2 | the same | `clock_trunk` |
+| core_clk skew | at most 80 ps | 58.8 ps at SS, 44.5 ps at FF | the same | `clock_trunk` |
+| Regional gate enables | met without exceptions | +395.7 ps setup (SS), +135.2 ps hold (FF) | +339.7 ps setup (SS) | `clock_trunk` |
+| Trunk layers | M5 to M7, 1 um of jogs a net | **missed**: bank1 branch 1.4 um on M4 away from its pins | the same layout | `clock_trunk` |
+| Idle power | at most 15% of full load | 10.64% (2.57 of 24.16 mW) | 10.30% (2.65 of 25.71 mW) | `idle_power` |
+| SLVT share | at most 25% of cells | 22.29% | the same | `slvt_share` |
+| Static IR drop | 3% per rail | VDD 1.98%, VSS 2.05% (14.3 mV) | VDD 2.08%, VSS 2.15% (15.1 mV) | `signoff` |
+| Scan chains | longest within 15% of the core mean | 14 core chains of 530 to 531, all 16 within 15% | the same | `scan_shift`, `floorplan_rules` |
+| Reset | no X at the outputs after reset | clean, both broken inputs caught | the same RTL | `reset_x` |
+| DRC, LVS, routing | clean | 0 router and 0 deck violations, LVS clean | the same | `signoff` |
+| Bench | every run passes, mutants caught | 12 runs pass on the RTL, `gatesim` 24 of 24; 30 of 30 mutants caught | the same | `signoff` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks) | SIGNOFF PASS (28 checks) | `signoff`, r15 |
 
 ## Status
 
-HEAD is not signed off yet. It holds the 1.2 GHz grade: a commit stage in each bank and the mean unit
-(the specification's Pipeline and Merge rules), a layout built at a core period of 833 ps, and two
-sign-offs of that one database, `make signoff` at 1.125 GHz and `make signoff-1g2` at 1.2 GHz. The trials
-at global routing (`runs/r14_grade_trials.rst`) met 833 ps with +29.7 ps and no overflow, and the release
-run of HEAD has not finished. The figures in the table above are those of release 1.1, which stays signed
-off at commit f792e46 (`git checkout f792e46; make signoff`).
+HEAD is signed off by the command at both grades, and every own check passes at both periods but one. Run r15
+gave SIGNOFF PASS at 889 ps and at 833 ps on one database (both recorded in `runs/signoff.csv`). The open item
+is the trunk layer rule of `clock_trunk`: the detailed router put two M4 jogs of 1.01 and 0.38 um on the
+bank1 branch of the clock trunk, 1.4 um against the 1 um allowed, so `make signoff` exits 1. It stands in
+`signoff/pending`. Insertion, skew and the gate enables are met. Release 1.1 (commit f792e46) stays the
+release that meets every target at 1.125 GHz with the RTL before the commit stage.
+
+The 1.2 GHz grade needed a commit stage in each bank and the mean unit, so that the merge loops end at
+flip-flops and the memories' write setup leaves them (trials `runs/r14_grade_trials.rst`, the specification's
+Pipeline and Merge rules). It adds 1,930 register bits, and the placed design grows from 50,645 to 54,190 cells
+inside the same outline.
 
 Limitations and open points:
 
+- The trunk layer rule, as above. An ECO that reroutes the one branch on M5 to M7 is the next step.
 - Every slack that ends at a memory, the memory clock pins' load, power and IR drop rest on the memories'
-  typical-only views and are estimates. The worst setup path (+22.9 ps) and the worst hold path (+5.9 ps)
-  both end at a bank memory.
+  typical-only views and are estimates. The worst setup path at 833 ps (+46.6 ps) starts at a bank memory's
+  read, and the worst hold path (+8.9 ps) ends at a bank memory.
 - The timing ECO (`flow/eco.tcl`) mends misses only by threshold-voltage swaps, with no new cells and no
-  rerouting. An ECO that inserts cells and reroutes diverged in routing on r05 and is not in the flow. r13
-  needed no swap.
-- The root net of the clock trunk runs 10.2 um below M5, all of it within 5 um of a branch driver's pin, which
-  the trunk rule allows as pin access. Its latency there follows the router.
-- Mutant survivors 7 and 16 are proved equal at the ports (`make formal`), not killed by the bench.
+  rerouting. r15 needed no swap.
+- The hold repair after the tree may use the HB delay cells, which the platform's dont-use list bars with every
+  xp cell. The memories' data pins now hang on flip-flops and need them.
+- The root net of the clock trunk runs below M5 within pin reach, which the trunk rule allows as pin access.
+- Mutant survivors of earlier draws (lost resets of the forward selects and commit count bits, the commit
+  address load) are proved equal at the ports (`make formal`), not killed by the bench.
 - After a cfg reset from a random start, `test=resets` ignores the three done events, because a CLEAR, stop or
   drain of that state may finish after the reset and set its event.
 - The bench runs without delays, so the FIFO crossing is tested for every order of core_clk and rd_clk edges
-  (drains with `rd_clk` locked to `core_clk` in `test=stream`) but not for metastability or pointer skew.
+  but not for metastability or pointer skew.
+- The bench is locked and runs the workload at 889 ps for activity in the 1.125 GHz sign-off; the grade's
+  power and IR run it at 833 ps.
 - The timing models carry no derate and no early clock-to-output, as the integration notes say.
-
-Closed: setup at SS, hold in both modes at both corners (the scan inputs' hold budget is tightened in the shift
-hold pass, see the Timing closure section of the specification), static IR drop, the fixed outline, balanced scan
-chains across regions, hold repair in shift after the tree, and the trunk layers. Mutant survivor 25
-(`rtl/readout.sv`, `state_next[0]` stuck at 1 in the clearing compare of the clock requests) opens the bank and
-mean clock gates while idle and changes no port. The macro models count their clock edges, and every bench run
-but the workload fails when a bank or mean macro sees an edge in 100 idle cycles after power-up, so it is
-caught. The reset tests of `test=reset_timing` cover a write in the first cycle after each reset, a DRAIN
-against the end of `rd_rst_n`, `rd_rst_n` alone in `test_mode`, and a core reset in each cycle of the event
-crossing into cfg_clk.
+- The clear sequence keeps the bank and mean regions clocked one edge beyond the last commit write. Transport
+  registers on edges 8 and 9 would need a longer clear (`tests/guard` catches a held write).
 
 ## Release notes
 
-Release 1.1 is the layout of run r13 (commit 4fb2cda) with the hand-off views that `make views` wrote from it.
-`signoff run signoff/goethite_eye.toml --release` on r13's database gives SIGNOFF PASS (29 checks, `record` comparing all 20 figures with `runs/signoff.csv`), and every
-own check of `make signoff` passed, so the block is signed off at every target. It contains the GDS, LEF,
-netlists with and without physical-only cells, SPEF, SDC for `func` and `shift`, Liberty at SS and FF and the
-per-region clock report, each checked as the integration notes describe (`runs/reports/r13_views.md`). Against
-release 1.0 the clock trunk's branch drivers are spread around the root, so the trunk layer rule is met, and
-the clock latencies and slacks moved by a few picoseconds (integration notes). The bench gained the reset
-timing tests and the idle clock check. The RTL is unchanged.
+Release 2.0 is the layout of run r15 with the hand-off views of both grades that `make views` wrote from it.
+It adds the 1.2 GHz grade on the same outline, pins and pin order. The RTL gained the commit stage
+(design review rows 45 to 51), the bench is unchanged, and the floorplan rule now checks the fixed outline
+instead of a 53% utilization. Both sign-offs pass, and every own check but the trunk layer rule. Against
+release 1.1 the chip sees a core_clk insertion 6 to 11 ps earlier and a skew 4 ps lower, a stop-done event
+one core cycle later (a record's counters are written at edge 7 in place of 6, and STOP_INDEX is unchanged),
+and 3.6 mW more power on the workload at 1.125 GHz (integration notes).
 
-Release 1.0 was the layout of run r11 (commit 4661783). It met every target but the trunk layer rule.
+Release 1.1 was the layout of run r13 (commit 4fb2cda, figures in commit f792e46). It met every target at
+1.125 GHz. Release 1.0 was the layout of run r11 (commit 4661783). It met every target but the trunk layer rule.
 
-RTL freeze: the RTL is frozen at commit 6ca9823. The core is fixed at 211.14 x 105.57 um and the die at
-215.46 x 109.89 um (23,677 um2), sized once from the frozen netlist at 53% starting utilization and fixed
-since for the chip. The floorplan rules fail on any other die or core and report the utilization as a
-figure. A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
+The core is fixed at 211.14 x 105.57 um and the die at 215.46 x 109.89 um (23,677 um2), sized once from the
+netlist frozen at commit 6ca9823 at 53% starting utilization and fixed since for the chip. The floorplan rules
+fail on any other die or core and report the utilization as a figure. An RTL change needs a reason from a
+report, a review or a failing test, named in its commit.
 
 ## Using it
 
