@@ -84,6 +84,24 @@ the two share because it judges the one layout.
 Setup and hold at a memory and the power and IR figures rest on the memories'
 typical-only views and are estimates.
 
+Release checks and views
+========================
+
+``signoff run signoff/goethite_eye.toml --release`` on the database, at each
+grade::
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS goethite_eye: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS goethite_eye-1g2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make views NUM_CORES=4`` then wrote the views of both grades in 803 s. Each
+SDC reads back within 0.1 ps at every port and endpoint, every judged model
+figure agrees with the flat block within 3 ps at both periods, the abstract
+matches the layout, and each planted fault fails its check
+(``runs/reports/r15_views.md``). The clock report of each grade lists the
+trunk layer miss below.
+
 Worst paths
 ===========
 

@@ -83,6 +83,8 @@ Limitations and open points:
 ## Release notes
 
 Release 2.0 is the layout of run r15 with the hand-off views of both grades that `make views` wrote from it.
+`signoff run --release` on its database gives SIGNOFF PASS at both grades (29 checks each, `record` comparing
+20 figures with `runs/signoff.csv`), and the views pass their checks (`runs/reports/r15_views.md`).
 It adds the 1.2 GHz grade on the same outline, pins and pin order. The RTL gained the commit stage
 (design review rows 45 to 51), the bench is unchanged, and the floorplan rule now checks the fixed outline
 instead of a 53% utilization. Both sign-offs pass, and every own check but the trunk layer rule. Against
