@@ -9,11 +9,22 @@ clock spine against it. The ports and their behaviour are described in the
 Goethite-EYE interface, and the derivation of the budgets below is in the
 Goethite-EYE specification.
 
-Figures measured on the layout come from run r13, a ``make signoff`` on a clean
-checkout of commit 4fb2cda. r13 meets every timing and IR drop limit, and its
-clock trunk meets the layer rule on every branch (the Trunk layers table of the
-``clock_trunk`` report). The sign-off results are given in the Targets and
-results section of the Goethite-EYE README.
+Release 2.0 is one layout for two speed grades, 1.125 GHz (``core_clk`` at
+889 ps) and 1.2 GHz (833 ps). It was built at 833 ps, with a commit stage in the
+eye banks and the mean unit, and signed off at both periods on the same
+database. A figure given without a grade holds for the 1.125 GHz grade, and the
+section 1.2 GHz grade gives what changes at the faster one.
+
+Figures measured on the layout come from run r15, a ``make signoff`` from an
+empty build folder. Its flow ran at commit abc5c0c. The 1.125 GHz sign-off ran
+at commit 16cd0ff, which changes only the top Makefile's sign-off recipe, so
+every flow stage was kept. The 1.2 GHz sign-off and the views ran at commit
+1dbead5, which in addition gives the grade's power workload its 833 ps period.
+Both sign-offs give SIGNOFF PASS with 28 checks, so r15 meets every timing and
+IR drop limit at both grades. The project's own checks pass as well, except the
+layer rule of the clock trunk, which fails in both grades on the branch to
+``bank1`` (see Clock entry and latency). The sign-off results are given in the
+Targets and results section of the Goethite-EYE README.
 
 
 Outline
@@ -23,7 +34,7 @@ The block is a rectangle twice as wide as it is tall. Its size was fixed at the
 RTL freeze, so a later synthesis run does not move it. Coordinates in these
 notes are from the lower left corner of the die.
 
-.. list-table:: Outline (r13)
+.. list-table:: Outline (r15)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -37,7 +48,8 @@ notes are from the lower left corner of the die.
      - 211.14 x 105.57
      - 22,290
 
-In r13 the core holds 24 SRAM macros and 50,645 placed standard cells.
+In r15 the core holds 24 SRAM macros and 54,190 placed standard cells with
+7,339 um2 of cell area.
 
 
 Pins and edges
@@ -46,9 +58,9 @@ Pins and edges
 The pins follow the neighbours' order, so that each neighbour can sit directly
 against its edge. The table lists each group from west to east on the south
 edge and from south to north on the west and east edges, with the pin centres
-of r13. The LEF gives each pin's exact shape.
+of r15, which are those of r13. The LEF gives each pin's exact shape.
 
-.. list-table:: Pins (r13)
+.. list-table:: Pins (r15)
    :header-rows: 1
    :widths: 9 51 8 32
 
@@ -94,7 +106,7 @@ The block's supply pins are its VDD and VSS straps on M8 and M9, where the chip
 grid lands. Every strap is 1.6 um wide, and each net has one strap in every
 10.8 um on both layers.
 
-.. list-table:: Supply straps (r13)
+.. list-table:: Supply straps (r15)
    :header-rows: 1
    :widths: 14 18 20 48
 
@@ -114,35 +126,45 @@ grid lands. Every strap is 1.6 um wide, and each net has one strap in every
 Static IR drop inside the block must stay within 3% on VDD and on VSS, which is
 21 mV at the typical corner's 0.7 V, where the drop is analysed. That 3% is the
 block's share, and the drop of the chip grid down to the block's M9 straps adds
-to it. Sign-off analysed r13 with ideal supplies on the 19 M9 straps of each
-net, at the power of its workload run (``test=workload``).
+to it. Sign-off analysed r15 in each grade with ideal supplies on the 19 M9
+straps of each net, at the power of that grade's workload run
+(``test=workload``, with ``core_clk`` at the grade's period).
 
-.. list-table:: Power and IR drop (r13)
+.. list-table:: Power and IR drop (r15)
    :header-rows: 1
-   :widths: 55 45
+   :widths: 36 32 32
 
    * - Figure
-     - Value
+     - 1.125 GHz
+     - 1.2 GHz
    * - Power at typical, 0.7 V, on the workload
-     - 156.5 mW (estimate)
+     - 160.1 mW (estimate)
+     - 168.2 mW (estimate)
    * - The 24 memories in it
-     - 142.4 mW, 6.1 mW for each 128x64 and 5.6 mW for each 64x64 (estimate)
+     - 142.4 mW, 6.1 mW for each 128x64 and 5.6 mW for each 64x64
+       (estimate)
+     - 149.4 mW, 6.4 mW for each 128x64 and 5.9 mW for each 64x64
+       (estimate)
    * - The standard cells in it
-     - 14.1 mW
+     - 17.7 mW
+     - 18.8 mW
    * - Static drop on VDD
      - 1.98% (13.9 mV) at ``u_mean.g_ram[1]`` (estimate)
+     - 2.08% (14.6 mV) at ``u_mean.g_ram[1]`` (estimate)
    * - Static drop on VSS
-     - 2.06% (14.4 mV) at ``u_mean.g_ram[2]`` (estimate)
+     - 2.05% (14.3 mV) at ``u_mean.g_ram[2]`` (estimate)
+     - 2.15% (15.1 mV) at ``u_mean.g_ram[2]`` (estimate)
    * - Standard-cell power when idle, against full load, at SS, 0.63 V,
        100 C
-     - 2.17 of 19.25 mW, 11.28% (limit 15%)
+     - 2.57 of 24.16 mW, 10.64% (limit 15%)
+     - 2.65 of 25.71 mW, 10.30% (limit 15%)
 
-Each memory's power is its Liberty power on the workload, 4.5 mW, plus the
-full-load allowance of the Goethite-EYE specification, section Power, which is
-1.6 mW for each 128x64 and 1.1 mW for each 64x64 (34.4 mW for all 24). The
-memories' Liberty is typical-only, so the memory power and both drops are
-estimates. Idle means the clock running, acquisition stopped and the record
-inputs still toggling.
+Each memory's power is its Liberty power on the workload, 4.5 mW at 889 ps and
+4.8 mW at 833 ps, plus the full-load allowance of the Goethite-EYE
+specification, section Power, which is 1.6 mW for each 128x64 and 1.1 mW for
+each 64x64 (34.4 mW for all 24) in both grades. The memories' Liberty is
+typical-only, so the memory power and both drops are estimates. Idle means the
+clock running, acquisition stopped and the record inputs still toggling.
 
 
 Clocks
@@ -180,13 +202,19 @@ there on M5 to M7 to eight regional clock gates and one ungated control
 branch, which are padded to equal mean leaf arrival. ``cfg_clk`` enters on the
 west edge (y = 8.56 um) and ``rd_clk`` on the south edge (x = 142.80 um).
 
+In r15 the branch from the root to the ``bank1`` gate runs 1.4 um below M5
+farther than 5 um from its pins, where the trunk rule allows 1 um on a net, so
+the layer rule of the trunk fails on that branch. Its latency is part of the
+figures below, which meet every latency and skew limit.
+
 The table gives the arrival at every register and memory clock pin of each
 region, measured from the clock pin with its driving cell, midway between the
-early and late derates, on sign-off's extraction of r13. The ``shift`` mode
-gives the same figures. The chip spine must be balanced against these
+early and late derates, on sign-off's extraction of r15. The ``shift`` mode
+gives the same figures, and so does the 1.2 GHz grade, because the trees are
+those of the one database. The chip spine must be balanced against these
 latencies.
 
-.. list-table:: Clock latency per region (r13)
+.. list-table:: Clock latency per region (r15)
    :header-rows: 1
    :widths: 22 12 12 21 12 21
 
@@ -198,83 +226,83 @@ latencies.
      - FF min to max (ps)
    * - ``front_west``
      - 210
-     - 302.2
-     - 290.5 to 308.5
-     - 171.3
-     - 163.1 to 176.9
+     - 287.7
+     - 279.0 to 293.1
+     - 162.7
+     - 154.6 to 168.4
    * - ``front_east``
      - 192
-     - 301.7
-     - 298.5 to 306.0
-     - 167.2
-     - 164.7 to 171.0
+     - 303.0
+     - 298.6 to 307.6
+     - 169.6
+     - 166.0 to 174.0
    * - ``bank0``
-     - 625
-     - 286.4
-     - 276.0 to 318.5
-     - 164.9
-     - 157.7 to 183.9
+     - 974
+     - 293.8
+     - 283.8 to 328.1
+     - 171.1
+     - 162.3 to 193.8
    * - ``bank1``
-     - 625
-     - 302.5
-     - 297.4 to 329.6
-     - 173.2
-     - 169.2 to 188.3
+     - 974
+     - 285.4
+     - 278.7 to 313.2
+     - 163.1
+     - 157.6 to 178.7
    * - ``bank2``
-     - 625
-     - 300.2
-     - 290.7 to 330.3
-     - 170.7
-     - 163.1 to 188.2
+     - 974
+     - 283.9
+     - 269.7 to 319.7
+     - 162.8
+     - 151.2 to 189.4
    * - ``bank3``
-     - 625
-     - 303.1
-     - 291.8 to 339.1
-     - 175.1
-     - 167.3 to 197.8
+     - 974
+     - 279.8
+     - 269.3 to 304.5
+     - 158.3
+     - 149.3 to 171.1
    * - ``mean``
-     - 1,084
-     - 291.1
-     - 283.6 to 323.5
-     - 162.3
-     - 155.1 to 182.1
+     - 1,606
+     - 280.2
+     - 274.1 to 306.7
+     - 154.8
+     - 150.2 to 169.8
    * - ``readout``
      - 1,246
-     - 297.0
-     - 292.0 to 302.0
-     - 164.4
-     - 160.2 to 168.4
+     - 286.1
+     - 282.5 to 289.5
+     - 158.3
+     - 155.5 to 161.0
    * - Control branch
      - 337
-     - 299.6
-     - 292.9 to 317.2
-     - 176.2
-     - 170.6 to 189.3
+     - 288.8
+     - 280.4 to 310.9
+     - 168.6
+     - 161.4 to 187.2
    * - All ``core_clk``
-     - 5,569
-     - 296.8
-     - 276.0 to 339.1, skew 63.0
-     - 168.0
-     - 155.1 to 197.8, skew 42.8
+     - 7,487
+     - 285.2
+     - 269.3 to 328.1, skew 58.8
+     - 161.3
+     - 149.3 to 193.8, skew 44.5
    * - ``cfg_clk``
      - 114
-     - 299.0
-     - 293.1 to 301.3
-     - 164.9
-     - 163.3 to 165.8
+     - 297.4
+     - 289.1 to 300.1
+     - 163.9
+     - 160.7 to 165.1
    * - ``rd_clk``
      - 147
-     - 277.8
-     - 275.1 to 287.9
-     - 153.2
-     - 151.0 to 161.3
+     - 274.9
+     - 271.1 to 286.5
+     - 151.5
+     - 148.7 to 161.1
 
 The limits at SS are 350 ps of ``core_clk`` insertion and 80 ps of skew over
-all regions and the control branch. The region means lie within 16.7 ps of each
-other at SS and 13.9 ps at FF. With the late derate, the latest pin is at
-366.0 ps at SS and 212.6 ps at FF. Each bank region has 8 memory clock pins and
+all regions and the control branch. The region means lie within 23.2 ps of each
+other at SS and 16.3 ps at FF. With the late derate, the latest pin is at
+355.1 ps at SS and 208.6 ps at FF. Each bank region has 8 memory clock pins and
 the mean region 16, and the latest pin at both corners is a memory clock pin in
-``bank3``. Memory pins load the tree as the memories' typical-only view gives,
+``bank0``. Memory pins load the tree as the memories' typical-only view gives,
 so the maxima of the bank and mean regions, the ``core_clk`` maximum and the
 skew are estimates.
 
@@ -283,9 +311,9 @@ Timing against the chip
 
 Paths between ``core_clk`` and ``cfg_clk`` are timed inside the block as
 synchronous paths in one core period, with no exception. The block builds its
-``cfg_clk`` tree to the mean of the ``core_clk`` leaves within 25 ps. In r13 the
-``cfg_clk`` mean lies 2.2 ps after the ``core_clk`` mean at SS and 3.1 ps
-before it at FF. Any offset between the two rising edges at the pins adds to
+``cfg_clk`` tree to the mean of the ``core_clk`` leaves within 25 ps. In r15 the
+``cfg_clk`` mean lies 12.1 ps after the ``core_clk`` mean at SS and 2.6 ps
+after it at FF. Any offset between the two rising edges at the pins adds to
 this and comes straight out of the one-period budget. In chip timing, define
 ``cfg_clk`` from the same source as ``core_clk`` so that the crossing is timed
 rather than cut.
@@ -298,7 +326,7 @@ Port delays are counted from the mean clock arrival at the block's port
 registers. The chip tree must therefore balance the neighbours' launching and
 capturing registers against the block's clock pin plus that arrival.
 
-.. list-table:: Port budgets, with the reference arrival of r13
+.. list-table:: Port budgets, with the reference arrival of r15
    :header-rows: 1
    :widths: 28 36 36
 
@@ -307,13 +335,13 @@ capturing registers against the block's clock pin plus that arrival.
      - Mean arrival at the port registers, SS and FF
    * - Record input and ``trig_stop``
      - 320 ps input delay on ``core_clk``
-     - 296.6 ps and 167.9 ps, 131 registers within 10.8 ps at SS
+     - 285.1 ps and 161.2 ps, 131 registers within 22.5 ps at SS
    * - AXI4-Stream
      - 625 ps input and output delay on ``rd_clk``
-     - 277.8 ps and 153.2 ps, 137 registers within 9.9 ps at SS
+     - 274.9 ps and 151.5 ps, 137 registers within 11.6 ps at SS
    * - AXI4-Lite and ``cfg_irq``
      - 980 ps input and output delay on ``cfg_clk``
-     - 299.0 ps and 164.9 ps, 66 registers within 4.4 ps at SS
+     - 297.4 ps and 163.9 ps, 66 registers within 5.7 ps at SS
 
 
 Resets and power-up
@@ -363,7 +391,7 @@ bypasses the reset synchronizers, so the resets come straight from their ports.
 Every clock gate passes the clock through its ``SE`` pin, and no lockup latch
 is used. In functional operation both ``scan_en`` and ``test_mode`` must be 0.
 
-.. list-table:: Scan chains (r13)
+.. list-table:: Scan chains (r15)
    :header-rows: 1
    :widths: 12 34 14 14 26
 
@@ -375,13 +403,13 @@ is used. In functional operation both ``scan_en`` and ``test_mode`` must be 0.
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
      - ``core_clk``
-     - 393
-     - inverted
+     - 530
+     - as shifted in
    * - 1 to 13
      - ``scan_in[13:1]``, ``scan_out[13:1]``
      - ``core_clk``
-     - 394
-     - as shifted in
+     - 531
+     - inverted
    * - 14
      - ``scan_in[14]``, ``scan_out[14]``
      - ``cfg_clk``
@@ -393,18 +421,18 @@ is used. In functional operation both ``scan_en`` and ``test_mode`` must be 0.
      - 145
      - inverted
 
-The chains hold all 5,770 scan flip-flops, and the longest sets the shift at
-394 cycles. They use SDFH cells, which have only a QN output, so each stage
+The chains hold all 7,688 scan flip-flops, and the longest sets the shift at
+531 cycles. They use SDFH cells, which have only a QN output, so each stage
 inverts. A bit comes out of ``scan_out`` as many cycles after it went into
 ``scan_in`` as its chain has flip-flops, and it is inverted when that number is
 odd. The chain lengths come from the stitching step, so a later layout can
-change them and their polarity. The shift simulation of r13
-passed a pattern through every chain of the routed netlist with the three
-resets held high.
+change them and their polarity, as the commit stage did against r13. The shift
+simulation of r15 passed a pattern through every chain of the routed netlist
+with the three resets held high.
 
 The shift constraints let the tester launch ``scan_in`` and strobe
 ``scan_out`` within 1 ns of the scan clock's mean arrival at the chains' first
-and last flip-flops, which in r13 is 296.2 ps at SS and 167.4 ps at FF.
+and last flip-flops, which in r15 is 285.1 ps at SS and 161.1 ps at FF.
 
 
 Estimates
@@ -414,8 +442,11 @@ The memories have only a typical timing view, which the flow derates by 10%.
 Every figure above that depends on the memories is an estimate. These are the
 power and the IR drop, and the clock arrivals at the memory clock pins with the
 ``core_clk`` maximum and the skew. The slack of paths that start or end at a
-memory is an estimate too, and in r13 the worst setup path (+22.9 ps at SS) and
-the worst hold path (+5.9 ps at FF) both end at a bank memory.
+memory is an estimate too. In r15 the worst hold path (+8.9 ps at FF) ends at
+a bank memory's read address. At 1.2 GHz the worst setup path (+46.6 ps at SS)
+starts at a bank memory's read data. At 1.125 GHz the same path has +102.6 ps,
+and the worst setup path (+73.9 ps) runs from ``m_axis_tready`` into a clock
+gate of the stream output without touching a memory.
 
 
 Hand-off views
@@ -425,8 +456,9 @@ You get the views from ``make views``, which writes them into ``build/views/``
 from the routed database without running a flow stage again. They are the GDS,
 an abstract LEF, the netlist with and without physical-only cells, the routed
 SPEF, one SDC for each mode, Liberty models at SS and FF for the functional
-mode, and the per-region clock report. A listing with sizes and the commit is
-written beside them.
+mode, and the per-region clock report. The functional SDC, the models and the
+clock report are written for each grade, as the section 1.2 GHz grade lists. A
+listing with sizes and the commit is written beside them.
 
 .. list-table:: Checks that ``make views`` makes
    :header-rows: 1
@@ -452,7 +484,142 @@ written beside them.
 
 The models carry only the latest clock-to-output, so check hold at your
 receiving registers with the flat netlist, whose earliest output can be up to
-76 ps earlier at SS. The models carry no derate either, so add about 25 ps of
+66 ps earlier at SS. The models carry no derate either, so add about 25 ps of
 margin to the setup and hold requirements at the block's inputs. On
-``scan_out`` the models are 7 to 17 ps optimistic. These figures come from
-``make views`` on r13's database.
+``scan_out`` the models are 5.5 to 17.8 ps optimistic. These figures come from
+``make views`` on r15's database and are the same for both grades. The clock
+report of each grade ends with the trunk layer miss of r15, which does not stop
+``make views``.
+
+
+1.2 GHz grade
+=============
+
+The 1.2 GHz grade is the same layout with ``core_clk`` at 833 ps and
+``cfg_clk`` at 1666 ps. ``cfg_clk`` stays synchronous 2:1 with ``core_clk``,
+and its rising edges must still be aligned with every second ``core_clk`` rising
+edge at the block's pins. ``rd_clk`` stays at 1250 ps and the scan clock at
+5000 ps. The grade's sign-off tightens only the two periods, and every other
+limit, uncertainty and derate is that of the 1.125 GHz grade.
+
+Clocks, ports and resets
+------------------------
+
+The clock trees are those of the one database, so the latencies, the skew, the
+``cfg_clk`` offset and the reference arrivals at the port registers given above
+hold in this grade too. Paths between ``core_clk`` and ``cfg_clk`` are timed in
+one core period of 833 ps, from which the tree offset and any offset of the
+edges at the pins are taken.
+
+The external budgets stay at 320, 625 and 980 ps, so the time left inside the
+block shrinks with the period. The table gives the period less the external
+delay and the 27 ps setup uncertainty, and the worst setup slack of each group
+of ports in the SDC readback of r15's views, at SS.
+
+.. list-table:: Port budgets of both grades
+   :header-rows: 1
+   :widths: 24 22 18 18 18
+
+   * - Interface
+     - External delay
+     - Left inside, 1.125 / 1.2 GHz
+     - Worst slack at 1.125 GHz
+     - Worst slack at 1.2 GHz
+   * - Record input and ``trig_stop``
+     - 320 ps on ``core_clk``
+     - 542 / 486 ps
+     - +237.0 ps
+     - +181.0 ps
+   * - AXI4-Stream
+     - 625 ps on ``rd_clk``
+     - 598 / 598 ps
+     - +73.9 ps
+     - +73.9 ps
+   * - AXI4-Lite and ``cfg_irq``
+     - 980 ps on ``cfg_clk``
+     - 771 / 659 ps
+     - +177.4 ps
+     - +65.4 ps
+
+The minimum reset lengths stay the same in cycles. At 833 ps, 16 ``core_clk``
+cycles and 8 ``cfg_clk`` cycles both take 13.3 ns, and ``rd_rst_n`` still needs
+15.0 ns.
+
+Timing and power
+----------------
+
+Hold and the whole ``shift`` mode do not depend on the core period, so both
+grades share their figures. The setup slack of the functional mode and of the
+regional gate enables shrinks with the period.
+
+.. list-table:: Slack of both grades (r15)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 1.125 GHz
+     - 1.2 GHz
+   * - Setup at SS, worst path
+     - +73.9 ps
+     - +46.6 ps (estimate, from a bank memory)
+   * - Setup at FF, worst path
+     - +329.9 ps (estimate)
+     - +273.9 ps (estimate)
+   * - Regional gate enables, setup at SS, worst of 8
+     - +395.7 ps
+     - +339.7 ps
+   * - Regional gate enables, hold at FF, worst of 8
+     - +135.2 ps
+     - +135.2 ps
+   * - Hold at FF and SS, ``func`` and ``shift``
+     - +8.9 ps and +32.5 ps
+     - +8.9 ps and +32.5 ps
+
+The power and IR drop of both grades are given in the Power and IR drop table.
+At 1.2 GHz the workload takes 168.2 mW at typical, 8.1 mW more than at
+1.125 GHz, of which the memories take 7.0 mW. Both figures and the drops are
+estimates. The idle check at SS gives 10.30% of full load, against 10.64% at
+1.125 GHz, because the full-load cell power rises with the clock by 1.55 mW and
+the idle cell power by 0.08 mW.
+
+Views of each grade
+-------------------
+
+Both grades' views are written from the one database. The GDS, the abstract
+LEF, the netlists, the routed SPEF and the shift SDC serve both. The functional
+SDC, the Liberty models and the clock report depend on the core period, so each
+grade has its own, with ``_1g2`` after the block's name for the 1.2 GHz grade.
+Each Liberty library is named after its file (``goethite_eye_ss``,
+``goethite_eye_1g2_ss`` and so on), so you can load the models of both grades
+in one session.
+
+.. list-table:: Views of each grade
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - View
+     - 1.125 GHz
+     - 1.2 GHz
+   * - Functional SDC
+     - ``goethite_eye_func.sdc``
+     - ``goethite_eye_1g2_func.sdc``
+   * - Shift SDC
+     - ``goethite_eye_shift.sdc``
+     - ``goethite_eye_shift.sdc``
+   * - Liberty, SS and FF
+     - ``goethite_eye_ss.lib``, ``goethite_eye_ff.lib``
+     - ``goethite_eye_1g2_ss.lib``, ``goethite_eye_1g2_ff.lib``
+   * - Clock report
+     - ``goethite_eye_clock.md`` (``func`` and ``shift``)
+     - ``goethite_eye_1g2_clock.md`` (``func``)
+   * - SDC readback
+     - ``goethite_eye_sdc_check.md`` (``func`` and ``shift``)
+     - ``goethite_eye_1g2_sdc_check.md`` (``func``)
+   * - Model check
+     - ``goethite_eye_model_check.md``
+     - ``goethite_eye_1g2_model_check.md``
+   * - GDS, LEF, netlists, SPEF and the LEF check
+     - ``goethite_eye.gds``, ``goethite_eye.lef``, ``goethite_eye.v``,
+       ``goethite_eye_nofill.v``, ``goethite_eye.spef``,
+       ``goethite_eye_lef_check.txt``
+     - the same files

@@ -1182,6 +1182,9 @@ and memory area over the core, taps and fill left out.
    * - r13 (release 1.1)
      - 53.10%
      - 54.97%
+   * - r15 (release 2.0, with the commit stage)
+     - 56.01%
+     - 58.32%
 
 A change to the RTL needs a reason from a report, a review or a failing test,
 named with the change.

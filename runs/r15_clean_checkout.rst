@@ -141,5 +141,10 @@ that net alone, which is not in the flow yet, so the item stands in
 ``signoff/pending`` and ``make signoff`` exits 1.
 
 Not run here: a second clean build of the final commit. The flow's inputs of
-commit 1dbead5 equal those of abc5c0c in content (the stamps were kept), and
-the sign-offs ran at 1dbead5.
+commits 16cd0ff and 1dbead5 equal those of abc5c0c in content (the stamps were
+kept). The 1.125 GHz sign-off ran at 16cd0ff, the grade's and the views at
+1dbead5, which changes only the grade's limits file.
+
+The floorplan rules read 56.01% starting and 58.32% placed utilization (cells
+and memories over the core, taps and fill left out), against 53.10% and
+54.97% in r13. Sign-off's own figure, with taps and fill, is 62.0%.

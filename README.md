@@ -27,7 +27,7 @@ the macros' typical-only views and are estimates.
 |---|---|---|---|---|
 | Throughput | 1 UI per cycle | 1.0 (`bench_ui_per_cycle`) | the same RTL | bench, test=workload |
 | Size | about 50,000 placed instances, 24 macros | 54,190 placed cells, 24 macros | the same layout | `signoff` |
-| Outline | die 215.46 x 109.89 um and core 211.14 x 105.57 um, exactly | as fixed, 62.0% utilization | the same | `floorplan_rules`, `signoff` |
+| Outline | die 215.46 x 109.89 um and core 211.14 x 105.57 um, exactly | as fixed, 58.32% placed (62.0% with taps and fill) | the same | `floorplan_rules`, `signoff` |
 | Setup at SS | the period, 27 ps uncertainty, 5% OCV | +73.9 ps (func) | +46.6 ps (func), from a bank memory read (estimate) | `signoff` |
 | Hold at FF and SS | 8 ps uncertainty | func and shift +8.9 ps (FF), +32.5 ps (SS), at a bank memory (estimate) | the same | `signoff` |
 | core_clk insertion | at most 350 ps | 269.3 to 328.1 ps at SS, mean 285.2 | the same | `clock_trunk` |
