@@ -107,7 +107,7 @@ Yosys, Verilator, Icarus Verilog, SymbiYosys with Yices, KLayout, Python 3.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI checks: lock, design, bench, mutants and coverage in `signoff`, the unit benches, the mutant survivor proofs, the flow through global placement, `signoff run --early` on the placed database, and the floorplan rules |
+| `make test` | the CI checks: lock, design, bench, mutants and coverage in `signoff`, the unit benches, the mutant survivor proofs, the commit stage guard, the reset check, the flow through global placement, `signoff run --early` on the placed database, and the floorplan rules |
 | `make bench` | lock, design, bench, mutants and coverage only |
 | `make formal` | the proofs that the lost-reset mutants of the forward selects and commit count bits, and the commit address load, change no port, with their failing cases (SymbiYosys) |
 | `make guard` | the commit stage guard bound into every bench run, then a planted CLEAR that must fail it |
@@ -119,8 +119,8 @@ Yosys, Verilator, Icarus Verilog, SymbiYosys with Yices, KLayout, Python 3.
 
 The layout is built once, for 1.2 GHz, and signed off at both speed grades. `make signoff` and
 `make signoff-1g2` judge the same database and differ only in the core period that they give the functional
-SDC. The grade's clock limits (core_clk 0.833 ns, cfg_clk 1.666 ns) are in `signoff/grade-1g2.limits.toml`,
-and every other limit is the specification's. Run both before `make views`, because each grade's clock
+SDC. The grade's clock limits (core_clk 0.833 ns, cfg_clk 1.666 ns) and its power workload at 833 ps are in
+`signoff/grade-1g2.limits.toml`, and every other limit is the specification's. Run both before `make views`, because each grade's clock
 report reads the parasitics of its own sign-off. By hand, the grade's sign-off is
 
     signoff run signoff/goethite_eye.toml -D grade=-1g2 -D core_period_ps=833 --out build/signoff/goethite_eye-1g2
@@ -138,7 +138,7 @@ line rebuilds every stage.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the top-level bench and the macro models |
 | `model/` | the Python reference model |
-| `tests/` | unit benches, generated directed cases (`tests/cases/`) |
+| `tests/` | unit benches, survivor proofs (`tests/formal/`), the commit stage guard (`tests/guard/`), generated directed cases (`tests/cases/`) |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | the Tcl flow on ORFS, with Python reports |
 | `signoff/` | the sign-off configuration, the locked limits, the pending list and the project's own checks |
