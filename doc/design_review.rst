@@ -13,8 +13,11 @@ requirements and the specification alone. Rows 42 and 43 come from the
 last misses of the closure runs (r08 to r10). Rows 45 to 51 come from a review
 of the commit stage added for the 1.2 GHz grade, worked from the requirements,
 the specification and the change alone, with cycle tables and small benches of
-its own for every case listed there. Bench runs are named as ``test=NAME``. The fixes are part of the
-Goethite-EYE specification and the Goethite-EYE interface.
+its own for every case listed there. Rows 52 to 61 come from a review of the stop-on-full
+change of release 2.2, worked from the requirements, the specification and the change alone,
+case by case through the pipeline table, and from the ECO's own testbench. Bench runs are named
+as ``test=NAME``. The fixes are part of the Goethite-EYE specification and the Goethite-EYE
+interface.
 
 .. list-table::
    :header-rows: 1
@@ -488,3 +491,91 @@ Goethite-EYE specification and the Goethite-EYE interface.
        ending in the memories. SLVT share and idle power are measured on the
        release run of the grade
      - Runs r14a to r14c and the grade's release run
+   * - 52
+     - The interface said that address bits [1:0] are ignored, while the
+       access rules and the RTL answer SLVERR at such an address. The ECO's
+       testbench, written from the first sentence, failed on reads of 0x03,
+       0x22 and 0x25
+     - minor
+     - The interface now states the RTL's behaviour, kept from release 2.1
+       because the ECO must not change it: SLVERR, a read returns 0
+     - ``test=commands`` reads 0x03, 0x22 and 0x25 and writes 0x27
+   * - 53
+     - A write with address bits [1:0] not 00 answers SLVERR but still acts on
+       the register of its word address, because the register decode reads
+       only bits [7:2]. A write to 0x27 sets ``STOP_ON_FULL``
+     - minor
+     - Kept, since release 2.2 must behave as release 2.1 apart from the new
+       register. The interface states it and tells software to use aligned
+       addresses. A decode that also checks bits [1:0] is left for a release
+       with a full flow run
+     - ``test=commands`` checks ``CONTROL`` after the write to 0x27
+   * - 54
+     - The specification's argument that no bank flag is left set when a
+       region's clock stops named the wrong last edge (E + 6) and relied on
+       the flush, which clears a flag only at the reopened region's first
+       edge, where the stop logic already samples the old value
+     - minor
+     - The text now derives the last clocked edge (E + 8) and shows that the
+       flag loads uncounted commit stages at E + 7 and E + 8. The RTL was
+       already correct
+     - ``test=commands``: each START from frozen after a stop on full checks
+       ``STOP_INDEX`` exactly, which a stale flag would set to 0
+   * - 55
+     - The bound of 7 records held only without the reserved transport
+       registers at edges 8 and 9
+     - minor
+     - The specification derives the bound at the deepest allowed pipeline (9
+       records) and for each further register on the flag path
+     - Specification, section Stop on full
+   * - 56
+     - No row said which ``STOP_ON_FULL`` value a START held in clearing takes
+       when ``CONTROL`` is written after the START
+     - minor
+     - The interface states that the run takes the value that ``CONTROL``
+       holds when the START takes effect
+     - Interface, section Where requests meet
+   * - 57
+     - The specification's cfg reset row did not name ``CONTROL``, and the
+       core reset row did not name the run's copy and the bank flags
+     - editorial
+     - Both rows now name them
+     - ``test=resets`` and ``test=reset_commands`` check ``CONTROL`` through
+       each reset
+   * - 58
+     - "Stops at the first record that counts on it" for a START from frozen
+       with a counter at 0xFFF0 or more, and "a crossing record in stopping",
+       were worded wrongly
+     - editorial
+     - Reworded: that record is the crossing record, and the row covers a
+       crossing whose stop would take effect after another mark
+     - ``test=commands`` starts from frozen at 0xFFF0, 0xFFF7, 0xFFF8,
+       0xFFFE and 0xFFFF, and puts a ``trig_stop`` at seven offsets around a
+       crossing
+   * - 59
+     - A crossing at the same edge as a host STOP, a ``trig_stop`` or a cfg
+       reset, two banks crossing on one record, a core reset with a crossing
+       in flight, and ``STOP_ON_FULL`` written while acquiring were worked
+       through the RTL and came out as the interface states
+     - none
+     - None needed
+     - ``test=commands``, ``test=reset_commands`` (cfg and core resets at
+       their minimum length around a crossing)
+   * - 60
+     - With the ``full`` flag at the eye bank's ports, the lost-reset mutant
+       of the commit count bit raises ``full`` for one sample after a reset,
+       so the formal proof that it was equal at the ports no longer holds
+     - minor
+     - The eye bank's unit testbench now checks ``full`` at every edge and
+       catches that mutant, so it is no longer a survivor. The proofs expect
+       the refutation and prove that this single sample is the only
+       difference
+     - ``make formal`` on the patched copy; unit broken copy
+       ``bank_reset_keeps_commit_count``
+   * - 61
+     - The bank flag on bits [15:5], a flag without the count bit, the stop
+       logic reading ``CONTROL`` directly, and a missing ``EVENTS[7]`` were
+       planted as faults in the new logic
+     - none
+     - None needed, each is caught
+     - Sign-off faults of the ECO configuration (``eco/faults``)

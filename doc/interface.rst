@@ -323,8 +323,11 @@ run, you can use either of these:
 Registers
 =========
 
-The registers are 32 bits wide at byte addresses on ``cfg_clk``. Address bits
-[1:0] are ignored. Bits not listed read 0 and ignore writes.
+The registers are 32 bits wide at byte addresses on ``cfg_clk``. An access
+whose address bits [1:0] are not 00 answers SLVERR and a read of it returns 0.
+A write to such an address still acts on the register of its word address
+(bits [7:2]), as in every release so far, so software must use word-aligned
+addresses. Bits not listed read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -347,13 +350,13 @@ The registers are 32 bits wide at byte addresses on ``cfg_clk``. Address bits
      - [15:8]
      - RO
      - ``TIME_BINS``
-     - 0x10 at 16 bins, so ``ID`` reads 0x4745_1001 (0x4745_0C01 at 12)
+     - 0x10 at 16 bins, so ``ID`` reads 0x4745_1002 (0x4745_0C02 at 12)
    * -
      -
      - [7:0]
      - RO
-     - 0x01
-     - Version
+     - 0x02
+     - Revision: 0x02 from release 2.2, 0x01 in earlier releases
    * - 0x04
      - ``COMMAND``
      - [0]
@@ -413,14 +416,15 @@ The registers are 32 bits wide at byte addresses on ``cfg_clk``. Address bits
        stream side is in reset
    * - 0x0C
      - ``EVENTS``
-     - [6:0]
+     - [7:0]
      - RW1C
      - 0 (cfg)
      - [0] command refused, [1] eye counter saturated, [2] mean row full,
-       [3] frame aborted, [4] stop done, [5] drain done, [6] clear done
+       [3] frame aborted, [4] stop done, [5] drain done, [6] clear done,
+       [7] stopped on full
    * - 0x10
      - ``IRQ_ENABLE``
-     - [6:0]
+     - [7:0]
      - RW
      - 0 (cfg)
      - One enable per ``EVENTS`` bit
@@ -460,6 +464,13 @@ The registers are 32 bits wide at byte addresses on ``cfg_clk``. Address bits
      - RO
      - 0 (core)
      - Counted records since the last CLEAR, saturating at 2^32 - 1
+   * - 0x24
+     - ``CONTROL``
+     - [0]
+     - RW
+     - 0 (cfg)
+     - ``STOP_ON_FULL``: stop on the first counted write of 0xFFF0 or more
+       (see Stop on full)
 
 In the reset column, (cfg) means the value after ``cfg_rst_n`` and (core) the
 value after ``core_rst_n``. ``STATUS[4]`` has no meaning after a core reset
@@ -478,9 +489,10 @@ Access rules
   independently.
 * The delay from a handshake to its response is not fixed. ``bvalid`` and
   ``rvalid`` stay high until taken.
-* The word addresses of the table (0x00 to 0x20) answer OKAY, including writes to read-only
-  registers, which are ignored, and reads of ``COMMAND``. Other addresses
-  answer SLVERR (2'b10), ignore writes and read 0.
+* The word addresses of the table (0x00 to 0x24) answer OKAY, including writes to read-only
+  registers, which are ignored, and reads of ``COMMAND``. Other word addresses
+  answer SLVERR (2'b10), ignore writes and read 0. Addresses with bits [1:0]
+  other than 00 answer SLVERR as described above.
 * ``wstrb`` selects the bytes written on RW and RW1C registers. A
   ``COMMAND`` write needs ``wstrb[0]``, and without it does nothing.
 * A ``COMMAND`` write with exactly one of bits [3:0] set issues that command.
@@ -562,9 +574,10 @@ The states behave as follows.
 * acquiring counts records by the rule in Record input. A START from frozen
   goes on accumulating onto the planes and ``UI_COUNT``, and ``STOP_INDEX``
   counts from the new START.
-* A STOP while acquiring, ``trig_stop`` sampled high while acquiring, or a
-  ``cfg_rst_n`` while acquiring marks the record captured at the edge where it
-  takes effect. The state is stopping until every counted record before the
+* A STOP while acquiring, ``trig_stop`` sampled high while acquiring, a
+  ``cfg_rst_n`` while acquiring, or a full eye counter with ``STOP_ON_FULL``
+  (see Stop on full) marks the record captured at the edge where it takes
+  effect. The state is stopping until every counted record before the
   mark is written, then frozen, with ``STOP_INDEX`` latched and the stop-done
   event set.
 * draining sends one frame (see Readout frame), then returns to the state it
@@ -577,6 +590,43 @@ while acquiring. If it stays high, only the first edge makes a stop, because
 the state has left acquiring at the next one. A ``trig_stop`` that is
 already high when a START takes effect marks record 0, so ``STOP_INDEX``
 reads 0 and nothing is counted.
+
+Stop on full
+------------
+
+``CONTROL[0]`` (``STOP_ON_FULL``) lets the block stop itself before an eye
+counter saturates, so that the densest bins keep their shape. The core takes
+the bit when a START takes effect and keeps it for the whole run. A write while
+acquiring therefore applies from the next START. The bit is not one of the
+settings that ``STATUS[4]`` compares, and CLEAR does not change it.
+
+While acquiring with the bit taken as 1, the first counted record that writes
+an eye counter value of 0xFFF0 (65,520) or more, in any bank, is the crossing
+record. If its index is n (counted as ``STOP_INDEX`` counts), the block stops
+exactly as for ``trig_stop`` sampled with record n + 8:
+
+* record n + 8 is marked, so records up to n + 7 can still be counted and
+  ``STOP_INDEX`` reads n + 8,
+* the state goes through stopping to frozen and the stop-done event is set,
+* the stopped-on-full event (``EVENTS[7]``) is set when the stop takes effect.
+
+At most 7 counted records follow the crossing record, and each adds at most one
+to a counter. A counter that holds at most 0xFFF7 (65,527) when the START takes
+effect therefore never reaches a hit at 0xFFFF before the stop, so it does not
+saturate and ``EVENTS[1]`` stays 0. After a CLEAR every counter is 0, so a run
+from a cleared state with ``STOP_ON_FULL`` = 1 ends with every counter at most
+0xFFF7. After a START from frozen with a counter already at 0xFFF0 or more, the
+first counted record that hits it is the crossing record, and a counter above
+0xFFF7 can still saturate in the records before that stop.
+
+With a fixed input that hits one counter in every bank on every record, and all
+records valid after a START from a cleared state, the crossing record is the
+65,520th counted record, which is record 65,522. The block stops with
+``STOP_INDEX`` = 65,530, ``UI_COUNT`` = 65,527 and the hit counters at 0xFFF7.
+
+The writes of a CLEAR and the reads of a drain are not counted records and
+never make a stop. With ``STOP_ON_FULL`` = 0 the block counts on to saturation
+and sets ``EVENTS[1]``, as in earlier releases.
 
 
 Readout frame
@@ -682,6 +732,23 @@ Where requests meet
        must accept either
    * - ``trig_stop`` while not acquiring
      - Ignored
+   * - A crossing record whose stop takes effect at the same edge as a STOP,
+       a ``trig_stop`` or a ``cfg_rst_n``
+     - One stop, marking the record captured at that edge. ``EVENTS[7]`` is
+       set unless the cfg reset is in effect, when events are not recorded
+   * - A crossing whose stop would take effect in stopping, after a STOP,
+       ``trig_stop`` or cfg reset has marked an earlier record
+     - No second stop and no ``EVENTS[7]``. The counters gain at most the
+       records before the mark
+   * - Records that cross in several banks at once, or several crossings in
+       a row
+     - One stop, from the first crossing record, and one ``EVENTS[7]``
+   * - ``STOP_ON_FULL`` written while acquiring
+     - No effect on the run. The next START takes the new value
+   * - ``STOP_ON_FULL`` written while a START is held in clearing, or shortly
+       after a START write
+     - The run takes the value that ``CONTROL`` holds when the START takes
+       effect, which for a held START can be a value written after it
    * - A read and a write of one register accepted in the same cycle
      - The read returns the value before the write
    * - An ``EVENTS`` bit set by the block and cleared by a write in the same
@@ -770,7 +837,8 @@ Core reset alone
        return the old or the reset value
      - Readies low for two more cycles. ``STATUS`` reads idle with cleared 0
        and held 0, ``STOP_INDEX`` and ``UI_COUNT`` read 0. ``EVENTS``,
-       ``IRQ_ENABLE``, the settings and ``cfg_irq`` are unchanged
+       ``IRQ_ENABLE``, the settings, ``CONTROL`` and ``cfg_irq`` are
+       unchanged. The next START takes ``STOP_ON_FULL`` again
    * - Commands
      - A command written shortly before or during the reset may or may not run
        before it. Its effect on the state is wiped, but it may have set an
@@ -812,7 +880,7 @@ Cfg reset alone
      - Readies low. ``bvalid`` and ``rvalid`` are low, and a transfer in
        flight is dropped without a response. ``cfg_irq`` is low
      - Readies low for two more cycles. ``EVENTS``, ``IRQ_ENABLE``,
-       ``BINNING`` and ``WINDOW`` hold their reset values. ``STATUS``,
+       ``BINNING``, ``WINDOW`` and ``CONTROL`` hold their reset values. ``STATUS``,
        ``STOP_INDEX`` and ``UI_COUNT`` keep the core's values
    * - Commands
      - A held command is dropped and the slot emptied. No command is created

@@ -397,6 +397,65 @@ still fit is 4,210,752, so 2^22 - 1 is the round value below it. A single
 pattern received on each UI fills its row after 3.7 ms.
 
 
+Stop on full
+============
+
+From release 2.2 the block can stop itself before an eye counter saturates,
+so that the densest bins keep their shape. With ``CONTROL[0]`` (``STOP_ON_FULL``)
+taken as 1 at the START, the first counted record that writes an eye counter
+value of 0xFFF0 (65,520) or more makes a stop exactly as ``trig_stop`` does.
+The Goethite-EYE interface, section Stop on full, gives the register, the event
+and the cases where requests meet. This section derives how many records can
+follow the crossing record.
+
+The compare reads the commit registers, which hold the counter as written, so
+it stays off the merge loop. Each bank registers its own flag, and ``readout``
+registers the OR of the ``TIME_BINS`` flags once more beside the stop logic,
+because the OR crosses the die from the four bank regions. For a crossing record n,
+captured at edge 0, the stages are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Stop on full
+   * - 6
+     - The commit registers load record n's counter, 0xFFF0 or more, with its
+       count bit
+   * - 7
+     - The bank's flag register loads ``commit_count`` and the AND of
+       ``commit_counter[15:4]``
+   * - 8
+     - ``readout`` loads the OR of the flags, qualified by the run's copy of
+       ``STOP_ON_FULL``, and the stop takes effect at this edge, marking the
+       record captured at it, which is record n + 8
+
+The stop-marked record is not counted, so the records counted after the
+crossing record are at most n + 1 to n + 7, which is 7. Each adds at most one
+to any counter, so a counter that is below 0xFFF0 before the crossing ends at
+most at 0xFFF7, and one that is at most 0xFFF7 when the START takes effect is
+never hit at 0xFFFF before the stop. The bound needed is 15 (0xFFFF - 0xFFF0),
+which leaves 8 records of margin. These figures hold for the pipeline as built,
+without transport registers. If the reserved edges 8 and 9 are ever used, the
+commit and the flag move two edges later and 9 records follow the crossing
+record, and each register added on the flag path itself adds one more, so up
+to 6 such registers still keep the bound.
+
+The run's copy of ``STOP_ON_FULL`` is taken at the START in the core domain,
+so a write while acquiring changes nothing until the next START. It is not a
+setting that ``STATUS[4]`` compares, since it does not change what a counted
+record adds. No flag is left set when a bank region's clock stops. With the
+stop mark on record s, captured at edge E, the commit registers load record s
+at E + 6, and the region closes after ``bank_marked`` rises at E + 7, so its
+last clocked edge is E + 8. At E + 7 the flag loads record s's commit stage,
+whose count bit is 0, and at E + 8 that of record s + 1, which is not counted
+either. The flush, which clears the flags outside acquiring and stopping, acts
+only at a reopened region's first edge, so it is not what protects the next
+START. A crossing whose flag reaches the stop logic in stopping finds the
+state no longer open and makes no second stop and no event.
+
+
 Command and control
 ===================
 
@@ -430,7 +489,8 @@ table by state is in the Goethite-EYE interface, section Commands.
    * - acquiring
      - Records are counted
      - Front, the banks whose bins meet the window, mean
-     - On STOP, ``trig_stop`` or a cfg reset
+     - On STOP, ``trig_stop``, a cfg reset or, with ``STOP_ON_FULL``, a full
+       counter
    * - stopping
      - The pipeline empties up to the stop mark
      - As acquiring, each region closing after the mark has passed it
@@ -555,15 +615,16 @@ one domain alone does the following.
      - Effect
    * - ``core_rst_n``
      - The pipeline, command state, hold slot, acquisition state,
-       ``UI_COUNT`` and ``STOP_INDEX`` are cleared. The cleared flag goes to 0,
+       ``UI_COUNT``, ``STOP_INDEX``, the bank flags of stop on full and the
+       run's copy of ``STOP_ON_FULL`` are cleared. The cleared flag goes to 0,
        so START is refused until a CLEAR has run. Macro contents are kept.
        A record in the commit registers at the first reset edge is written
        whole, and records that reach edge 6 at or after it are dropped, in
        the banks and the mean unit alike. A drain in progress is aborted. The FIFO, its write pointer and the
        stream side are not reset
    * - ``cfg_rst_n``
-     - The registers return to their defaults (``EVENTS``, ``IRQ_ENABLE`` and
-       the settings). An acquisition stops as if the host had stopped it. A
+     - The registers return to their defaults (``EVENTS``, ``IRQ_ENABLE``,
+       ``CONTROL`` and the settings). An acquisition stops as if the host had stopped it. A
        held command is dropped and the slot emptied. No other command is
        generated
    * - ``rd_rst_n``

@@ -21,6 +21,15 @@ STAGES = [
     ("final", "6_", ["flow/final*.tcl"]),
 ]
 
+# Stages of the functional ECO's build, on top of the frozen build's own stamps
+ECO_STAGES = [
+    ("synth", "1_", ["design.json", "eco/*.patch", "rtl/*.sv", "flow/config.mk", "flow/Makefile",
+                     "flow/goethite_eye_flow.sdc", "constraints/func.sdc"]),
+    ("edit", "5_5_", ["FROZEN/stamps/*.sha", "eco/*.py", "eco/*.tcl", "eco/Makefile", "flow/layer_rc.tcl"]),
+    ("eco", "5_6_", ["flow/eco.tcl"]),
+    ("final", "6_", ["flow/final*.tcl"]),
+]
+
 
 def stage_digest(root, patterns, before):
     hasher = hashlib.sha256(before.encode())
@@ -40,9 +49,17 @@ def main():
     parser.add_argument("action", choices=["refresh", "record"])
     parser.add_argument("build", help="the flow's build folder")
     parser.add_argument("--root", default=".", help="the project's root")
+    parser.add_argument("--frozen", help="the frozen flow's build folder, for the stages of the ECO's build")
     arguments = parser.parse_args()
     root = pathlib.Path(arguments.root).resolve()
     build = pathlib.Path(arguments.build).resolve()
+    stages = STAGES
+    if arguments.frozen:
+        frozen = arguments.frozen.rstrip("/")
+        if os.path.isabs(frozen):
+            frozen = os.path.relpath(frozen, root)
+        stages = [(name, prefix, [p.replace("FROZEN", frozen) for p in patterns])
+                  for name, prefix, patterns in ECO_STAGES]
     stamps = build / "stamps"
     digest = ""
     keep = True
@@ -55,7 +72,7 @@ def main():
         return 1
     period = os.environ.get("CORE_PERIOD_PS", default.group(1))
     digest = "" if period == default.group(1) else "CORE_PERIOD_PS=" + period
-    for name, prefix, patterns in STAGES:
+    for name, prefix, patterns in stages:
         digest = stage_digest(root, patterns, digest)
         stamp = stamps / f"{name}.sha"
         results = results_of(build, prefix)

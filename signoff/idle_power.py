@@ -335,6 +335,7 @@ def main():
     parser.add_argument("--out", default=os.path.join(ROOT, "build/idle_power"))
     parser.add_argument("--limit", type=float, default=LIMIT_PCT, help="highest idle share in percent")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--design", default="design.json", help="design description, relative to the project's root")
     parser.add_argument("--reuse-activity", action="store_true", help="keep the window activity of an earlier run")
     broken = parser.add_mutually_exclusive_group()
     broken.add_argument("--swap-windows", action="store_true", help="read the idle activity as full load and back")
@@ -344,7 +345,7 @@ def main():
     started = time.time()
     args.out = os.path.abspath(args.out)
     os.makedirs(args.out, exist_ok=True)
-    with open(os.path.join(ROOT, "design.json")) as handle:
+    with open(os.path.join(ROOT, args.design)) as handle:
         design = json.load(handle)
 
     # Check the period

@@ -52,12 +52,12 @@ def write_boxes(models, path):
 # Build the simulation once
 # Icarus 13 cannot elaborate member selects of the unpacked tag array in readout, so the RTL goes through
 # read_slang and proc first. Its if/else then becomes ?: muxes, which carry X at least as far as the RTL does.
-def build(timeout):
+def build(timeout, design_path):
     for tool in ["yosys", "iverilog", "vvp"]:
         if not shutil.which(tool):
             stop(f"{tool} is not installed")
 
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads((ROOT / design_path).read_text())
     models = [f"tb/macros/{name}.sv" for name in design["macros"]] + CELLS
     BUILD.mkdir(parents=True, exist_ok=True)
 
@@ -105,10 +105,15 @@ def main():
     parser = argparse.ArgumentParser(description="Four-state reset check of the RTL in Icarus Verilog")
     parser.add_argument("--break", dest="broken", choices=BREAKS, help="run with one input broken on purpose")
     parser.add_argument("--self-check", action="store_true", help="also run every broken input and expect each to fail")
+    parser.add_argument("--design", default="design.json", help="design description, relative to the project's root")
+    parser.add_argument("--out", help="build folder, default: build/reset_x")
     parser.add_argument("--timeout", type=int, default=300, help="seconds for each tool")
     args = parser.parse_args()
 
-    build(args.timeout)
+    if args.out:
+        global BUILD
+        BUILD = pathlib.Path(args.out).resolve()
+    build(args.timeout, args.design)
 
     if not simulate(args.broken, args.timeout):
         stop("X or Z on an output after reset, a failed access, or no finish")

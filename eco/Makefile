@@ -1,0 +1,84 @@
+# Goethite-EYE release 2.2, the functional ECO on release 2.1's database
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PYTHON ?= python3
+NUM_CORES ?= 8
+ECO_DIR ?= $(PROJECT_ROOT)/build/eco
+FROZEN_DIR ?= $(PROJECT_ROOT)/build/flow
+
+SRC = $(ECO_DIR)/src
+BUILD_DIR = $(ECO_DIR)/flow
+RESULTS = $(BUILD_DIR)/results
+FROZEN = $(FROZEN_DIR)/results
+WORK = $(BUILD_DIR)/objects/function
+FLOW = $(MAKE) --no-print-directory -C $(PROJECT_ROOT)/flow BUILD_DIR=$(BUILD_DIR) NUM_CORES=$(NUM_CORES)
+RTL_FILES = $(addprefix $(SRC)/,$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(PROJECT_ROOT)/design.json'))['files']))"))
+ORFS_RUN = $(FLOW) orfs-run ORFS_ARGS=
+
+.PHONY: src synth edit route timing final
+
+# Patched copy of the RTL, the benches and the unit tests
+src:
+	rm -rf $(SRC).part
+	mkdir -p $(SRC).part
+	cp -r $(PROJECT_ROOT)/rtl $(PROJECT_ROOT)/tb $(PROJECT_ROOT)/tests $(SRC).part/
+	patch -s -p1 -d $(SRC).part < $(PROJECT_ROOT)/eco/release-2.2.patch
+	rm -rf $(SRC)
+	mv $(SRC).part $(SRC)
+	@echo "eco: patched copy in $(SRC)"
+
+# Synthesis of the patched RTL, with the frozen flow's settings
+$(RESULTS)/1_2_yosys.v: | src
+	$(FLOW) synth RTL_FILES="$(RTL_FILES)"
+
+synth: $(RESULTS)/1_2_yosys.v
+
+# Copy the changed registers' cones into the frozen database
+$(RESULTS)/5_5_edit.odb: $(RESULTS)/1_2_yosys.v $(FROZEN)/6_final.odb
+	mkdir -p $(WORK) $(BUILD_DIR)/logs $(BUILD_DIR)/reports
+	openroad -python -no_splash -exit $(PROJECT_ROOT)/eco/functional_eco.py \
+	  --frozen-netlist $(FROZEN)/1_2_yosys.v --patched-netlist $(RESULTS)/1_2_yosys.v \
+	  --input $(FROZEN)/6_final.odb --output $(RESULTS)/5_5_edit.odb.part \
+	  --report $(BUILD_DIR)/reports/5_5_edit.json --work $(WORK) \
+	  --chains $(FROZEN_DIR)/reports/scan_chains.json --chains-out $(BUILD_DIR)/reports/scan_chains.json \
+	  > $(BUILD_DIR)/logs/5_5_edit.log 2>&1 || { tail -n 20 $(BUILD_DIR)/logs/5_5_edit.log; exit 1; }
+	@grep "^functional_eco: \|^netlist_diff: " $(BUILD_DIR)/logs/5_5_edit.log
+	cp $(FROZEN)/6_final.sdc $(RESULTS)/5_5_edit.sdc
+	mv $(RESULTS)/5_5_edit.odb.part $@
+
+edit: $(RESULTS)/5_5_edit.odb
+
+# Legalize the new cells, route the changed nets and fill
+$(RESULTS)/5_5_route.odb: $(RESULTS)/5_5_edit.odb
+	$(ORFS_RUN)"RUN_SCRIPT=$(PROJECT_ROOT)/eco/eco_route.tcl RUN_LOG_NAME_STEM=5_5_route \
+	  ECO_INPUT=5_5_edit.odb ECO_SDC=5_5_edit.sdc ECO_OUTPUT=5_5_route.odb \
+	  ECO_CELLS=$(WORK)/new_cells.txt ECO_NETS=$(WORK)/touched_nets.txt"
+	@grep "^eco_route: \|DRT-0199\|Number of violations" $(BUILD_DIR)/logs/5_5_route.log | tail -n 12
+
+route: $(RESULTS)/5_5_route.odb
+
+# Timing ECO of the frozen flow on the result, each mode in a session of its own
+ECO = $(ORFS_RUN)"RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl
+
+$(RESULTS)/5_6_eco.odb: $(RESULTS)/5_5_route.odb
+	$(ECO) RUN_LOG_NAME_STEM=5_6_eco_extract ECO_STEP=extract ECO_INPUT=5_5_route.odb"
+	$(ECO) RUN_LOG_NAME_STEM=5_6_eco_func ECO_STEP=repair ECO_MODE=func \
+	  ECO_INPUT=5_5_route.odb ECO_OUTPUT=5_6_eco_func.odb"
+	$(ECO) RUN_LOG_NAME_STEM=5_6_eco_shift ECO_STEP=repair ECO_MODE=shift \
+	  ECO_INPUT=5_6_eco_func.odb ECO_OUTPUT=5_6_eco_shift.odb"
+	$(ECO) RUN_LOG_NAME_STEM=5_6_eco_func_after ECO_STEP=report ECO_MODE=func ECO_LABEL=final \
+	  ECO_INPUT=5_6_eco_shift.odb"
+	cp $(RESULTS)/5_6_eco_shift.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_5_edit.sdc $(RESULTS)/5_route.sdc
+	cp $(RESULTS)/5_6_eco_shift.odb $@
+	@grep -h "^eco: " $(BUILD_DIR)/logs/5_6_eco_*.log
+
+timing: $(RESULTS)/5_6_eco.odb
+
+# Final report, netlist, parasitics and GDS of the ECO's database
+$(RESULTS)/6_final.odb: $(RESULTS)/5_6_eco.odb
+	$(FLOW) orfs-do-finish
+	$(FLOW) orfs-do-gds
+	test -f $(RESULTS)/6_final.gds
+
+final: $(RESULTS)/6_final.odb
