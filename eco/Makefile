@@ -14,6 +14,7 @@ WORK = $(BUILD_DIR)/objects/function
 FLOW = $(MAKE) --no-print-directory -C $(PROJECT_ROOT)/flow BUILD_DIR=$(BUILD_DIR) NUM_CORES=$(NUM_CORES)
 RTL_FILES = $(addprefix $(SRC)/,$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(PROJECT_ROOT)/design.json'))['files']))"))
 ORFS_RUN = $(FLOW) orfs-run ORFS_ARGS=
+ECO_ROUTE_ALL ?= 0
 
 .PHONY: src synth edit route timing final
 
@@ -48,22 +49,34 @@ $(RESULTS)/5_5_edit.odb: $(RESULTS)/1_2_yosys.v $(FROZEN)/6_final.odb
 
 edit: $(RESULTS)/5_5_edit.odb
 
-# Legalize the new cells, route the changed nets and fill
+# Legalize the new cells and route the changed nets
 $(RESULTS)/5_5_route.odb: $(RESULTS)/5_5_edit.odb
 	$(ORFS_RUN)"RUN_SCRIPT=$(PROJECT_ROOT)/eco/eco_route.tcl RUN_LOG_NAME_STEM=5_5_route \
 	  ECO_INPUT=5_5_edit.odb ECO_SDC=5_5_edit.sdc ECO_OUTPUT=5_5_route.odb \
-	  ECO_CELLS=$(WORK)/new_cells.txt ECO_NETS=$(WORK)/touched_nets.txt"
+	  ECO_CELLS=$(WORK)/new_cells.txt ECO_NETS=$(WORK)/touched_nets.txt ECO_ROUTE_ALL=$(ECO_ROUTE_ALL)"
 	@grep "^eco_route: \|DRT-0199\|Number of violations" $(BUILD_DIR)/logs/5_5_route.log | tail -n 12
 
-route: $(RESULTS)/5_5_route.odb
+# Fill the core again
+$(RESULTS)/5_5_fill.odb: $(RESULTS)/5_5_route.odb
+	$(ORFS_RUN)"RUN_SCRIPT=$(PROJECT_ROOT)/eco/eco_fill.tcl RUN_LOG_NAME_STEM=5_5_fill \
+	  ECO_INPUT=5_5_route.odb ECO_SDC=5_5_edit.sdc ECO_OUTPUT=5_5_fill.odb"
+
+route: $(RESULTS)/5_5_fill.odb
+
+# Trunk layer ECO of the frozen flow, for any trunk detour that the routing brought back
+$(RESULTS)/5_5_trunk.odb: $(RESULTS)/5_5_fill.odb
+	openroad -python -no_splash -exit $(PROJECT_ROOT)/flow/eco_trunk.py --input $(RESULTS)/5_5_fill.odb \
+	  --output $@ --report $(BUILD_DIR)/reports/5_5_trunk.txt \
+	  > $(BUILD_DIR)/logs/5_5_trunk.log 2>&1 || { tail -n 20 $(BUILD_DIR)/logs/5_5_trunk.log; exit 1; }
+	@grep "^eco_trunk: " $(BUILD_DIR)/logs/5_5_trunk.log
 
 # Timing ECO of the frozen flow on the result, each mode in a session of its own
 ECO = $(ORFS_RUN)"RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl
 
-$(RESULTS)/5_6_eco.odb: $(RESULTS)/5_5_route.odb
-	$(ECO) RUN_LOG_NAME_STEM=5_6_eco_extract ECO_STEP=extract ECO_INPUT=5_5_route.odb"
+$(RESULTS)/5_6_eco.odb: $(RESULTS)/5_5_trunk.odb
+	$(ECO) RUN_LOG_NAME_STEM=5_6_eco_extract ECO_STEP=extract ECO_INPUT=5_5_trunk.odb"
 	$(ECO) RUN_LOG_NAME_STEM=5_6_eco_func ECO_STEP=repair ECO_MODE=func \
-	  ECO_INPUT=5_5_route.odb ECO_OUTPUT=5_6_eco_func.odb"
+	  ECO_INPUT=5_5_trunk.odb ECO_OUTPUT=5_6_eco_func.odb"
 	$(ECO) RUN_LOG_NAME_STEM=5_6_eco_shift ECO_STEP=repair ECO_MODE=shift \
 	  ECO_INPUT=5_6_eco_func.odb ECO_OUTPUT=5_6_eco_shift.odb"
 	$(ECO) RUN_LOG_NAME_STEM=5_6_eco_func_after ECO_STEP=report ECO_MODE=func ECO_LABEL=final \

@@ -1,9 +1,10 @@
-# Legalize, route and fill the functional ECO
+# Legalize and route the functional ECO
 #
-# ECO_INPUT  the edited database, with the new cells at their targets
-# ECO_CELLS  the new cells, one a line
-# ECO_NETS   the nets whose pins changed, one a line
-# ECO_OUTPUT the routed and filled database
+# ECO_INPUT     the edited database, with the new cells at their targets
+# ECO_CELLS     the new cells, one a line
+# ECO_NETS      the nets whose pins changed, one a line
+# ECO_ROUTE_ALL 1 to remove every signal and clock wire and route the whole block again
+# ECO_OUTPUT    the routed database, without fill
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT) $::env(ECO_SDC)
@@ -28,16 +29,16 @@ foreach name [read_lines $::env(ECO_CELLS)] {
 }
 puts "eco_route: [dict size $new_cells] new cells"
 
-# Take out the fill, and keep its places
-set fill {}
+# Take out the fill, which is placed again after routing
+set fill 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match FILLER* $master] || [string match DECAP* $master]} {
-    lappend fill [list [$inst getName] $master {*}[$inst getLocation] [$inst getOrient]]
     odb::dbInst_destroy $inst
+    incr fill
   }
 }
-puts "eco_route: [llength $fill] fill cells taken out"
+puts "eco_route: $fill fill cells taken out"
 
 # Route from the frozen global state
 # The router marks a net for rerouting when its pins change inside the incremental window,
@@ -126,38 +127,5 @@ while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt -v
   }
   global_route -end_incremental
 }
-
-# Put the fill back where no new cell stands, and fill the rest
-set taken {}
-foreach name [dict keys $new_cells] {
-  set box [[$block findInst $name] getBBox]
-  lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-set restored 0
-foreach entry $fill {
-  lassign $entry name master x y orient
-  set master_object [[ord::get_db] findMaster $master]
-  set x1 [expr {$x + [$master_object getWidth]}]
-  set y1 [expr {$y + [$master_object getHeight]}]
-  set free 1
-  foreach box $taken {
-    lassign $box bx0 by0 bx1 by1
-    if {$x < $bx1 && $x1 > $bx0 && $y < $by1 && $y1 > $by0} {
-      set free 0
-      break
-    }
-  }
-  if {$free} {
-    set inst [odb::dbInst_create $block $master_object $name]
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    incr restored
-  }
-}
-puts "eco_route: [expr {[llength $fill] - $restored}] fill cells left out under new cells"
-filler_placement -prefix ECO_FILL_ $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
 
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)

@@ -18,11 +18,14 @@ EVENT_ABORTED = 1 << 3
 EVENT_STOP_DONE = 1 << 4
 EVENT_DRAIN_DONE = 1 << 5
 EVENT_CLEAR_DONE = 1 << 6
+EVENT_STOPPED_ON_FULL = 1 << 7
 
 COUNTER_MAX = 65535
 ROW_CAP = (1 << 22) - 1
 UI_COUNT_MAX = (1 << 32) - 1
 SUM_MASK = (1 << 30) - 1
+FULL_LEVEL = 0xFFF0
+FULL_STOP_DELAY = 8
 
 ADDRESS_ID = 0x00
 ADDRESS_COMMAND = 0x04
@@ -33,6 +36,7 @@ ADDRESS_BINNING = 0x14
 ADDRESS_WINDOW = 0x18
 ADDRESS_STOP_INDEX = 0x1C
 ADDRESS_UI_COUNT = 0x20
+ADDRESS_CONTROL = 0x24
 
 
 def mean_rams(time_bins):
@@ -67,9 +71,12 @@ class Record:
 
 
 class GoethiteEye:
-    def __init__(self, time_bins=16):
+    def __init__(self, time_bins=16, revision=2):
         assert time_bins % 4 == 0 and 12 <= time_bins <= 16
+        assert revision in (1, 2)
         self.time_bins = time_bins
+        self.revision = revision
+        self.event_mask = 0xFF if revision >= 2 else 0x7F
         self.mean_rams = mean_rams(time_bins)
         self.eye = [[0] * 512 for _ in range(time_bins)]
         self.sums = [[0] * time_bins for _ in range(64)]
@@ -91,6 +98,9 @@ class GoethiteEye:
         self.stop_index = 0
         self.records = []
         self.mark = None
+        self.next_count = 3
+        self.full_mark = None
+        self.run_stop_on_full = 0
         self.return_state = IDLE
         self.snapshot = None
         if getattr(self, "frame_open", False):
@@ -102,10 +112,14 @@ class GoethiteEye:
         self.irq_enable = 0
         self.binning = 0x0800
         self.window = ((self.time_bins - 1) << 8)
+        self.control = 0
         if getattr(self, "held", None) is not None:
             self.held = None
+
+        # Drop a pending full stop, because the reset marks the same or an earlier record and records no event
         if getattr(self, "state", IDLE) == ACQUIRING:
             self.stop_now()
+            self.full_mark = None
 
     def rd_reset(self):
         if getattr(self, "frame_open", False):
@@ -123,7 +137,12 @@ class GoethiteEye:
     def settings_differ(self):
         return self.snapshot is None or self.snapshot != self.settings()
 
+    def decode(self, address):
+        # Answer SLVERR on address bits [1:0] but still write the word, as every release has done
+        return address & ~3, 2 if address & 3 else 0
+
     def write(self, address, data, strobe=0xF):
+        address, response = self.decode(address)
         mask = 0
         for i in range(4):
             if (strobe >> i) & 1:
@@ -131,26 +150,32 @@ class GoethiteEye:
         if address == ADDRESS_COMMAND:
             if strobe & 1:
                 self.command(data & 0xF)
-            return 0
+            return response
         if address == ADDRESS_EVENTS:
             self.events &= ~(data & mask)
-            return 0
+            return response
         if address == ADDRESS_IRQ_ENABLE:
-            self.irq_enable = ((self.irq_enable & ~mask) | (data & mask)) & 0x7F
-            return 0
+            self.irq_enable = ((self.irq_enable & ~mask) | (data & mask)) & self.event_mask
+            return response
         if address == ADDRESS_BINNING:
             self.binning = ((self.binning & ~mask) | (data & mask)) & 0xFFFF
-            return 0
+            return response
         if address == ADDRESS_WINDOW:
             self.window = ((self.window & ~mask) | (data & mask)) & 0x0F0F
-            return 0
+            return response
+        if address == ADDRESS_CONTROL and self.revision >= 2:
+            self.control = ((self.control & ~mask) | (data & mask)) & 1
+            return response
         if address in (ADDRESS_ID, ADDRESS_STATUS, ADDRESS_STOP_INDEX, ADDRESS_UI_COUNT):
-            return 0
+            return response
         return 2
 
     def read(self, address):
+        address, response = self.decode(address)
+        if response:
+            return 0, response
         if address == ADDRESS_ID:
-            return (0x4745 << 16) | (self.time_bins << 8) | 0x01, 0
+            return (0x4745 << 16) | (self.time_bins << 8) | self.revision, 0
         if address == ADDRESS_COMMAND:
             return 0, 0
         if address == ADDRESS_STATUS:
@@ -172,6 +197,8 @@ class GoethiteEye:
             return self.stop_index, 0
         if address == ADDRESS_UI_COUNT:
             return self.ui_count, 0
+        if address == ADDRESS_CONTROL and self.revision >= 2:
+            return self.control, 0
         return 0, 2
 
     def irq(self):
@@ -210,6 +237,9 @@ class GoethiteEye:
                 self.state = ACQUIRING
                 self.records = []
                 self.mark = None
+                self.next_count = 3
+                self.full_mark = None
+                self.run_stop_on_full = self.control
                 return "run"
         if bits == STOP and state == ACQUIRING:
             self.stop_now()
@@ -240,7 +270,9 @@ class GoethiteEye:
             self.state = IDLE
             self.events |= EVENT_CLEAR_DONE
         elif self.state == STOPPING:
-            self.count_run()
+            while len(self.records) < self.mark + 2:
+                self.records.append(Record([0] * self.time_bins, 0, 0))
+            self.count_ready()
             self.stop_index = self.mark
             self.state = FROZEN
             self.events |= EVENT_STOP_DONE
@@ -257,44 +289,62 @@ class GoethiteEye:
 
     # Record input
     def feed(self, record):
-        if self.state == ACQUIRING:
-            self.records.append(record)
-            if record.trig:
-                self.stop_now(len(self.records) - 1)
-        elif self.state == STOPPING and len(self.records) < self.mark + 2:
-            self.records.append(record)
-
-    def count_run(self):
-        offset, gain, first, last = self.snapshot
         records = self.records
-        s = self.mark
-        while len(records) < s + 2:
-            records.append(Record([0] * self.time_bins, 0, 0))
-        for n in range(3, s):
-            window = records[n - 3:n + 3]
-            if not all(r.valid for r in window):
-                continue
-            bits = [r.bit for r in window]
-            pattern = 0
-            for b in bits:
-                pattern = (pattern << 1) | b
-            plane = (pattern >> 1) & 7
-            self.ui_count = min(self.ui_count + 1, UI_COUNT_MAX)
-            record = records[n]
-            for t in range(self.time_bins):
-                if first <= t <= last:
-                    index = plane * 64 + bin_of(record.samples[t], offset, gain)
-                    if self.eye[t][index] == COUNTER_MAX:
-                        self.events |= EVENT_SATURATED
-                    else:
-                        self.eye[t][index] += 1
-            if self.counts[pattern] == ROW_CAP:
-                self.events |= EVENT_ROW_FULL
-                continue
-            self.counts[pattern] += 1
-            for t in range(self.time_bins):
-                if first <= t <= last:
-                    self.sums[pattern][t] = (self.sums[pattern][t] + record.samples[t]) & SUM_MASK
+        if self.state == ACQUIRING:
+            records.append(record)
+            if record.trig or len(records) - 1 == self.full_mark:
+                self.stop_now(len(records) - 1)
+        elif self.state == STOPPING and len(records) < self.mark + 2:
+            records.append(record)
+        else:
+            return
+
+        # Flag a full stop only when it made the mark, alone or with a STOP or trig_stop at the same edge
+        if len(records) - 1 == self.full_mark == self.mark:
+            self.events |= EVENT_STOPPED_ON_FULL
+        self.count_ready()
+
+    def count_ready(self):
+        # Count each record before the mark once records n+1 and n+2 are in
+        end = len(self.records) - 2
+        if self.mark is not None:
+            end = min(end, self.mark)
+        while self.next_count < end:
+            self.count_record(self.next_count)
+            self.next_count += 1
+
+    def count_record(self, n):
+        offset, gain, first, last = self.snapshot
+        window = self.records[n - 3:n + 3]
+        if not all(r.valid for r in window):
+            return
+        pattern = 0
+        for r in window:
+            pattern = (pattern << 1) | r.bit
+        plane = (pattern >> 1) & 7
+        self.ui_count = min(self.ui_count + 1, UI_COUNT_MAX)
+        record = self.records[n]
+        crossed = False
+        for t in range(self.time_bins):
+            if first <= t <= last:
+                index = plane * 64 + bin_of(record.samples[t], offset, gain)
+                if self.eye[t][index] == COUNTER_MAX:
+                    self.events |= EVENT_SATURATED
+                else:
+                    self.eye[t][index] += 1
+                crossed = crossed or self.eye[t][index] >= FULL_LEVEL
+
+        # Mark record n+8, where the registered OR of the bank flags reaches the stop logic
+        if crossed and self.run_stop_on_full and self.full_mark is None:
+            self.full_mark = n + FULL_STOP_DELAY
+
+        if self.counts[pattern] == ROW_CAP:
+            self.events |= EVENT_ROW_FULL
+            return
+        self.counts[pattern] += 1
+        for t in range(self.time_bins):
+            if first <= t <= last:
+                self.sums[pattern][t] = (self.sums[pattern][t] + record.samples[t]) & SUM_MASK
 
     # Readout
     def mean_word(self, macro, row):
@@ -353,6 +403,26 @@ def run_case(model, records, binning=0x0800, window=0x0F00):
     assert model.state == STOPPING, STATE_NAMES[model.state]
     model.finish()
     return model.drain()
+
+
+def constant_run(model, stop_at=None, clear=True, control_later=None):
+    # Hit bin 10 of plane 0 in every bank until a stop, reusing one record so that a 65k run stays quick
+    record = Record([40] * model.time_bins, 0)
+    trigger = Record([40] * model.time_bins, 0, trig=1)
+    if clear:
+        assert model.command(CLEAR) == "run"
+        model.finish()
+    assert model.command(START) == "run", STATE_NAMES[model.state]
+    index = 0
+    while model.state == ACQUIRING or (model.state == STOPPING and len(model.records) < model.mark + 2):
+        assert index < 70000, "no stop within 70000 records"
+        model.feed(trigger if index == stop_at else record)
+        index += 1
+        if index == 1 and control_later is not None:
+            model.write(ADDRESS_CONTROL, control_later)
+    assert model.state == STOPPING, STATE_NAMES[model.state]
+    model.finish()
+    return model.read(ADDRESS_STOP_INDEX)[0], model.read(ADDRESS_UI_COUNT)[0], model.read(ADDRESS_EVENTS)[0]
 
 
 def case_records(rng, time_bins, body, lead=48, tail=8, stop_at=None):
@@ -505,6 +575,133 @@ def selftest(time_bins=16):
     run_case(model, records)
     check(model.eye[3][10] == COUNTER_MAX and model.events & EVENT_SATURATED, "counter saturates with event")
     check(model.ui_count == 65536, "UI count goes on past saturation")
+
+    print("selftest: stop on full, fixed input")
+    model = GoethiteEye(time_bins)
+    model.write(ADDRESS_CONTROL, 1)
+    stop_index, ui_count, events = constant_run(model)
+    check(stop_index == 65530, "crossing record 65522 marks record 65530")
+    check(ui_count == 65527, "UI count 65527 at the stop")
+    check(all(model.eye[t][10] == 0xFFF7 for t in range(time_bins)), "hit counters end at 0xFFF7")
+    check(events & EVENT_STOPPED_ON_FULL and events & EVENT_STOP_DONE, "stopped-on-full and stop done set")
+    check(not events & EVENT_SATURATED, "no saturation")
+    model.write(ADDRESS_IRQ_ENABLE, EVENT_STOPPED_ON_FULL)
+    check(model.irq() == 1, "IRQ_ENABLE[7] raises the interrupt")
+    model.write(ADDRESS_EVENTS, EVENT_STOPPED_ON_FULL)
+    check(model.read(ADDRESS_EVENTS)[0] == EVENT_STOP_DONE | EVENT_CLEAR_DONE, "EVENTS[7] clears on write 1")
+
+    print("selftest: stop on full, START from frozen at 0xFFF7")
+    model.write(ADDRESS_EVENTS, 0xFF)
+    stop_index, ui_count, events = constant_run(model, clear=False)
+    check(stop_index == 11, "first counted record crosses and marks record 11")
+    check(all(model.eye[t][10] == 0xFFFF for t in range(time_bins)), "hit counters reach 0xFFFF")
+    check(events & EVENT_STOPPED_ON_FULL and not events & EVENT_SATURATED, "stops without saturation")
+
+    print("selftest: stop on full off, fixed input")
+    model = GoethiteEye(time_bins)
+    stop_index, ui_count, events = constant_run(model, stop_at=65545)
+    check(stop_index == 65545 and ui_count == 65542, "no stop at the crossing")
+    check(all(model.eye[t][10] == COUNTER_MAX for t in range(time_bins)), "hit counters saturate")
+    check(events & EVENT_SATURATED and not events & EVENT_STOPPED_ON_FULL, "saturated set, stopped-on-full clear")
+
+    print("selftest: stop on full, START from frozen at 0xFFFE")
+    model = GoethiteEye(time_bins)
+    constant_run(model, stop_at=65537)
+    check(model.eye[0][10] == 0xFFFE and not model.events & EVENT_SATURATED, "run to 0xFFFE without saturation")
+    model.write(ADDRESS_EVENTS, 0xFF)
+    model.write(ADDRESS_CONTROL, 1)
+    stop_index, ui_count, events = constant_run(model, clear=False)
+    check(stop_index == 11, "first counted record crosses and marks record 11")
+    check(events & EVENT_STOPPED_ON_FULL and events & EVENT_SATURATED, "stops and saturates")
+
+    print("selftest: STOP_ON_FULL taken at START")
+    model.write(ADDRESS_CONTROL, 0)
+    model.write(ADDRESS_EVENTS, 0xFF)
+    stop_index, ui_count, events = constant_run(model, stop_at=20, clear=False, control_later=1)
+    check(stop_index == 20 and not events & EVENT_STOPPED_ON_FULL, "write of 1 while acquiring does not stop")
+    check(model.read(ADDRESS_CONTROL) == (1, 0), "CONTROL reads the new value")
+    model.write(ADDRESS_EVENTS, 0xFF)
+    stop_index, ui_count, events = constant_run(model, stop_at=20, clear=False, control_later=0)
+    check(stop_index == 11 and events & EVENT_STOPPED_ON_FULL, "write of 0 while acquiring still stops")
+
+    # Hold a START in stopping, then set CONTROL before it runs
+    model.write(ADDRESS_CONTROL, 0)
+    model.write(ADDRESS_EVENTS, 0xFF)
+    steady = Record([40] * time_bins, 0)
+    model.command(START)
+    for _ in range(5):
+        model.feed(steady)
+    model.command(STOP)
+    model.command(START)
+    model.write(ADDRESS_CONTROL, 1)
+    for _ in range(2):
+        model.feed(steady)
+    model.finish()
+    for _ in range(13):
+        model.feed(steady)
+    model.finish()
+    check(model.stop_index == 11 and model.events & EVENT_STOPPED_ON_FULL, "held START takes CONTROL when it runs")
+
+    print("selftest: stop on full meeting other stops")
+    model.write(ADDRESS_EVENTS, 0xFF)
+    stop_index, ui_count, events = constant_run(model, stop_at=11, clear=False)
+    check(stop_index == 11 and events & EVENT_STOPPED_ON_FULL, "trig_stop on the full mark, one stop with the event")
+
+    model.write(ADDRESS_EVENTS, 0xFF)
+    stop_index, ui_count, events = constant_run(model, stop_at=10, clear=False)
+    check(stop_index == 10 and not events & EVENT_STOPPED_ON_FULL, "earlier trig_stop swallows the full stop")
+
+    # Stop by STOP, then by cfg reset, at the edge of record 11
+    model.write(ADDRESS_EVENTS, 0xFF)
+    model.command(START)
+    for _ in range(11):
+        model.feed(steady)
+    model.command(STOP)
+    for _ in range(2):
+        model.feed(steady)
+    model.finish()
+    check(model.stop_index == 11 and model.events & EVENT_STOPPED_ON_FULL, "STOP at the full mark keeps the event")
+
+    model.write(ADDRESS_EVENTS, 0xFF)
+    model.command(START)
+    for _ in range(11):
+        model.feed(steady)
+    model.cfg_reset()
+    for _ in range(2):
+        model.feed(steady)
+    model.finish()
+    check(model.stop_index == 11 and not model.events & EVENT_STOPPED_ON_FULL, "cfg reset at the full mark drops the event")
+
+    print("selftest: CONTROL register")
+    model = GoethiteEye(time_bins)
+    check(model.read(ADDRESS_ID) == ((0x4745 << 16) | (time_bins << 8) | 0x02, 0), "ID revision 0x02")
+    check(model.read(ADDRESS_CONTROL) == (0, 0), "CONTROL resets to 0")
+    check(model.write(ADDRESS_CONTROL, 0xFFFFFFFF) == 0 and model.read(ADDRESS_CONTROL) == (1, 0), "CONTROL keeps bit 0 only")
+    model.write(ADDRESS_CONTROL, 0, strobe=0xE)
+    check(model.read(ADDRESS_CONTROL)[0] == 1, "CONTROL write needs wstrb[0]")
+    model.core_reset()
+    check(model.read(ADDRESS_CONTROL)[0] == 1, "core reset keeps CONTROL")
+    model.cfg_reset()
+    check(model.read(ADDRESS_CONTROL)[0] == 0, "cfg reset clears CONTROL")
+    model.write(ADDRESS_IRQ_ENABLE, 0xFFFFFFFF)
+    check(model.read(ADDRESS_IRQ_ENABLE)[0] == 0xFF, "IRQ_ENABLE is 8 bits")
+    check(model.read(ADDRESS_CONTROL + 1) == (0, 2), "unaligned read answers SLVERR with 0")
+    check(model.write(ADDRESS_CONTROL + 2, 1) == 2 and model.read(ADDRESS_CONTROL)[0] == 1, "unaligned write answers SLVERR and writes")
+    check(model.read(0x28) == (0, 2) and model.write(0x28, 1) == 2, "0x28 answers SLVERR")
+    check(model.write(ADDRESS_COMMAND + 1, CLEAR) == 2 and model.state == CLEARING, "unaligned COMMAND write still issues")
+
+    print("selftest: revision 1")
+    model = GoethiteEye(time_bins, revision=1)
+    check(model.read(ADDRESS_ID) == ((0x4745 << 16) | (time_bins << 8) | 0x01, 0), "ID revision 0x01")
+    check(model.write(ADDRESS_CONTROL, 1) == 2 and model.read(ADDRESS_CONTROL) == (0, 2), "no CONTROL at 0x24")
+    model.write(ADDRESS_IRQ_ENABLE, 0xFFFFFFFF)
+    check(model.read(ADDRESS_IRQ_ENABLE)[0] == 0x7F, "IRQ_ENABLE is 7 bits")
+    check(model.read(ADDRESS_ID + 1) == (0, 2), "unaligned read answers SLVERR with 0")
+    check(model.write(ADDRESS_WINDOW + 3, 0x0E00) == 2 and model.read(ADDRESS_WINDOW)[0] == 0x0E00, "unaligned write answers SLVERR and writes")
+    model.write(ADDRESS_WINDOW, (time_bins - 1) << 8)
+    stop_index, ui_count, events = constant_run(model, stop_at=65545)
+    check(stop_index == 65545 and ui_count == 65542, "no stop at the crossing")
+    check(events & EVENT_SATURATED and not events & ~0x7F, "saturates with no EVENTS[7]")
     print("selftest: pass")
 
 
