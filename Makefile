@@ -9,7 +9,7 @@ FLOW = $(MAKE) --no-print-directory -C flow BUILD_DIR=$(CURDIR)/$(BUILD)/flow NU
 STAMP = $(PYTHON) flow/stamp.py
 
 .PHONY: test bench unit model formal guard reset-x doc ci-flow eco-test synth floorplan place cts grt route final eco eco-src \
-  signoff signoff-1g2 signoff-frozen signoff-frozen-1g2 views views-frozen clean
+  signoff signoff-1g2 signoff-frozen signoff-frozen-1g2 views views-frozen views-compare clean
 
 # Checks run on every landing
 test: bench unit model formal guard reset-x ci-flow eco-test
@@ -138,6 +138,11 @@ views: eco
 
 views-frozen: final
 	$(FLOW) views VIEWS_DIR=$(CURDIR)/$(BUILD)/views-frozen PERIOD_PS=$(PERIOD_PS) PERIOD_1G2_PS=$(PERIOD_1G2_PS)
+
+# Release 2.2's views against release 2.1's: size, pins, constraints and timing arcs
+VIEWS_BEFORE ?= $(BUILD)/views-frozen
+views-compare:
+	$(PYTHON) eco/compare_views.py --old $(VIEWS_BEFORE) --new $(BUILD)/views --report $(BUILD)/views/goethite_eye_compare.md
 
 doc:
 	$(PYTHON) -m docutils --halt=1 doc/specification.rst $(BUILD)/doc/specification.html

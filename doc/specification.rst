@@ -989,9 +989,73 @@ net was tried first on r15's database: in a session that reads the routed
 design it met 330 violations on nets that it had not touched and stopped with
 DRT-1231 (a pin without access point).
 
-The ECO does not insert or move cells. A miss that a swap can not mend stays
-in the run's report and fails sign-off; an ECO that adds cells and reroutes was
-tried on run r05 and diverged in routing (run record r06).
+The timing ECO does not insert or move cells. A miss that a swap can not mend
+stays in the run's report and fails sign-off; an ECO that adds cells and
+reroutes was tried on run r05 and diverged in routing (run record r06).
+
+
+Functional ECO
+==============
+
+Release 2.2 is release 2.1's routed database with the stop-on-full change made
+as a functional ECO. The RTL, the flow scripts and the constraints of release
+2.1 stay as they are, so that ``make signoff-frozen`` still rebuilds and signs
+off release 2.1. The RTL and testbench change is the patch
+``eco/release-2.2.patch``, which ``make eco-src`` applies to a copy in
+``build/eco/src``. Release 2.1 has no spare cells, so the ECO adds cells on all
+layers while the placement of every existing cell stays frozen.
+
+The ECO takes these steps, each a stage of ``eco/Makefile``.
+
+1. Synthesize the patched copy with the frozen flow's settings.
+2. Find what changed (``eco/netlist_diff.py``). Both synthesized netlists are
+   simulated over the same random values at every register output, port and
+   memory output, in four groups of 1,024 patterns with bias 0.5, 0.5, 0.875
+   and 0.125. Every register, clock gate and memory input and every output
+   port whose value differs is changed. The rest are put in one miter and
+   proved equal by ABC (``dprove``), and each counterexample is simulated to
+   find the endpoint that it shows. For release 2.2 this gives 88 changed
+   endpoints on 65 cells, among them 23 new registers, and proves the other
+   19,094 equal after one counterexample (``s_axil_bresp[1]``, which differs
+   only for a write at 0x24).
+3. Copy the changed registers' cones into the database
+   (``eco/functional_eco.py``). The cone of each changed endpoint is walked
+   back from the patched netlist to registers, ports and memories. Where a
+   frozen net computes the same function, proved by a second miter, the cone
+   stops there and reads that net, which must still exist in the database with
+   the same driver. Each remaining gate is created with its synthesized cell,
+   an SLVT cell taken as its RVT twin. The changed endpoints are connected to
+   the new cones, and gates that nothing reads any more are swept, buffers and
+   hold cells included. Clock tree cells are never swept.
+4. Join each new register to its region. Its clock pin takes the leaf net of
+   the nearest register under the same clock gate (or the ungated trunk), and
+   it enters the scan chain ahead of that register, with the same scan enable,
+   so that every chain keeps one clock and grows by at most a few flip-flops.
+5. Place each new cell at the centre of the pins that it connects to, take out
+   the fill, and legalize the new cells alone, every other cell locked.
+6. Route and fill (``eco/eco_route.tcl``, ``eco/eco_fill.tcl``), then run the
+   frozen flow's trunk layer ECO and timing ECO on the result, and write the
+   final database, netlist, parasitics and GDS.
+
+An incremental route was tried first: the changed nets lost their wires and
+were routed again inside an incremental global route, the rest kept theirs.
+The detailed router cleared its violations from 2,327 to 421 and then ripped up
+a kept net near a new cell, whose pin it had no access point for (DRT-1231 on
+``u_csr.command_toggle[0]``). A retry that also removed that net's wire
+restarted the detailed route from its first iteration and was stopped
+unfinished. The ECO therefore removes every signal and clock wire and routes the
+block again from the ECO placement (``ECO_ROUTE_ALL``, the default). Placement, the clock tree's cells and the pins are kept,
+and only wires change beyond the new cells (see Status for the figures).
+
+The ECO's own targets are those of ``signoff/goethite_eye_eco.toml``: the
+``[frozen]`` check keeps the ports, pins, pin order, outline, placement and
+clock tree of release 2.1, less the new cells, the swept gates and the fill,
+which it lists with the reason. No start cell moves. Every target of release
+2.1 holds at both grades: SIGNOFF PASS at 889 and 833 ps, hold at FF, the
+trunk's insertion, skew, gate enables and layers, idle power, the SLVT share,
+IR drop, scan shift, the reset check and the floorplan rules. ``equiv``
+compares the final netlist with the patched RTL's synthesized netlist, and
+``rtl`` with the patched RTL.
 
 Floorplan
 =========

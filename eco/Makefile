@@ -14,7 +14,7 @@ WORK = $(BUILD_DIR)/objects/function
 FLOW = $(MAKE) --no-print-directory -C $(PROJECT_ROOT)/flow BUILD_DIR=$(BUILD_DIR) NUM_CORES=$(NUM_CORES)
 RTL_FILES = $(addprefix $(SRC)/,$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(PROJECT_ROOT)/design.json'))['files']))"))
 ORFS_RUN = $(FLOW) orfs-run ORFS_ARGS=
-ECO_ROUTE_ALL ?= 0
+ECO_ROUTE_ALL ?= 1
 
 .PHONY: src synth edit route timing final
 

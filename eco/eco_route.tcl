@@ -82,6 +82,35 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
+
+# Mend slew, capacitance and fanout on the changed nets alone
+# The copied gates keep their synthesized sizes, and reused nets gain loads. Every other
+# cell and net is held, so that the repair can only buffer or resize around the ECO.
+set held_nets {}
+set changed_nets [dict create]
+foreach name [read_lines $::env(ECO_NETS)] {
+  dict set changed_nets $name 1
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && ![dict exists $changed_nets [$net getName]]
+      && ![string match eco_net_* [$net getName]]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+foreach inst $locked {
+  $inst setDoNotTouch 1
+}
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+foreach inst $locked {
+  $inst setDoNotTouch 0
+}
+detailed_placement
 check_placement -verbose
 foreach inst $locked {
   $inst setPlacementStatus PLACED

@@ -317,9 +317,10 @@ def first_stage(inst):
 
 
 # Find what a chain net reaches next, looking through buffers and inverters
+# A routed database can hold a dozen hold buffers between a scan input and its first flip-flop.
 def next_stage(net, port):
     frontier = [net]
-    for _ in range(4):
+    for _ in range(64):
         flops = []
         reached = False
         following = []

@@ -14,6 +14,7 @@ related_clocks = [["core_clk", "cfg_clk"]]
 # The 1.2 GHz grade: -D grade=-1g2 -D core_period_ps=833
 [vars]
 flow = "build/eco/flow"
+frozen = "build/flow"
 stage = "6_final"
 grade = ""
 core_period_ps = "889"
@@ -99,14 +100,25 @@ names = ["s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wda
 reason = "no writable register is wider than 16 bits, so the upper half of a write and its strobes are ignored"
 
 # The ECO against release 2.1's database
-# New cells take free sites beside their logic, so the fill under them is taken out and the
-# gaps that the swept gates leave are filled again. New registers join a leaf of their
-# region's clock tree and their region's scan chain.
+# New registers join a leaf of their region's clock tree, so they are listed with the gates
+# that the ECO sweeps, which leave the placement.
 [frozen]
-start = "build/flow/results/6_final.odb"
+start = "$frozen/results/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["eco_cell_*", "ECO_FILL_*", "FILLER_*", "g_bank*u_bank.full*", "u_readout.full_q*", "u_readout.stop_on_full_run*", "u_csr.stop_on_full*", "u_csr.events[7]*", "u_csr.irq_enable[7]*", "u_readout.events[7]*", "u_readout.event_pending[7]*"]
-reason = "the ECO adds the stop-on-full logic (eco_cell_* and the new registers, each on a clock leaf of its region), sweeps the gates that only the replaced cones read, and refills the sites around them (FILLER_* taken out, ECO_FILL_* put in)"
+except = ["g_bank*u_bank.full*", "u_readout.full_q*", "u_readout.stop_on_full_run*", "u_csr.stop_on_full*", "u_csr.events[7]*", "u_csr.irq_enable[7]*", "u_readout.events[7]*", "u_readout.event_pending[7]*",
+  # the gates swept, as listed under cells_removed in the report of eco/functional_eco.py
+  "_49208_", "_49211_", "_66732_", "_66736_", "_66737_", "_66741_", "_66742_", "_66743_", "_66744_",
+  "_66745_", "_66746_", "_66748_", "_66749_", "_66752_", "_66753_", "_66755_", "_66756_", "_66757_",
+  "_66758_", "_66760_", "_66761_", "_66763_", "_66764_", "_66765_", "_66766_", "_66767_", "_66768_",
+  "_66770_", "_66771_", "_66773_", "_66774_", "_66776_", "_66777_", "_66778_", "_66779_", "_66780_",
+  "_66781_", "_66782_", "_66783_", "_66784_", "_66785_", "_66787_", "_66788_", "_66789_", "_66790_",
+  "_66791_", "_66792_", "_66793_", "_66794_", "_66795_", "_66796_", "_66798_", "_66799_", "_66801_",
+  "_66802_", "_66803_", "_66804_", "_66806_", "_66807_", "_66809_", "_66810_", "_66811_", "_66812_",
+  "_66813_", "_66814_", "_66838_", "_68393_", "_68394_", "_68395_", "_68437_", "_68438_", "_68439_",
+  "_68442_", "_68443_", "_68444_", "_68446_", "_68447_", "_68448_", "_68451_", "_68452_", "_68453_",
+  "_68454_", "_83639_", "_84401_", "_84402_", "_84403_", "_84475_", "_84476_", "_84477_", "_84478_",
+  "_84483_", "_84484_", "_84485_", "_84486_", "_84487_", "hold11989", "place5787", "place5794"]
+reason = "the ECO adds the stop-on-full registers, each on a clock leaf of its region, and sweeps the gates that only the replaced cones read"
 
 # Faults planted in the new logic, each of which the bench must catch
 [[fault]]
