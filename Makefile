@@ -53,7 +53,7 @@ eco-test: eco-src
 	bash $(ECO_SRC)/tests/formal/run_survivors.sh
 	DESIGN_JSON=$(CURDIR)/design.json bash $(ECO_SRC)/tests/guard/run_commit_guard.sh
 	DESIGN_JSON=$(CURDIR)/design.json bash $(ECO_SRC)/tests/guard/run_commit_guard.sh --planted
-	$(PYTHON) signoff/reset_x.py --self-check --design eco/design.json --out $(BUILD)/eco/reset_x
+	$(PYTHON) signoff/reset_x.py --self-check --design eco/design.json --bench $(ECO_SRC)/tb/reset_x_tb.sv --out $(BUILD)/eco/reset_x
 
 # Flow stages, redone when their inputs change in content
 synth floorplan place cts grt route final:
@@ -68,24 +68,24 @@ PERIOD_PS = 889
 PERIOD_1G2_PS = 833
 
 # Own checks of one grade: $(1) its sign-off run, $(2) its core period, $(3) the clock report, $(4) the power folder,
-# $(5) the flow's build folder, $(6) the design description, $(7) the floorplan rules
+# $(5) the flow's build folder, $(6) the design description, $(7) the floorplan rules, $(8) the reset bench
 own_checks = \
   "clock_trunk|$(PYTHON) signoff/clock_trunk.py --odb $(5)/results/6_final.odb --core-period-ps $(2) --spef $(BUILD)/signoff/$(1)/parasitics/CORNER.spef --report $(3)" \
   "scan_shift|$(PYTHON) signoff/scan_shift.py --flow $(5) --odb $(5)/results/6_final.odb --out $(5)/../scan_shift" \
   "slvt_share|$(PYTHON) signoff/slvt_share.py --odb $(5)/results/6_final.odb --out $(5)/../slvt_share" \
   "idle_power|$(PYTHON) signoff/idle_power.py --flow $(5) --design $(6) --core-period-ps $(2) --spef $(BUILD)/signoff/$(1)/parasitics/SS.spef --out $(4)" \
-  "reset_x|$(PYTHON) signoff/reset_x.py --self-check --design $(6) --out $(5)/../reset_x" \
+  "reset_x|$(PYTHON) signoff/reset_x.py --self-check --design $(6) --bench $(8) --out $(5)/../reset_x" \
   "floorplan_rules|$(7)"
 FROZEN_RULES = $(MAKE) --no-print-directory -C flow check check-bad BUILD_DIR=$(CURDIR)/$(BUILD)/flow
-OWN_CHECKS_FROZEN = $(call own_checks,goethite_eye,$(PERIOD_PS),$(BUILD)/signoff/clock_trunk.md,$(BUILD)/idle_power,$(BUILD)/flow,design.json,$(FROZEN_RULES))
-OWN_CHECKS_FROZEN_1G2 = $(call own_checks,goethite_eye-1g2,$(PERIOD_1G2_PS),$(BUILD)/signoff/clock_trunk-1g2/clock_trunk.md,$(BUILD)/idle_power-1g2,$(BUILD)/flow,design.json,$(FROZEN_RULES))
+OWN_CHECKS_FROZEN = $(call own_checks,goethite_eye,$(PERIOD_PS),$(BUILD)/signoff/clock_trunk.md,$(BUILD)/idle_power,$(BUILD)/flow,design.json,$(FROZEN_RULES),tb/reset_x_tb.sv)
+OWN_CHECKS_FROZEN_1G2 = $(call own_checks,goethite_eye-1g2,$(PERIOD_1G2_PS),$(BUILD)/signoff/clock_trunk-1g2/clock_trunk.md,$(BUILD)/idle_power-1g2,$(BUILD)/flow,design.json,$(FROZEN_RULES),tb/reset_x_tb.sv)
 
 # The ECO's floorplan rules read its final database against the frozen floorplan, then the planted cases
 ECO_FLOW_DIR = $(BUILD)/eco/flow
 ECO_RULES = openroad -python -no_splash -exit signoff/floorplan_rules.py --odb $(ECO_FLOW_DIR)/results/6_final.odb \
   --floorplan $(BUILD)/flow/results/2_1_floorplan.odb && $(MAKE) --no-print-directory -C flow check-bad BUILD_DIR=$(CURDIR)/$(BUILD)/flow
-OWN_CHECKS = $(call own_checks,goethite_eye-eco,$(PERIOD_PS),$(BUILD)/signoff/clock_trunk-eco/clock_trunk.md,$(BUILD)/idle_power-eco,$(ECO_FLOW_DIR),eco/design.json,$(ECO_RULES))
-OWN_CHECKS_1G2 = $(call own_checks,goethite_eye-eco-1g2,$(PERIOD_1G2_PS),$(BUILD)/signoff/clock_trunk-eco-1g2/clock_trunk.md,$(BUILD)/idle_power-eco-1g2,$(ECO_FLOW_DIR),eco/design.json,$(ECO_RULES))
+OWN_CHECKS = $(call own_checks,goethite_eye-eco,$(PERIOD_PS),$(BUILD)/signoff/clock_trunk-eco/clock_trunk.md,$(BUILD)/idle_power-eco,$(ECO_FLOW_DIR),eco/design.json,$(ECO_RULES),$(ECO_SRC)/tb/reset_x_tb.sv)
+OWN_CHECKS_1G2 = $(call own_checks,goethite_eye-eco-1g2,$(PERIOD_1G2_PS),$(BUILD)/signoff/clock_trunk-eco-1g2/clock_trunk.md,$(BUILD)/idle_power-eco-1g2,$(ECO_FLOW_DIR),eco/design.json,$(ECO_RULES),$(ECO_SRC)/tb/reset_x_tb.sv)
 
 # Sign-off of one grade: $(1) the run, $(2) its variables, $(3) its own checks, $(4) the configuration
 signoff_grade = signoff run $(4) $(SIGNOFF_FLAGS) $(2) --out $(BUILD)/signoff/$(1); \
@@ -102,8 +102,10 @@ ECO = $(MAKE) --no-print-directory -f eco/Makefile ECO_DIR=$(CURDIR)/$(BUILD)/ec
   NUM_CORES=$(NUM_CORES)
 ECO_STAMP = $(STAMP) --frozen $(BUILD)/flow
 
+# The reset bench's change stands apart from the RTL patch, because no ECO stage reads it.
 eco-src:
 	$(ECO) src
+	patch -s -p1 -d $(ECO_SRC) < eco/bench/reset_x_tb.patch
 
 eco: final eco-src
 	$(ECO_STAMP) refresh $(ECO_FLOW_DIR)

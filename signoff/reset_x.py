@@ -52,7 +52,7 @@ def write_boxes(models, path):
 # Build the simulation once
 # Icarus 13 cannot elaborate member selects of the unpacked tag array in readout, so the RTL goes through
 # read_slang and proc first. Its if/else then becomes ?: muxes, which carry X at least as far as the RTL does.
-def build(timeout, design_path):
+def build(timeout, design_path, bench):
     for tool in ["yosys", "iverilog", "vvp"]:
         if not shutil.which(tool):
             stop(f"{tool} is not installed")
@@ -78,7 +78,7 @@ def build(timeout, design_path):
         stop(f"Yosys failed, see {BUILD / 'convert.log'}")
 
     say("compiling with Icarus Verilog")
-    command = ["iverilog", "-g2012", "-o", str(BUILD / "sim"), "-s", "reset_x_tb", BENCH, str(netlist)] + models
+    command = ["iverilog", "-g2012", "-o", str(BUILD / "sim"), "-s", "reset_x_tb", bench, str(netlist)] + models
     if run(command, BUILD / "compile.log", timeout) != 0:
         stop(f"iverilog failed, see {BUILD / 'compile.log'}")
 
@@ -107,13 +107,14 @@ def main():
     parser.add_argument("--self-check", action="store_true", help="also run every broken input and expect each to fail")
     parser.add_argument("--design", default="design.json", help="design description, relative to the project's root")
     parser.add_argument("--out", help="build folder, default: build/reset_x")
+    parser.add_argument("--bench", default=BENCH, help="reset bench, relative to the project's root")
     parser.add_argument("--timeout", type=int, default=300, help="seconds for each tool")
     args = parser.parse_args()
 
     if args.out:
         global BUILD
         BUILD = pathlib.Path(args.out).resolve()
-    build(args.timeout, args.design)
+    build(args.timeout, args.design, args.bench)
 
     if not simulate(args.broken, args.timeout):
         stop("X or Z on an output after reset, a failed access, or no finish")
