@@ -83,32 +83,23 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
-# Mend slew, capacitance and fanout on the changed nets alone
-# The copied gates keep their synthesized sizes, and reused nets gain loads. Every other
-# cell and net is held, so that the repair can only buffer or resize around the ECO.
+# Mend slew, capacitance and fanout on the new nets alone
+# The copied gates keep their synthesized sizes, and a gate placed between far pins drives a
+# long wire. Every other net is held, so that the repair can only buffer the new nets and
+# resize their drivers, which are all new cells. A net of the frozen design can not be held
+# through its cells instead: the repair then stops on it (RSZ-3006).
 set held_nets {}
-set changed_nets [dict create]
-foreach name [read_lines $::env(ECO_NETS)] {
-  dict set changed_nets $name 1
-}
 foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL" && ![dict exists $changed_nets [$net getName]]
-      && ![string match eco_net_* [$net getName]]} {
+  if {[$net getSigType] eq "SIGNAL" && ![string match eco_net_* [$net getName]]} {
     $net setDoNotTouch 1
     lappend held_nets $net
   }
-}
-foreach inst $locked {
-  $inst setDoNotTouch 1
 }
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 foreach net $held_nets {
   $net setDoNotTouch 0
-}
-foreach inst $locked {
-  $inst setDoNotTouch 0
 }
 detailed_placement
 check_placement -verbose
