@@ -136,3 +136,16 @@ fails = "bench"
 [[fault]]
 patch = "eco/faults/no_full_event.patch"
 fails = "bench"
+
+# The ECO's own targets: no start cell moves, and the change stays a few hundred cells
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 400
+
+[[goal]]
+figure = "cells_removed"
+max = 200
