@@ -63,12 +63,28 @@ $(RESULTS)/5_5_fill.odb: $(RESULTS)/5_5_route.odb
 
 route: $(RESULTS)/5_5_fill.odb
 
-# Trunk layer ECO of the frozen flow, for any trunk detour that the routing brought back
+# Trunk layer ECO of the frozen flow, where the routing took a trunk net below M5
+# The trunk rule allows 1 um of jogs a net away from its pins (clock_trunk), and the frozen
+# ECO stops on a detour shape that it can not rewrite even within that, so it runs only when
+# a net is over the allowance.
+TRUNK_JOG_UM = 1.0
+TRUNK_LAYERS = $(BUILD_DIR)/reports/5_5_trunk_layers.tsv
+
 $(RESULTS)/5_5_trunk.odb: $(RESULTS)/5_5_fill.odb
-	openroad -python -no_splash -exit $(PROJECT_ROOT)/flow/eco_trunk.py --input $(RESULTS)/5_5_fill.odb \
-	  --output $@ --report $(BUILD_DIR)/reports/5_5_trunk.txt \
-	  > $(BUILD_DIR)/logs/5_5_trunk.log 2>&1 || { tail -n 20 $(BUILD_DIR)/logs/5_5_trunk.log; exit 1; }
-	@grep "^eco_trunk: " $(BUILD_DIR)/logs/5_5_trunk.log
+	openroad -python -no_splash -exit $(PROJECT_ROOT)/signoff/clock_trunk_layers.py --odb $(RESULTS)/5_5_fill.odb \
+	  --out $(TRUNK_LAYERS) > $(BUILD_DIR)/logs/5_5_trunk_layers.log 2>&1 \
+	  || { tail -n 20 $(BUILD_DIR)/logs/5_5_trunk_layers.log; exit 1; }
+	test -s $(TRUNK_LAYERS)
+	awk -F '\t' '{ printf "eco: %s runs %s um below M5 away from its pins\n", $$1, $$2 }' $(TRUNK_LAYERS)
+	if awk -F '\t' '$$2 > $(TRUNK_JOG_UM) { over = 1 } END { exit !over }' $(TRUNK_LAYERS); then \
+	  openroad -python -no_splash -exit $(PROJECT_ROOT)/flow/eco_trunk.py --input $(RESULTS)/5_5_fill.odb \
+	    --output $@ --report $(BUILD_DIR)/reports/5_5_trunk.txt \
+	    > $(BUILD_DIR)/logs/5_5_trunk.log 2>&1 || { tail -n 20 $(BUILD_DIR)/logs/5_5_trunk.log; exit 1; }; \
+	  grep "^eco_trunk: " $(BUILD_DIR)/logs/5_5_trunk.log; \
+	else \
+	  echo "eco: every trunk net within $(TRUNK_JOG_UM) um below M5 away from its pins, no trunk layer ECO"; \
+	  cp $(RESULTS)/5_5_fill.odb $@; \
+	fi
 
 # Timing ECO of the frozen flow on the result, each mode in a session of its own
 ECO = $(ORFS_RUN)"RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl

@@ -183,3 +183,30 @@ ideal.
      - 0 router, 0 deck markers
      - 54,190 placed cells by sign-off
      - 7,339
+   * - r17a_functional_eco (incremental route of the ECO on r16)
+     - detailed routing, stopped on DRT-1231 in its third pass
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 421 router violations when it stopped
+     - 54,385 (293 added, 98 swept)
+     - not measured
+   * - r17b_functional_eco (whole block routed again on r16's ECO placement)
+     - detailed routing, 0 violations; result lost at the fill
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 router
+     - 54,385
+     - not measured
+   * - r17c_functional_eco (``eco/Makefile`` to GDS on r16)
+     - GDS, sign-off at 889 ps: 28 checks pass, slew, ``frozen`` list and record fail
+     - +65.5 at 889 ps (sign-off, SS)
+     - 0
+     - +10.4 func FF, +10.4 shift FF
+     - 0
+     - 0 router, 0 deck markers
+     - 54,385 placed cells by sign-off
+     - 7,362
