@@ -103,13 +103,16 @@ ECO = $(MAKE) --no-print-directory -f eco/Makefile ECO_DIR=$(CURDIR)/$(BUILD)/ec
 ECO_STAMP = $(STAMP) --frozen $(BUILD)/flow
 
 # The reset bench's change stands apart from the RTL patch, because no ECO stage reads it.
+# The ECO's synthesis writes the patched copy again, so the bench is patched after it.
+RESET_BENCH_PATCH = patch -s -p1 -d $(ECO_SRC) < eco/bench/reset_x_tb.patch
 eco-src:
 	$(ECO) src
-	patch -s -p1 -d $(ECO_SRC) < eco/bench/reset_x_tb.patch
+	$(RESET_BENCH_PATCH)
 
 eco: final eco-src
 	$(ECO_STAMP) refresh $(ECO_FLOW_DIR)
 	$(ECO) final
+	$(RESET_BENCH_PATCH)
 	$(ECO_STAMP) record $(ECO_FLOW_DIR)
 
 # Whole sign-off: the frozen database, the ECO, the command on the ECO's database, then the project's own checks
