@@ -97,15 +97,21 @@ $(RESULTS)/5_6_eco.odb: $(RESULTS)/5_5_trunk.odb
 	  ECO_INPUT=5_6_eco_func.odb ECO_OUTPUT=5_6_eco_shift.odb"
 	$(ECO) RUN_LOG_NAME_STEM=5_6_eco_func_after ECO_STEP=report ECO_MODE=func ECO_LABEL=final \
 	  ECO_INPUT=5_6_eco_shift.odb"
-	cp $(RESULTS)/5_6_eco_shift.odb $(RESULTS)/5_route.odb
-	cp $(RESULTS)/5_5_edit.sdc $(RESULTS)/5_route.sdc
 	cp $(RESULTS)/5_6_eco_shift.odb $@
 	@grep -h "^eco: " $(BUILD_DIR)/logs/5_6_eco_*.log
 
-timing: $(RESULTS)/5_6_eco.odb
+# Slew of the new gates' routed wires, by threshold-voltage swaps of new cells alone
+$(RESULTS)/5_6_slew.odb: $(RESULTS)/5_6_eco.odb
+	$(ORFS_RUN)"RUN_SCRIPT=$(PROJECT_ROOT)/eco/eco_slew.tcl RUN_LOG_NAME_STEM=5_6_slew \
+	  ECO_INPUT=5_6_eco.odb ECO_SDC=5_5_edit.sdc ECO_OUTPUT=5_6_slew.odb ECO_FROZEN=$(FROZEN)/6_final.odb"
+	@grep "^eco_slew: " $(BUILD_DIR)/logs/5_6_slew.log
+	cp $(RESULTS)/5_6_slew.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_5_edit.sdc $(RESULTS)/5_route.sdc
+
+timing: $(RESULTS)/5_6_slew.odb
 
 # Final report, netlist, parasitics and GDS of the ECO's database
-$(RESULTS)/6_final.odb: $(RESULTS)/5_6_eco.odb
+$(RESULTS)/6_final.odb: $(RESULTS)/5_6_slew.odb
 	$(FLOW) orfs-do-finish
 	$(FLOW) orfs-do-gds
 	test -f $(RESULTS)/6_final.gds

@@ -106,6 +106,10 @@ reason = "no writable register is wider than 16 bits, so the upper half of a wri
 start = "$frozen/results/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["g_bank*u_bank.full*", "u_readout.full_q*", "u_readout.stop_on_full_run*", "u_csr.stop_on_full*", "u_csr.events[7]*", "u_csr.irq_enable[7]*", "u_readout.events[7]*", "u_readout.event_pending[7]*",
+  # clock buffers that the timing ECO swapped for their slower twin (L to R) to mend hold
+  "clkbuf_2_0__f_clock_control_net7838", "clkbuf_3_4__f_g_bank[10].u_bank.clk", "clkbuf_leaf_26_clock_control_net7838",
+  "clkbuf_leaf_26_g_bank[10].u_bank.clk", "clkbuf_leaf_30_g_bank[10].u_bank.clk", "clkbuf_leaf_31_g_bank[10].u_bank.clk",
+  "clkbuf_leaf_33_g_bank[12].u_bank.clk",
   # the gates swept, as listed under cells_removed in the report of eco/functional_eco.py
   "_49208_", "_49211_", "_66732_", "_66736_", "_66737_", "_66741_", "_66742_", "_66743_", "_66744_",
   "_66745_", "_66746_", "_66748_", "_66749_", "_66752_", "_66753_", "_66755_", "_66756_", "_66757_",
@@ -118,7 +122,7 @@ except = ["g_bank*u_bank.full*", "u_readout.full_q*", "u_readout.stop_on_full_ru
   "_68442_", "_68443_", "_68444_", "_68446_", "_68447_", "_68448_", "_68451_", "_68452_", "_68453_",
   "_68454_", "_83639_", "_84401_", "_84402_", "_84403_", "_84475_", "_84476_", "_84477_", "_84478_",
   "_84483_", "_84484_", "_84485_", "_84486_", "_84487_", "hold11989", "place5787", "place5794"]
-reason = "the ECO adds the stop-on-full registers, each on a clock leaf of its region, and sweeps the gates that only the replaced cones read"
+reason = "the ECO adds the stop-on-full registers, each on a clock leaf of its region, and sweeps the gates that only the replaced cones read; the rerouted clock wires took hold margin, and the frozen flow's timing ECO swapped seven clock buffers for their slower twin of the same footprint, place and connections"
 
 # Faults planted in the new logic, each of which the bench must catch
 [[fault]]

@@ -118,15 +118,18 @@ Yosys, Verilator, Icarus Verilog, SymbiYosys with Yices, KLayout, Python 3.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI checks: lock, design, bench, mutants and coverage in `signoff`, the unit benches, the mutant survivor proofs, the commit stage guard, the reset check, the flow through global placement, `signoff run --early` on the placed database, and the floorplan rules |
-| `make bench` | lock, design, bench, mutants and coverage only |
+| `make test` | the CI checks: lock, design, bench, mutants and coverage in `signoff` for release 2.1's RTL and for the ECO's patched copy, the unit benches, the mutant survivor proofs and the commit stage guard on both, the reset check on both, the flow through global placement, `signoff run --early` on the placed database, and the floorplan rules |
+| `make bench` | lock, design, bench, mutants and coverage of release 2.1's RTL only |
 | `make formal` | the proofs that the lost-reset mutants of the forward selects and commit count bits, and the commit address load, change no port, with their failing cases (SymbiYosys) |
 | `make guard` | the commit stage guard bound into every bench run, then a planted CLEAR that must fail it |
-| `make place` | synthesis, floorplan and placement under `build/` |
-| `make final` | every stage to GDS |
-| `make signoff` | every stage to GDS, then `signoff run` at 1.125 GHz (core_clk 889 ps) and the project's own checks at that period; `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
-| `make signoff-1g2` | every stage to GDS, then `signoff run` at 1.2 GHz (core_clk 833 ps, cfg_clk 1666 ps) and the own checks at that period, into `build/signoff/goethite_eye-1g2/`; `SIGNOFF_FLAGS=--record` records its figures under `goethite_eye-1g2` |
-| `make views` | the hand-off views of both grades from the finished database (GDS, LEF, netlist, SPEF and shift SDC once; functional SDC, Liberty at SS and FF and clock report for each grade); needs the parasitics of both sign-offs |
+| `make place`, `make final` | release 2.1's stages under `build/flow`, to placement or to GDS |
+| `make eco-src` | the patched copy of the RTL, benches and tests in `build/eco/src` (`eco/release-2.2.patch`, then `eco/bench/reset_x_tb.patch`) |
+| `make eco` | release 2.1's database, then the functional ECO under `build/eco/flow` (`eco/Makefile`) |
+| `make signoff` | `make eco`, then `signoff run signoff/goethite_eye_eco.toml` at 1.125 GHz (core_clk 889 ps) and the project's own checks on the ECO's database; `SIGNOFF_FLAGS=--record` records the figures under `goethite_eye-eco` in `runs/signoff.csv` |
+| `make signoff-1g2` | the same at 1.2 GHz (core_clk 833 ps, cfg_clk 1666 ps), recorded under `goethite_eye-eco-1g2` |
+| `make signoff-frozen`, `make signoff-frozen-1g2` | release 2.1 alone: `make final`, then `signoff run signoff/goethite_eye.toml` and the own checks at each grade |
+| `make views` | the hand-off views of both grades from the ECO's database (GDS, LEF, netlist, SPEF and shift SDC once; functional SDC, Liberty at SS and FF and clock report for each grade); needs the parasitics of both ECO sign-offs |
+| `make views-frozen`, `make views-compare` | release 2.1's views in `build/views-frozen`, and the comparison of release 2.2's views with them (`eco/compare_views.py`; `VIEWS_BEFORE` names another folder) |
 
 The layout is built once, for 1.2 GHz, and signed off at both speed grades. `make signoff` and
 `make signoff-1g2` judge the same database and differ only in the core period that they give the functional
@@ -152,6 +155,7 @@ line rebuilds every stage.
 | `tests/` | unit benches, survivor proofs (`tests/formal/`), the commit stage guard (`tests/guard/`), generated directed cases (`tests/cases/`) |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | the Tcl flow on ORFS, with Python reports |
-| `signoff/` | the sign-off configuration, the locked limits, the pending list and the project's own checks |
+| `signoff/` | the sign-off configurations of release 2.1 (`goethite_eye.toml`) and of the ECO (`goethite_eye_eco.toml`), the locked limits, the pending list and the project's own checks |
+| `eco/` | the release 2.2 ECO: the RTL and bench patch, its design description, the ECO scripts and their Makefile, the planted faults of the new logic, and the view comparison |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | the run table and a record of each run that decided something |
