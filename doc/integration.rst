@@ -9,6 +9,10 @@ clock spine against it. The ports and their behaviour are described in the
 Goethite-EYE interface, and the derivation of the budgets below is in the
 Goethite-EYE specification.
 
+Release 2.2 is release 2.1's layout with the stop-on-full change made as a
+functional ECO (see Release 2.2 below). Every section after it gives release
+2.1's figures, from run r16, unless it names r17.
+
 Release 2.1 is one layout for two speed grades, 1.125 GHz (``core_clk`` at
 889 ps) and 1.2 GHz (833 ps). It was built at 833 ps, with a commit stage in the
 eye banks and the mean unit, and signed off at both periods on the same
@@ -25,6 +29,85 @@ and latency); every figure here is r15's but the ``bank1`` region's arrivals, wh
 0.3 to 0.4 ps earlier, and the slacks and clock means that they enter, which
 moved by at most 0.9 ps. The sign-off results are given in the Targets and results
 section of the Goethite-EYE README.
+
+
+Release 2.2
+===========
+
+Release 2.2 adds a register and an event. Software sees these changes, and
+the Goethite-EYE interface describes them in full.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Release 2.1
+     - Release 2.2
+   * - ``ID[7:0]``
+     - 0x01 (``ID`` reads 0x4745_1001)
+     - 0x02 (``ID`` reads 0x4745_1002)
+   * - Address 0x24
+     - SLVERR, reads 0
+     - ``CONTROL``, OKAY. Bit 0 is ``STOP_ON_FULL``, reset 0 by ``cfg_rst_n``
+   * - ``EVENTS[7]``, ``IRQ_ENABLE[7]``
+     - Read 0, ignore writes
+     - Stopped on full, and its enable
+   * - Acquisition with ``STOP_ON_FULL`` = 1
+     - No such mode
+     - Stops by itself 8 records after the first counted write of 0xFFF0 or
+       more, so no eye counter saturates in a run that starts from cleared
+       counters
+
+With ``STOP_ON_FULL`` = 0, the reset value, the block behaves as release 2.1.
+An access with address bits [1:0] other than 00 answers SLVERR in both
+releases, and a write there acts on the register of its word address, so
+software must use word-aligned addresses.
+
+For the chip nothing else changes: the outline, the pins, their layers,
+shapes and order, the clocks, the port budgets, the resets and the scan ports
+are release 2.1's. The ECO kept the placement of every cell of release 2.1,
+added 323 cells (the stop-on-full logic and its repair buffers) and removed
+98, and routed the block again from that placement. The rerouted wires move the
+clock arrivals and the timing at the ports by a few picoseconds. The table gives
+the figures of r17 that you balance the chip against, beside r16's.
+
+.. list-table:: Release 2.2 (r17) against release 2.1 (r16), 1.125 GHz grade
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - r16
+     - r17
+   * - core_clk insertion at SS (mean)
+     - 269.3 to 328.1 ps (285.2)
+     - 269.6 to 332.5 ps (287.6)
+   * - core_clk skew at SS and FF
+     - 58.8 and 44.5 ps
+     - 62.9 and 56.8 ps
+   * - Setup at SS, worst path
+     - +73.9 ps
+     - +66.0 ps
+   * - Hold at FF, worst path
+     - +8.9 ps
+     - +5.7 ps
+   * - Power on the workload (typical)
+     - 160.1 mW
+     - 159.9 mW
+   * - Static IR drop, VDD and VSS
+     - 1.98% and 2.05%
+     - 1.98% and 2.04%
+
+The per-region latency and skew report of each grade is among the views
+(``goethite_eye_clock.md``, ``goethite_eye_1g2_clock.md``). ``make
+views-compare`` compares the views of both releases. For r17 against r16 the
+abstract has the same size and the same 403 pins with the same layers and
+shapes, and the constraints differ only in the reference pin that each port
+budget names, the register whose clock arrival is nearest the mean, while every
+budget value is the same. Every timing arc of the models moved, the most by
+82 ps at SS (the setup of ``s_axil_araddr[1]``, whose read decode now includes
+``CONTROL``) and 34 ps at FF (``scan_out[14]``, the cfg chain, which gained
+three flip-flops). Time the chip with release 2.2's models.
 
 
 Outline

@@ -1032,10 +1032,16 @@ The ECO takes these steps, each a stage of ``eco/Makefile``.
    it enters the scan chain ahead of that register, with the same scan enable,
    so that every chain keeps one clock and grows by at most a few flip-flops.
 5. Place each new cell at the centre of the pins that it connects to, take out
-   the fill, and legalize the new cells alone, every other cell locked.
-6. Route and fill (``eco/eco_route.tcl``, ``eco/eco_fill.tcl``), then run the
-   frozen flow's trunk layer ECO and timing ECO on the result, and write the
-   final database, netlist, parasitics and GDS.
+   the fill, and legalize the new cells alone, every other cell locked. Then
+   repair slew, capacitance and fanout with every net of the frozen design
+   held, so that only the new nets get buffers (30 in r17).
+6. Route and fill (``eco/eco_route.tcl``, ``eco/eco_fill.tcl``). Run the frozen
+   flow's trunk layer ECO where a trunk net runs over the trunk rule's 1 um
+   below M5, and its timing ECO, which may swap any cell on a failing path,
+   clock buffers included, for a twin of another threshold voltage.
+7. Swap the drivers of new nets whose routed slew is over 290 ps for their
+   faster twin (``eco/eco_slew.tcl``), new cells only, and write the final
+   database, netlist, parasitics and GDS.
 
 An incremental route was tried first: the changed nets lost their wires and
 were routed again inside an incremental global route, the rest kept theirs.
@@ -1332,6 +1338,9 @@ and memory area over the core, taps and fill left out.
    * - r16 (release 2.1, r15 with the trunk layer ECO)
      - 56.01%
      - 58.32%
+   * - r17 (release 2.2, the functional ECO on r16's placement)
+     - 56.01%
+     - 61.59% after routing, with the tree and repair cells
 
 A change to the RTL needs a reason from a report, a review or a failing test,
 named with the change.

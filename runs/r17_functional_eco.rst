@@ -37,7 +37,7 @@ two placement buffers and one hold buffer.
 .. image:: images/r17_eco_cells.png
 
 New gates are red and new registers blue, each drawn as a 1.2 um square over
-the layout of the trial r17c (``eco/eco_image.py``). Most gates lie in the csr
+the layout of r17 (``eco/eco_image.py``). Most gates lie in the csr
 next to the west edge and beside the bank macros, where the flag compares read
 the commit registers. Each register sits at the centre of the pins that it
 connects to, so the bank flags gather near the stop logic at the middle of the
@@ -129,10 +129,136 @@ The release run
 ===============
 
 r17 was run on a clean clone with an empty build folder. ``make final`` built
-release 2.1's database at commit af9ec00 (63 minutes, 8 threads). The clone was
-then moved to commit ca6d3c5, whose frozen flow inputs are the same in content,
-so that every frozen stage was kept, and ``make signoff SIGNOFF_FLAGS=--record
-NUM_CORES=8 -o final`` built the ECO from an empty ECO folder and signed it off.
-A first start at commit e280470 had stopped in the ECO's repair with RSZ-3006 on
-a scan enable net, because the frozen cells were held instead of the frozen
-nets.
+release 2.1's database at commit af9ec00 (63 minutes on 8 threads). The clone
+was then moved forward to the ECO's commits, whose frozen flow inputs are the
+same in content, so every frozen stage was kept (``-o final``), and the ECO was
+built from an empty ECO folder. Three starts stopped and were mended at their
+cause, each resuming from the stage that changed:
+
+* at e280470, in the ECO's repair before routing, with RSZ-3006 on a scan enable
+  net, because the frozen cells were held instead of the frozen nets;
+* at c4491a0, after routing, where the frozen trunk layer ECO refused a 0.13 um
+  M4 step on the mean branch (no M6 run on one side), which the trunk rule
+  allows; the ECO now calls it only for a net over 1 um, and none was;
+* at 056e296, in sign-off: three pins of new gates over the slew limit on their
+  routed wires (worst 0.374 ns) and seven clock buffers that the frozen timing
+  ECO had swapped for hold, which ``[frozen]`` did not list. The slew stage
+  (``eco/eco_slew.tcl``) swapped six new gates to faster twins on the routed
+  database, and the seven buffers stand under ``except`` with the reason.
+
+At commit b6b879e ``make signoff SIGNOFF_FLAGS=--record NUM_CORES=8 -o final
+-o eco`` then signed off the ECO's database, after ``eco/Makefile`` had run its
+last stages (slew, final report, GDS) and the ECO's stamps were recorded.
+``make signoff-1g2`` followed on the same database and commit.
+
+.. list-table:: ECO stages of r17
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Stage
+     - Result
+   * - Changed endpoints, copy, sweep
+     - As in the trials: 88 endpoints, 270 gates and 23 registers added, 347
+       reuses proved, 98 gates swept, 716 nets changed
+   * - Repair before routing
+     - 12 slew violations on new nets, 30 buffers inserted
+   * - Routing
+     - Every signal and clock wire again, 0 violations after 20 passes
+   * - Trunk layers
+     - mean branch 0.45 um and bank3 branch 0.77 um below M5 away from pins,
+       within 1 um, so no trunk layer ECO
+   * - Timing ECO
+     - FF hold +0.17 ps before and +5.66 ps after, by swapping seven clock
+       buffers L to R and one inverter SL to L; setup at 833 ps +25.2 ps in the
+       flow's session
+   * - Slew
+     - 5 new gates R to L and one of them on to SL, none over 290 ps after
+
+.. list-table:: r17 at 889 ps against release 2.1 (r16)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - r16
+     - r17
+   * - Setup at SS, worst path (``m_axis_tready`` to the beat gate)
+     - +73.9 ps
+     - +66.0 ps
+   * - Hold at FF, func and shift
+     - +8.9 ps, at a bank memory
+     - +5.7 ps, at ``u_readout.claim_pointer[3]`` (scan link)
+   * - Hold at FF at the memories (estimate)
+     - +8.9 ps
+     - +11.8 ps, at ``g_bank[5]``'s ``ren_in``
+   * - core_clk insertion at SS, mean
+     - 269.3 to 328.1 ps, 285.2
+     - 269.6 to 332.5 ps, 287.6
+   * - core_clk skew at SS and FF
+     - 58.8 and 44.5 ps
+     - 62.9 and 56.8 ps
+   * - Regional gate enables, setup (SS) and hold (FF)
+     - +395.7 and +135.2 ps
+     - +371.7 and +139.5 ps
+   * - Power at typical, workload
+     - 160.1 mW
+     - 159.9 mW
+   * - Placed cells, cell area
+     - 54,190, 7,339 um2
+     - 54,415, 7,366 um2
+   * - SLVT share
+     - 22.29%
+     - 22.19%
+   * - ``frozen``: cells added, removed, moved, resized; nets rerouted
+     -
+     - 323, 98, 0, 8; 29,679
+
+The memories' hold figure comes from an OpenSTA report of sign-off's FF
+session on the macro input pins, run by hand on r17's parasitics.
+
+.. list-table:: r17 at 833 ps against release 2.1 (r16)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - r16
+     - r17
+   * - Setup at SS, worst path
+     - +46.6 ps, from a bank memory read (estimate)
+     - +25.1 ps, ``u_readout.tag[2][4]`` to ``g_region_drain[2].word[61]``
+   * - Hold at FF
+     - +8.9 ps
+     - +5.7 ps
+   * - Regional gate enables, setup at SS
+     - +339.7 ps
+     - +315.7 ps
+   * - Power at typical, workload at 833 ps
+     - 168.2 mW
+     - 168.0 mW
+   * - Static IR drop, VDD and VSS
+     - 2.08% and 2.15%
+     - 2.08% and 2.15%
+
+Both sign-offs gave SIGNOFF PASS with 30 checks, and ``signoff run --release``
+gave SIGNOFF PASS at both grades with 31 checks, ``record`` comparing the
+figures that ``--record`` had written. Every own check passed at both periods.
+Excerpts are in ``reports/r17_signoff.md``.
+
+The 1.2 GHz setup margin fell by 21.5 ps, on a drain path that the ECO did not
+change: the whole block was routed again, and the path's wires and clock
+arrivals came out slower. The hold margin went the same way at readout
+registers, where the frozen timing ECO took it back above its 5 ps target by
+the clock buffer swaps. Both would likely be kept by a route that leaves the
+clock wires in place, which was not tried for lack of time.
+
+The hand-off views were written from r17 (``make views``) and pass their
+checks. Against release 2.1's views the abstract has the same size, pins and
+shapes, and the constraints differ only in the reference pins of the port
+budgets. Every timing arc moved, the most by 82.3 ps at SS (the setup of
+``s_axil_araddr[1]``, whose read decode gained ``CONTROL``) and by 33.5 ps at FF
+(``scan_out[14]``, whose cfg chain gained three flip-flops). See
+``reports/r17_views.md``.
+
+Not run or not checked: an incremental route that keeps the clock wires;
+``make signoff-frozen`` at HEAD (release 2.1 was rebuilt by ``make final`` in
+r17, and its configuration is unchanged); the flow's KLayout deck on the new
+cells beyond sign-off's DRC sample.

@@ -210,3 +210,12 @@ ideal.
      - 0 router, 0 deck markers
      - 54,385 placed cells by sign-off
      - 7,362
+   * - r17_functional_eco (release 2.2)
+     - release 2.1 from a clean clone, then the ECO from an empty ECO folder and ``make signoff``, ``make signoff-1g2``; SIGNOFF PASS at 889 and 833 ps, every own check passes; ``--release`` PASS at both
+     - +66.0 at 889 ps, +25.1 at 833 ps (sign-off, SS)
+     - 0
+     - +5.7 func FF, +5.7 shift FF
+     - 0
+     - 0 router, 0 deck markers
+     - 54,415 placed cells by sign-off (323 added, 98 removed)
+     - 7,366

@@ -35,3 +35,39 @@ goethite_eye-1g2,setup_slack_ns,0.046618
 goethite_eye-1g2,synth_cells,48056
 goethite_eye-1g2,timed_endpoints,37043
 goethite_eye-1g2,wire_length_um,282448
+goethite_eye-eco,bench_full_end_ns,1341.61
+goethite_eye-eco,bench_full_start_ns,274.814
+goethite_eye-eco,bench_idle_end_ns,2472.42
+goethite_eye-eco,bench_idle_start_ns,1405.62
+goethite_eye-eco,bench_ui_per_cycle,1
+goethite_eye-eco,cell_area_um2,7365.57
+goethite_eye-eco,core_area_um2,22290
+goethite_eye-eco,die_area_um2,23676.9
+goethite_eye-eco,excepted_endpoints,2654
+goethite_eye-eco,exceptions,22
+goethite_eye-eco,hold_slack_ns,0.005662
+goethite_eye-eco,max_delays_ns,5.889
+goethite_eye-eco,period_ns,0.889
+goethite_eye-eco,power_mw,159.947
+goethite_eye-eco,setup_slack_ns,0.066039
+goethite_eye-eco,synth_cells,48114
+goethite_eye-eco,timed_endpoints,37135
+goethite_eye-eco,wire_length_um,292288
+goethite_eye-eco-1g2,bench_full_end_ns,1341.61
+goethite_eye-eco-1g2,bench_full_start_ns,274.814
+goethite_eye-eco-1g2,bench_idle_end_ns,2472.42
+goethite_eye-eco-1g2,bench_idle_start_ns,1405.62
+goethite_eye-eco-1g2,bench_ui_per_cycle,1
+goethite_eye-eco-1g2,cell_area_um2,7365.57
+goethite_eye-eco-1g2,core_area_um2,22290
+goethite_eye-eco-1g2,die_area_um2,23676.9
+goethite_eye-eco-1g2,excepted_endpoints,2654
+goethite_eye-eco-1g2,exceptions,22
+goethite_eye-eco-1g2,hold_slack_ns,0.005662
+goethite_eye-eco-1g2,max_delays_ns,5.833
+goethite_eye-eco-1g2,period_ns,0.833
+goethite_eye-eco-1g2,power_mw,168.019
+goethite_eye-eco-1g2,setup_slack_ns,0.025148
+goethite_eye-eco-1g2,synth_cells,48114
+goethite_eye-eco-1g2,timed_endpoints,37135
+goethite_eye-eco-1g2,wire_length_um,292288

@@ -6,94 +6,108 @@ valid) from the resampler, counts each sample into a 64-bin amplitude histogram 
 eight planes chosen by the previous, current and next bit, and adds the samples into per-pattern sums for the
 mean waveform. The host sets it up over AXI4-Lite, and the planes are drained over a 128-bit AXI4-Stream after
 a stop. It is hardened flat in ASAP7 as one level, `goethite_eye`, with 24 SRAM macros. One layout serves two
-speed grades: 1.125 GHz (core_clk 889 ps), the specification's, and 1.2 GHz (833 ps).
+speed grades: 1.125 GHz (core_clk 889 ps), the specification's, and 1.2 GHz (833 ps). Release 2.2 adds a stop
+before any eye counter saturates (`CONTROL` at 0x24), made as a functional ECO on release 2.1's routed database.
 
-![Routed layout](runs/images/r16_routed.png)
+![Routed layout](runs/images/r17_routed.png)
 
-The picture is the routed layout of run r16, built at 833 ps. Cells are coloured by the unit that they serve:
+The picture is the routed layout of run r17, release 2.2. Cells are coloured by the unit that they serve:
 bank regions 0 to 3 orange, yellow, teal and light green from west to east, the mean unit blue, the readout
 green, the front end (record input) red, the csr purple, the clock cells black and other logic light grey. The
 24 macros are dark grey.
 
 ## Targets and results
 
-Figures come from run r16 (`runs/r16_clean_checkout.rst`): `make signoff` from a clean checkout of commit
-90c9186 with an empty build folder, then `make signoff-1g2` on the same database and commit.
+Figures come from run r17 (`runs/r17_functional_eco.rst`), release 2.2: release 2.1's database built by
+`make final` on a clean clone with an empty build folder (commit af9ec00, whose frozen inputs equal HEAD's in
+content), then, on that clone at commit b6b879e, `make signoff` and `make signoff-1g2`, which made the ECO from
+an empty ECO folder and signed its database off at both grades.
 `signoff`'s own figures are used where it measures them. Slack that ends at a macro, power and IR drop rest on
 the macros' typical-only views and are estimates.
 
 | Target | Limit | 1.125 GHz (889 ps) | 1.2 GHz (833 ps) | Source |
 |---|---|---|---|---|
 | Throughput | 1 UI per cycle | 1.0 (`bench_ui_per_cycle`) | the same RTL | bench, test=workload |
-| Size | about 50,000 placed instances, 24 macros | 54,190 placed cells, 24 macros | the same layout | `signoff` |
-| Outline | die 215.46 x 109.89 um and core 211.14 x 105.57 um, exactly | as fixed, 58.32% placed (62.0% with taps and fill) | the same | `floorplan_rules`, `signoff` |
-| Setup at SS | the period, 27 ps uncertainty, 5% OCV | +73.9 ps (func) | +46.6 ps (func), from a bank memory read (estimate) | `signoff` |
-| Hold at FF and SS | 8 ps uncertainty | func and shift +8.9 ps (FF), +32.5 ps (SS), at a bank memory (estimate) | the same | `signoff` |
-| core_clk insertion | at most 350 ps | 269.3 to 328.1 ps at SS, mean 285.2 | the same | `clock_trunk` |
-| core_clk skew | at most 80 ps | 58.8 ps at SS, 44.5 ps at FF | the same | `clock_trunk` |
-| Regional gate enables | met without exceptions | +395.7 ps setup (SS), +135.2 ps hold (FF) | +339.7 ps setup (SS) | `clock_trunk` |
-| Trunk layers | M5 to M7, 1 um of jogs a net | 0 um below M5 away from the pins on every trunk net, after the trunk layer ECO | the same layout | `clock_trunk` |
-| Idle power | at most 15% of full load | 10.64% (2.57 of 24.16 mW) | 10.30% (2.65 of 25.71 mW) | `idle_power` |
-| SLVT share | at most 25% of cells | 22.29% | the same | `slvt_share` |
-| Static IR drop | 3% per rail | VDD 1.98%, VSS 2.05% (14.3 mV) | VDD 2.08%, VSS 2.15% (15.1 mV) | `signoff` |
-| Scan chains | longest within 15% of the core mean | 14 core chains of 530 to 531, all 16 within 15% | the same | `scan_shift`, `floorplan_rules` |
+| Size | about 50,000 placed instances, 24 macros | 54,415 placed cells, 24 macros | the same layout | `signoff` |
+| ECO | no start cell moved, a few hundred cells | 0 moved, 323 added, 98 removed, 8 resized (`frozen`) | the same | `signoff` |
+| Outline | die 215.46 x 109.89 um and core 211.14 x 105.57 um, exactly | as fixed, 61.61% of the core in the final database (58.32% at release 2.1's global placement), taps and fill left out | the same | `floorplan_rules`, `signoff` |
+| Setup at SS | the period, 27 ps uncertainty, 5% OCV | +66.0 ps (func) | +25.1 ps (func), drain path `u_readout.tag[2][4]` to a region word register | `signoff` |
+| Hold at FF and SS | 8 ps uncertainty | func and shift +5.7 ps (FF) at a readout register, +18.1 ps (SS); memories +11.8 ps (FF, estimate) | the same | `signoff` |
+| core_clk insertion | at most 350 ps | 269.6 to 332.5 ps at SS, mean 287.6 | the same | `clock_trunk` |
+| core_clk skew | at most 80 ps | 62.9 ps at SS, 56.8 ps at FF | the same | `clock_trunk` |
+| Regional gate enables | met without exceptions | +371.7 ps setup (SS), +139.5 ps hold (FF) | +315.7 ps setup (SS) | `clock_trunk` |
+| Trunk layers | M5 to M7, 1 um of jogs a net | within the rule, 0.77 um at most (bank3 branch) | the same layout | `clock_trunk` |
+| Idle power | at most 15% of full load | 10.67% (2.58 of 24.21 mW) | 10.33% (2.66 of 25.76 mW) | `idle_power` |
+| SLVT share | at most 25% of cells | 22.19% | the same | `slvt_share` |
+| Static IR drop | 3% per rail | VDD 1.98%, VSS 2.04% (14.3 mV) | VDD 2.08%, VSS 2.15% (15.0 mV) | `signoff` |
+| Scan chains | longest within 15% of the core mean | 14 core chains of 530 to 535, cfg chain 113, all 16 within 15% | the same | `scan_shift`, `floorplan_rules` |
 | Reset | no X at the outputs after reset | clean, both broken inputs caught | the same RTL | `reset_x` |
 | DRC, LVS, routing | clean | 0 router and 0 deck violations, LVS clean | the same | `signoff` |
-| Bench | every run passes, mutants caught | 12 runs pass on the RTL, `gatesim` 24 of 24; 30 of 30 mutants caught | the same | `signoff` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks), every own check passes | SIGNOFF PASS (28 checks), every own check passes | `signoff`, r16 |
+| Bench | every run passes, mutants caught | 12 runs pass on the patched RTL, `gatesim` 24 of 24; 30 of 30 and 20 of 20 mutants caught; 4 planted faults in the new logic caught | the same | `signoff` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks), every own check passes | SIGNOFF PASS (30 checks), every own check passes | `signoff`, r17 |
 
 ## Status
 
-HEAD is signed off at both grades. Run r16, a `make signoff` from an empty build folder at commit 90c9186,
-gave SIGNOFF PASS at 889 ps and, on the same database, at 833 ps, and every own check passes at both periods
-(both recorded in `runs/signoff.csv`; `signoff/pending` is empty). The layout is that of r15 with one change:
-the trunk layer ECO (`flow/eco_trunk.py`) replaced the bank1 branch's M4 detour by an M6 run three tracks up
-(`runs/images/r16_trunk_detour.png`). The figures of the table are r15's. The bank1 region's clock arrives 0.3
-to 0.4 ps earlier, and of sign-off's other figures the slack that moved most is the shift setup at FF
-(+3,754.7 to +3,757.3 ps); no worst figure above moved. The commits after 90c9186 change only documents, run
-records, `signoff/pending` and the picture script `flow/wire_image.py`, which no flow stage or check reads.
+Release 2.2 is signed off at both grades. Run r17 gave SIGNOFF PASS on the ECO's database at 889 ps and, on
+the same database, at 833 ps, `signoff run --release` passed at both grades (31 checks each, `record`
+comparing the figures with `runs/signoff.csv`), and every own check passed (both recorded in `runs/signoff.csv` under `goethite_eye-eco` and
+`goethite_eye-eco-1g2`; `signoff/pending` is empty). Release 2.1's RTL, flow scripts and constraints are
+unchanged, and `make final` rebuilt its database in r17. `make signoff-frozen` and `make signoff-frozen-1g2`
+sign it off alone with release 2.1's configuration; they were not run at HEAD, and their last run is r16.
 
-The 1.2 GHz grade needed a commit stage in each bank and the mean unit, so that the merge loops end at
-flip-flops and the memories' write setup leaves them (trials `runs/r14_grade_trials.rst`, the specification's
-Pipeline and Merge rules). It adds 1,930 register bits, and the placed design grows from 50,645 to 54,190 cells
-inside the same outline.
+The ECO (`eco/`, the specification's Functional ECO) found 88 changed endpoints on 65 cells between the frozen
+and the patched synthesized netlists and proved the other 19,094 equal, copied 270 gates and 23 registers into
+the routed database with 347 proved reuses of frozen nets, and swept 98 gates. The new registers joined a leaf
+of their region's clock tree and their region's scan chain. The ECO then routed the block again from its
+placement, because an incremental route stopped on a kept net's pin (DRT-1231, trial r17a). That reroute
+moved the clock wires, so the worst hold at FF fell from +8.9 to +5.7 ps, at readout registers that the
+frozen flow's timing ECO mended by swapping seven clock buffers for their slower twin; the memories' hold
+margin rose from +8.9 to +11.8 ps.
 
 Limitations and open points:
 
-- The trunk layer ECO mends one detour on a net, between two M6 runs, with a new M6 run and M5 steps. A detour
-  of another shape, or one with no free track within 12 tracks, stops the flow with an error (the second seen
-  on a planted M6 obstruction, the first not run on a planted input). Sign-off's DRC samples 49 of the die's
-  242 windows, and none held the patch in r16; the flow's KLayout deck on a 22 x 14 um clip around it gave the
-  same markers as r15's layout less four V4 markers of the removed vias.
+- The ECO routes every signal and clock wire again from the ECO placement. The cells and their places are
+  release 2.1's, but the wiring, the clock arrivals (skew 62.9 ps against 58.8 at SS) and the parasitics are
+  new, and the views differ from 2.1's in their timing arcs (run record r17).
+- The timing ECO of the frozen flow swapped seven clock buffers from L to R for hold; `[frozen]` lists them.
+  The ECO's own slew stage swapped six new gates to faster twins, one of them to SLVT.
+- The copied gates take their synthesized cells, SLVT taken as RVT. The bank flag registers sit at the centre
+  of their pins, near the stop logic, on a leaf of their own bank region's clock.
+- An access with address bits [1:0] other than 00 answers SLVERR, but a write there still acts on the register
+  of its word address, as in release 2.1 (design review row 53). Software must use aligned addresses.
+- The trunk layer ECO mends one detour on a net, between two M6 runs. The ECO calls it only when a trunk net
+  runs over the rule's 1 um below M5, because it stops on other detour shapes; in r17 no net needed it.
 - Every slack that ends at a memory, the memory clock pins' load, power and IR drop rest on the memories'
-  typical-only views and are estimates. The worst setup path at 833 ps (+46.6 ps) starts at a bank memory's
-  read, and the worst hold path (+8.9 ps) ends at a bank memory.
+  typical-only views and are estimates.
 - The timing ECO (`flow/eco.tcl`) mends misses only by threshold-voltage swaps, with no new cells and no
-  rerouting. r16 needed no swap.
+  rerouting.
 - The hold repair after the tree may use the HB delay cells, which the platform's dont-use list bars with every
-  xp cell. The memories' data pins now hang on flip-flops and need them.
+  xp cell. The memories' data pins hang on flip-flops and need them.
 - The root net of the clock trunk runs below M5 within pin reach, which the trunk rule allows as pin access.
 - Mutant survivors of earlier draws (lost resets of the forward selects and commit count bits, the commit
-  address load) are proved equal at the ports (`make formal`), not killed by the bench.
+  address load) are proved equal at the ports (`make formal`). In the patched eye bank the lost count-bit reset
+  shows at the new `full` port and the unit bench catches it.
 - After a cfg reset from a random start, `test=resets` ignores the three done events, because a CLEAR, stop or
   drain of that state may finish after the reset and set its event.
 - The bench runs without delays, so the FIFO crossing is tested for every order of core_clk and rd_clk edges
   but not for metastability or pointer skew.
-- The bench is locked and runs the workload at 889 ps for activity in the 1.125 GHz sign-off; the grade's
-  power and IR run it at 833 ps.
+- The locked bench runs on release 2.1's RTL, and the ECO's bench is its patched copy. The workload runs at
+  889 ps for activity in the 1.125 GHz sign-off; the grade's power and IR run it at 833 ps.
 - The timing models carry no derate and no early clock-to-output, as the integration notes say.
 - The clear sequence keeps the bank and mean regions clocked one edge beyond the last commit write. Transport
-  registers on edges 8 and 9 would need a longer clear (`tests/guard` catches a held write).
+  registers on edges 8 and 9 would need a longer clear (`tests/guard` catches a held write) and would add two
+  records to the stop-on-full bound (the specification's Stop on full).
 
 ## Release notes
 
-Release 2.1 is the layout of run r16 (commit 90c9186) with the hand-off views of both grades that `make views`
-wrote from it. It meets every target at both grades: SIGNOFF PASS at 889 and 833 ps, every own check, and
-`signoff run --release` PASS at both grades (29 checks each, `record` comparing 20 figures with
-`runs/signoff.csv`); the views pass their checks (`runs/reports/r16_views.md`). Against release 2.0 only the
-bank1 branch of the clock trunk changed: its 1.4 um of M4 at y = 33.9 um became an M6 run at y = 34.13 um,
-which makes the bank1 region's clock 0.3 to 0.4 ps earlier. The netlist is the same file, and the two final
-DEFs differ only in that net's wiring.
+Release 2.2 is the layout of run r17 (commit b6b879e): release 2.1 with the stop on full made as a functional
+ECO. Software sees `ID` 0x4745_1002, `CONTROL` at 0x24 with `STOP_ON_FULL`, and `EVENTS[7]` with its enable;
+with `STOP_ON_FULL` = 0 the block behaves as release 2.1. The chip sees the same outline, pins, pin order,
+clocks and budgets (integration notes, Release 2.2). Against release 2.1 the setup slack at SS fell from +73.9 to +66.0 ps at 1.125 GHz and from +46.6 to +25.1 ps at 1.2 GHz, and the worst hold at FF from +8.9 to +5.7 ps, because the ECO routed the block again; the views keep the size, pins and budgets, and their timing arcs moved by up to 82 ps at SS (`runs/reports/r17_views.md`).
+
+Release 2.1 was the layout of run r16 (commit 90c9186, figures in commit 3e04bca). It met every target at
+both grades, with `signoff run --release` PASS at both. Against release 2.0 only the bank1 branch of the clock
+trunk changed: its 1.4 um of M4 became an M6 run, which made the bank1 region's clock 0.3 to 0.4 ps earlier.
 
 Release 2.0 was the layout of run r15 (figures in commit accb93d). It added the 1.2 GHz grade on the same
 outline, pins and pin order. The RTL gained the commit stage (design review rows 45 to 51), the bench is
@@ -135,15 +149,17 @@ The layout is built once, for 1.2 GHz, and signed off at both speed grades. `mak
 `make signoff-1g2` judge the same database and differ only in the core period that they give the functional
 SDC. The grade's clock limits (core_clk 0.833 ns, cfg_clk 1.666 ns) and its power workload at 833 ps are in
 `signoff/grade-1g2.limits.toml`, and every other limit is the specification's. Run both before `make views`, because each grade's clock
-report reads the parasitics of its own sign-off. By hand, the grade's sign-off is
+report reads the parasitics of its own sign-off. By hand, the ECO's sign-off at the faster grade is
 
-    signoff run signoff/goethite_eye.toml -D grade=-1g2 -D core_period_ps=833 --out build/signoff/goethite_eye-1g2
+    signoff run signoff/goethite_eye_eco.toml -D grade=-1g2 -D core_period_ps=833 --out build/signoff/goethite_eye-eco-1g2
 
 and the own checks that depend on the period take it as an argument (`--core-period-ps`). The flow reads
 `CORE_PERIOD_PS` from `flow/config.mk` (833). A different value in the environment or on the `make` command
-line rebuilds every stage.
+line rebuilds every stage. The ECO's configuration reads the frozen database as `$frozen` (`build/flow`) and
+its own as `$flow` (`build/eco/flow`), and both can be set with `-D`.
 
-`build/` may be a link to a cache folder. A stage runs again when the content of its inputs changes.
+`build/` may be a link to a cache folder. A stage runs again when the content of its inputs changes, in the
+frozen build (`build/flow`) and in the ECO's (`build/eco/flow`, whose stamps also cover the frozen build's).
 
 ## Layout of the repository
 
