@@ -1,4 +1,4 @@
-# Goethite-EYE release 2.2, the functional ECO on release 2.1's database
+# Goethite-EYE functional ECO on a released database
 
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 PYTHON ?= python3
@@ -16,20 +16,42 @@ RTL_FILES = $(addprefix $(SRC)/,$(shell $(PYTHON) -c "import json; print(' '.joi
 ORFS_RUN = $(FLOW) orfs-run ORFS_ARGS=
 ECO_ROUTE_ALL ?= 1
 
-.PHONY: src synth edit route timing final
+# The source change, a patch against rtl/, tb/ and tests/ taken with -p1
+ifeq ($(strip $(ECO_PATCH)),)
+$(error eco: ECO_PATCH is not set. Give the source change as ECO_PATCH=<patch against rtl/, tb/ and tests/>)
+endif
+PATCH_FILE := $(abspath $(ECO_PATCH))
+ifeq ($(wildcard $(PATCH_FILE)),)
+$(error eco: there is no patch $(PATCH_FILE))
+endif
+
+.PHONY: src synth edit route timing final FORCE
 
 # Patched copy of the RTL, the benches and the unit tests
+# Every file that the patch names must lie in rtl/, tb/ or tests/, because only those are copied.
 src:
+	@awk '/^--- / { before = $$2 } \
+	  /^\+\+\+ / { path = ($$2 == "/dev/null") ? before : $$2; sub(/^[^\/]*\//, "", path); files++; \
+	    if (path !~ /^(rtl|tb|tests)\//) { print "eco: the patch changes " path ", outside rtl/, tb/ and tests/"; bad = 1 } } \
+	  END { if (!files) print "eco: $(PATCH_FILE) changes no file"; exit bad || !files }' $(PATCH_FILE)
 	rm -rf $(SRC).part
 	mkdir -p $(SRC).part
 	cp -r $(PROJECT_ROOT)/rtl $(PROJECT_ROOT)/tb $(PROJECT_ROOT)/tests $(SRC).part/
-	patch -s -p1 -d $(SRC).part < $(PROJECT_ROOT)/eco/release-2.2.patch
+	patch -s -p1 --fuzz=0 -d $(SRC).part < $(PATCH_FILE)
 	rm -rf $(SRC)
 	mv $(SRC).part $(SRC)
-	@echo "eco: patched copy in $(SRC)"
+	@echo "eco: $(PATCH_FILE) applied to the copy in $(SRC)"
+
+# Copy of the patch that the results were made from
+# It is written only when the patch differs, so that a new patch redoes synthesis onward even
+# where it lies outside eco/ and the stamps do not see it.
+APPLIED_PATCH = $(ECO_DIR)/applied.patch
+$(APPLIED_PATCH): FORCE
+	@mkdir -p $(ECO_DIR)
+	@cmp -s $(PATCH_FILE) $@ || { cp $(PATCH_FILE) $@; echo "eco: a new source change, synthesis onward is redone"; }
 
 # Synthesis of the patched RTL, with the frozen flow's settings
-$(RESULTS)/1_2_yosys.v: | src
+$(RESULTS)/1_2_yosys.v: $(APPLIED_PATCH) | src
 	$(FLOW) synth RTL_FILES="$(RTL_FILES)"
 
 synth: $(RESULTS)/1_2_yosys.v
@@ -101,9 +123,12 @@ $(RESULTS)/5_6_eco.odb: $(RESULTS)/5_5_trunk.odb
 	@grep -h "^eco: " $(BUILD_DIR)/logs/5_6_eco_*.log
 
 # Slew of the new gates' routed wires, by threshold-voltage swaps of new cells alone
+# The target in ps is 10% inside the cells' 320 ps limit.
+ECO_SLEW_TARGET_PS ?= 290
 $(RESULTS)/5_6_slew.odb: $(RESULTS)/5_6_eco.odb
 	$(ORFS_RUN)"RUN_SCRIPT=$(PROJECT_ROOT)/eco/eco_slew.tcl RUN_LOG_NAME_STEM=5_6_slew \
-	  ECO_INPUT=5_6_eco.odb ECO_SDC=5_5_edit.sdc ECO_OUTPUT=5_6_slew.odb ECO_FROZEN=$(FROZEN)/6_final.odb"
+	  ECO_INPUT=5_6_eco.odb ECO_SDC=5_5_edit.sdc ECO_OUTPUT=5_6_slew.odb ECO_FROZEN=$(FROZEN)/6_final.odb \
+	  ECO_SLEW_TARGET_PS=$(ECO_SLEW_TARGET_PS)"
 	@grep "^eco_slew: " $(BUILD_DIR)/logs/5_6_slew.log
 	cp $(RESULTS)/5_6_slew.odb $(RESULTS)/5_route.odb
 	cp $(RESULTS)/5_5_edit.sdc $(RESULTS)/5_route.sdc

@@ -44,8 +44,8 @@ puts "eco_route: $fill fill cells taken out"
 # The router marks a net for rerouting when its pins change inside the incremental window,
 # so every changed net has its wire removed and its pins connected again there.
 source $::env(PLATFORM_DIR)/fastroute.tcl
-set full [expr {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)}]
-if {$full} {
+set route_all [expr {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)}]
+if {$route_all} {
   foreach net [$block getNets] {
     if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -108,7 +108,7 @@ foreach inst $locked {
 }
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_5_eco_congestion.rpt
-if {$full} {
+if {$route_all} {
   global_route -congestion_report_file $::env(REPORTS_DIR)/5_5_eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 }
 

@@ -3,6 +3,7 @@
 # ECO_INPUT  the database after the timing ECO
 # ECO_OUTPUT the database written
 # ECO_FROZEN the frozen database, whose cells are never swapped
+# ECO_SLEW_TARGET_PS the slew target in ps, below the cells' limit
 # The repair before routing judges slew on estimated wires, and a few long wires of the new
 # gates came out slower once routed. Their drivers, when they are new cells, are swapped for
 # the faster twin of the same footprint (R to L, L to SL), so that no wire changes. Slew is
@@ -16,8 +17,11 @@ set db [ord::get_db]
 set work $::env(OBJECTS_DIR)/eco
 foreach corner $::env(CORNERS) { read_spef -corner $corner $work/parasitics.spef }
 
-# Target in ps, 10% inside the 320 ps limit of the cells
-set target 290
+# Set the slew target
+set target $::env(ECO_SLEW_TARGET_PS)
+if {![string is double -strict $target] || $target <= 0} {
+  error "eco_slew: ECO_SLEW_TARGET_PS is $target, not a time in ps"
+}
 set_max_transition $target [current_design]
 
 # New cells are those that the frozen database does not hold

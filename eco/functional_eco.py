@@ -11,7 +11,6 @@ import odb
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist_diff  # noqa: E402
 
-SCAN_FLOP = "SDFHx1_ASAP7_75t_L"
 PHYSICAL = ("FILLER", "DECAP", "TAPCELL")
 BUFFERS = ("BUF", "HB", "CLKBUF")
 
@@ -25,9 +24,10 @@ def plain(name):
 
 
 def new_master(master):
-    """The master for a copied gate: the synthesized cell, with SLVT taken as RVT."""
-    if master.startswith("DFFHQN"):
-        return SCAN_FLOP
+    """The master for a copied gate: the synthesized cell, a flip-flop as its scan twin, SLVT taken as RVT."""
+    match = re.match(r"^DFF([HL])QNx(\d+)_(ASAP7_75t_\w+)$", master)
+    if match:
+        master = "SDF{}x{}_{}".format(*match.groups())
     return re.sub(r"_ASAP7_75t_SL$", "_ASAP7_75t_R", master)
 
 
@@ -38,6 +38,16 @@ class Layout:
         self.block = self.db.getChip().getBlock()
         self.insts = {plain(i.getName()): i for i in self.block.getInsts()}
         self.nets = {plain(n.getName()): n for n in self.block.getNets()}
+
+    def macro_outputs(self):
+        """Output pins of the macros placed in the block, by master."""
+        macros = {}
+        for inst in self.block.getInsts():
+            master = inst.getMaster()
+            if master.isBlock() and master.getName() not in macros:
+                macros[master.getName()] = {mterm.getName().split("[")[0] for mterm in master.getMTerms()
+                                            if mterm.getIoType() == "OUTPUT"}
+        return macros
 
     def driver(self, net):
         for iterm in net.getITerms():
@@ -148,25 +158,29 @@ def main():
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
 
+    # Read the layout, whose macros the netlists are read with
+    print("functional_eco: reading the layout", flush=True)
+    layout = Layout(args.input)
+    macros = layout.macro_outputs()
+    print(f"functional_eco: macros {', '.join(sorted(macros)) or 'none'}", flush=True)
+
     # Find the changed endpoints
     functions = netlist_diff.read_functions(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
     print("functional_eco: reading the netlists", flush=True)
-    old = netlist_diff.Netlist(args.frozen_netlist, functions)
-    new = netlist_diff.Netlist(args.patched_netlist, functions)
+    old = netlist_diff.Netlist(args.frozen_netlist, functions, macros)
+    new = netlist_diff.Netlist(args.patched_netlist, functions, macros)
     changed = netlist_diff.compare(old, new, args.work)
     new_endpoints = new.endpoints()
-    old_regs = {n for n, (m, _) in old.cells.items() if netlist_diff.is_sequential(m)}
-    added_regs = sorted({n for n, (m, _) in new.cells.items() if netlist_diff.is_sequential(m)} - old_regs)
-    removed_regs = sorted(old_regs - {n for n, (m, _) in new.cells.items() if netlist_diff.is_sequential(m)})
+    old_regs = {n for n, (m, _) in old.cells.items() if old.sequential(m)}
+    new_regs = {n for n, (m, _) in new.cells.items() if new.sequential(m)}
+    added_regs = sorted(new_regs - old_regs)
+    removed_regs = sorted(old_regs - new_regs)
     if removed_regs:
         raise SystemExit(f"functional_eco: the patched netlist drops registers: {removed_regs[:5]}")
     for name in added_regs:
         if not new.cells[name][0].startswith("DFFHQN"):
             raise SystemExit(f"functional_eco: cannot add {name}, a {new.cells[name][0]}")
     print(f"functional_eco: {len(changed)} changed endpoints, {len(added_regs)} new registers", flush=True)
-
-    print("functional_eco: reading the layout", flush=True)
-    layout = Layout(args.input)
 
     # Map the patched netlist's anchors onto the layout
     def anchor_net(anchor):

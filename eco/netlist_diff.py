@@ -14,7 +14,8 @@ from collections import defaultdict
 CELL_RE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
 PIN_RE = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
 PORT_RE = re.compile(r"^\s*(input|output)\s+(\[\d+:\d+\]\s+)?(\\\S+|\w+)\s*;", re.M)
-SEQUENTIAL = ("DFF", "SDF", "ICG", "DHL", "DLL", "fakeregfile")
+SEQUENTIAL = ("DFF", "SDF", "ICG", "DHL", "DLL")
+OUTPUTS = ("Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L")
 WIDTH = 4096
 GROUPS = 4
 
@@ -56,6 +57,32 @@ def read_functions(flow_home):
     return functions
 
 
+def read_macros(paths):
+    """Output pins and buses of each macro, from its Liberty file."""
+    macros = {}
+    for path in paths:
+        cell = pin = None
+        with open(path) as handle:
+            for line in handle:
+                match = re.match(r"\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", line)
+                if match:
+                    cell = match.group(1)
+                    macros[cell] = set()
+                    continue
+                match = re.match(r"\s*(?:pin|bus)\s*\(\s*\"?([\w\[\]]+)\"?\s*\)", line)
+                if match:
+                    pin = match.group(1).split("[")[0]
+                    continue
+                if cell and pin and re.match(r"\s*direction\s*:\s*output\b", line):
+                    macros[cell].add(pin)
+        if cell is None:
+            raise SystemExit(f"netlist_diff: no cell in {path}")
+    for cell, outputs in macros.items():
+        if not outputs:
+            raise SystemExit(f"netlist_diff: the macro {cell} has no output pin")
+    return macros
+
+
 def compile_function(text):
     """A Liberty function of !, * and + as a Python expression over ints."""
     if re.search(r"[^\w\s!*+()]", text):
@@ -68,12 +95,22 @@ def compile_function(text):
 
 
 class Netlist:
-    def __init__(self, path, functions):
+    def __init__(self, path, functions, macros=None):
         self.path = path
         self.cells = {}
         self.ports = {}
         self.read(path)
         self.functions = functions
+        self.macros = macros or {}
+
+        # Stop on a cell that is neither a standard cell nor a listed macro
+        known = {cell for cell, _ in functions}
+        for name, (master, _) in self.cells.items():
+            if master not in known and master not in self.macros and not is_sequential(master):
+                raise SystemExit(f"netlist_diff: {name} in {path} is a {master}, "
+                                 "which is neither a standard cell nor a listed macro")
+
+        # Index every net's driver and loads
         self.driver = {}
         self.loads = defaultdict(list)
         for name, (master, pins) in self.cells.items():
@@ -115,11 +152,13 @@ class Netlist:
                     pins[pin] = clean(net)
             self.cells[clean(match.group(2))] = (match.group(1), pins)
 
-    @staticmethod
-    def is_output(master, pin):
-        if master.startswith("fakeregfile"):
-            return pin.startswith("rdata")
-        return pin in ("Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L")
+    def is_output(self, master, pin):
+        if master in self.macros:
+            return pin.split("[")[0] in self.macros[master]
+        return pin in OUTPUTS
+
+    def sequential(self, master):
+        return master in self.macros or is_sequential(master)
 
     def anchor(self, net):
         """Where a cone stops: a port, a register or macro output, or a tie."""
@@ -130,7 +169,7 @@ class Netlist:
         if name == "PORT":
             return ("PORT", pin)
         master = self.cells[name][0]
-        if is_sequential(master):
+        if self.sequential(master):
             return ("REG", name, pin)
         if master.startswith("TIE"):
             return ("TIE", pin)
@@ -186,7 +225,7 @@ class Netlist:
         """Inputs of registers, clock gates and macros, and output ports, with their nets."""
         result = {}
         for name, (master, pins) in self.cells.items():
-            if is_sequential(master):
+            if self.sequential(master):
                 for pin, net in pins.items():
                     if not self.is_output(master, pin):
                         result[(name, pin)] = net
@@ -261,7 +300,7 @@ def write_miter(old, new, endpoints, path):
     outputs = []
     for prefix, netlist in (("o", old), ("n", new)):
         for name, (master, pins) in netlist.cells.items():
-            if is_sequential(master):
+            if netlist.sequential(master):
                 continue
             for pin, net in pins.items():
                 if not netlist.is_output(master, pin):
@@ -374,18 +413,142 @@ def compare(old, new, work, seeds=2, rounds=20):
     raise SystemExit(f"netlist_diff: endpoints still unproved after {rounds} counterexamples")
 
 
+def planted_netlist(variant):
+    """A small netlist of three registers and a memory, in one of the planted variants."""
+    cell = "{}_ASAP7_75t_R"
+    lines = ["module planted (clk, c, d, a, b, q_and, q_eq, q_mem);",
+             "  input clk;", "  input c;", "  input d;", "  input [63:0] a;", "  input [63:0] b;",
+             "  output q_and;", "  output q_eq;", "  output q_mem;"]
+
+    def gate(master, name, **pins):
+        connections = ", ".join(f".{pin}({net})" for pin, net in pins.items())
+        lines.append(f"  {master} {name} ({connections});")
+
+    def bus(name, width):
+        return "{" + ", ".join(f"{name}[{bit}]" for bit in reversed(range(width))) + "}"
+
+    # Registers and the memory
+    for register in ("and", "eq", "mem"):
+        gate("DFFHQNx1_ASAP7_75t_L", f"r_{register}", CLK="clk", D=f"n_{register}", QN=f"q_{register}")
+    gate("fakeregfile_64x64", "u_mem", rclk="clk", wclk="clk", ren_in="d", wen_in="c",
+         raddr_in=bus("a", 6), waddr_in=bus("b", 6), wdata_in=bus("a", 64), wmask_in=bus("b", 64),
+         rdata_out=bus("mem_q", 64))
+    gate(cell.format("XOR2xp5"), "g_mem", A="mem_q[0]", B="mem_q[63]", Y="n_mem")
+
+    # The AND register's cone, as one gate, as two, or changed
+    if variant == "equal":
+        gate(cell.format("NAND2xp33"), "g_nand", A="c", B="d", Y="n_nand")
+        gate(cell.format("INVx1"), "g_and", A="n_nand", Y="n_and")
+    elif variant == "gate":
+        gate(cell.format("OR2x2"), "g_and", A="c", B="d", Y="n_and")
+    else:
+        gate(cell.format("AND2x2"), "g_and", A="c", B="d", Y="n_and")
+
+    # The compare register's cone, which differs only where a equals b
+    if variant == "rare":
+        terms = []
+        for bit in range(64):
+            gate(cell.format("XNOR2xp5"), f"g_same_{bit}", A=f"a[{bit}]", B=f"b[{bit}]", Y=f"same_{bit}")
+            terms.append(f"same_{bit}")
+        level = 0
+        while len(terms) > 1:
+            pairs = []
+            for index in range(0, len(terms), 2):
+                net = f"all_{level}_{index // 2}"
+                gate(cell.format("AND2x2"), f"g_{net}", A=terms[index], B=terms[index + 1], Y=net)
+                pairs.append(net)
+            terms = pairs
+            level += 1
+        gate(cell.format("XOR2xp5"), "g_eq", A="c", B=terms[0], Y="n_eq")
+    elif variant == "equal":
+        gate(cell.format("INVx1"), "g_not_c", A="c", Y="n_not_c")
+        gate(cell.format("INVx1"), "g_eq", A="n_not_c", Y="n_eq")
+    else:
+        gate(cell.format("BUFx2"), "g_eq", A="c", Y="n_eq")
+    lines.append("endmodule")
+    return "\n".join(lines) + "\n"
+
+
+def self_check(flow_home, work):
+    """Planted netlist pairs, each against the endpoints that must come out changed."""
+    os.makedirs(work, exist_ok=True)
+    functions = read_functions(flow_home)
+    macros = read_macros([os.path.join(flow_home, "platforms/asap7/lib/NLDM/fakeregfile_64x64.lib")])
+    paths = {}
+    for variant in ("base", "equal", "gate", "rare"):
+        paths[variant] = os.path.join(work, f"{variant}.v")
+        with open(paths[variant], "w") as handle:
+            handle.write(planted_netlist(variant))
+    base = Netlist(paths["base"], functions, macros)
+    failures = 0
+
+    # Check that the memory drives its read data
+    if base.driver.get("mem_q[63]") != ("u_mem", "rdata_out[63]"):
+        print(f"netlist_diff: FAIL memory, mem_q[63] is driven by {base.driver.get('mem_q[63]')}")
+        failures += 1
+    else:
+        print("netlist_diff: pass memory, its read data comes from u_mem")
+
+    # Compare each variant with the base netlist
+    cases = [("equal", [], "the same function in other gates"),
+             ("gate", [("r_and", "D")], "one gate changed from AND2 to OR2"),
+             ("rare", [("r_eq", "D")], "a change seen only where a equals b, found by the proof")]
+    for variant, expected, description in cases:
+        print(f"netlist_diff: self-check, {description}", flush=True)
+        other = Netlist(paths[variant], functions, macros)
+        folder = os.path.join(work, variant)
+        os.makedirs(folder, exist_ok=True)
+        changed = compare(base, other, folder)
+        if changed != expected:
+            print(f"netlist_diff: FAIL {variant}, changed {changed}, expected {expected}")
+            failures += 1
+        else:
+            print(f"netlist_diff: pass {variant}, changed {changed}")
+
+    # Check that the rare change is out of reach of the random patterns
+    other = Netlist(paths["rare"], functions, macros)
+    for seed in range(2):
+        base.simulate(Patterns(seed))
+        other.simulate(Patterns(seed))
+        if base.values["n_eq"] != other.values["n_eq"]:
+            print(f"netlist_diff: FAIL rare, random patterns of seed {seed} already show the change")
+            failures += 1
+
+    # Refuse a netlist whose memory is not listed as a macro
+    try:
+        Netlist(paths["base"], functions)
+        print("netlist_diff: FAIL unlisted macro, the netlist was read")
+        failures += 1
+    except SystemExit as error:
+        print(f"netlist_diff: pass unlisted macro, refused ({error})")
+
+    if failures:
+        print(f"netlist_diff: self-check FAILED, {failures} cases wrong")
+        return 1
+    print("netlist_diff: self-check passed")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--old", required=True, help="synthesized netlist of the frozen RTL")
-    parser.add_argument("--new", required=True, help="synthesized netlist of the patched RTL")
+    parser.add_argument("--old", help="synthesized netlist of the frozen RTL")
+    parser.add_argument("--new", help="synthesized netlist of the patched RTL")
+    parser.add_argument("--macro-lib", action="append", default=[], help="Liberty file of a macro, once for each")
     parser.add_argument("--report", help="changed endpoints, one a line")
     parser.add_argument("--work", default=".", help="folder for the miter and its proof")
+    parser.add_argument("--self-check", action="store_true", help="compare planted netlist pairs instead")
     args = parser.parse_args()
+    flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+    if args.self_check:
+        return self_check(flow_home, args.work)
+    if not args.old or not args.new:
+        parser.error("--old and --new are needed unless --self-check is given")
 
-    functions = read_functions(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+    functions = read_functions(flow_home)
+    macros = read_macros(args.macro_lib)
     print("netlist_diff: reading the netlists", flush=True)
-    old = Netlist(args.old, functions)
-    new = Netlist(args.new, functions)
+    old = Netlist(args.old, functions, macros)
+    new = Netlist(args.new, functions, macros)
     print(f"netlist_diff: {len(old.cells)} cells in the frozen netlist, {len(new.cells)} in the patched one")
     changed = compare(old, new, args.work)
     registers = sorted({name for name, _ in changed})

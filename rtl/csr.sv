@@ -31,13 +31,14 @@ module csr
   output logic [7:0]              gain,
   output logic [3:0]              window_first,
   output logic [3:0]              window_last,
+  output logic                    stop_on_full,
   input  logic [STATUS_WIDTH-1:0] status,
   input  logic [EVENT_COUNT-1:0]  core_events,
   input  logic [31:0]             stop_index,
   input  logic [31:0]             ui_count
 );
 
-  localparam logic [31:0] IDENTITY = {16'h4745, 8'(TIME_BINS), 8'h01};
+  localparam logic [31:0] IDENTITY = {16'h4745, 8'(TIME_BINS), 8'h02};
   localparam logic [3:0]  LAST_BIN = 4'(TIME_BINS - 1);
 
   logic [1:0]             access_hold;
@@ -128,7 +129,7 @@ module csr
     end
   end
 
-  assign write_mapped = (write_address[1:0] == 2'b00) && (write_address[7:2] <= REGISTER_UI_COUNT);
+  assign write_mapped = (write_address[1:0] == 2'b00) && (write_address[7:2] <= REGISTER_CONTROL);
 
   // Decode the command word
   assign command_write = write_perform & (write_address[7:2] == REGISTER_COMMAND) & write_strobe[0];
@@ -159,6 +160,7 @@ module csr
       gain <= 8'h08;
       window_first <= 4'h0;
       window_last <= LAST_BIN;
+      stop_on_full <= 1'b0;
     end else begin
       if (write_address[7:2] == REGISTER_IRQ_ENABLE && write_strobe[0]) begin
         irq_enable <= write_data[EVENT_COUNT-1:0];
@@ -179,6 +181,9 @@ module csr
           window_last <= write_data[11:8];
         end
       end
+      if (write_address[7:2] == REGISTER_CONTROL && write_strobe[0]) begin
+        stop_on_full <= write_data[0];
+      end
     end
   end
 
@@ -198,7 +203,7 @@ module csr
   end
 
   // Select the read value
-  assign read_mapped = (s_axil_araddr[1:0] == 2'b00) && (s_axil_araddr[7:2] <= REGISTER_UI_COUNT);
+  assign read_mapped = (s_axil_araddr[1:0] == 2'b00) && (s_axil_araddr[7:2] <= REGISTER_CONTROL);
 
   always_comb begin
     case (read_mapped ? s_axil_araddr[7:2] : 6'h3F)
@@ -210,6 +215,7 @@ module csr
       REGISTER_WINDOW:     read_value = {20'h00000, window_last, 4'h0, window_first};
       REGISTER_STOP_INDEX: read_value = stop_index;
       REGISTER_UI_COUNT:   read_value = ui_count;
+      REGISTER_CONTROL:    read_value = {31'd0, stop_on_full};
       default:             read_value = 32'h0000_0000;
     endcase
   end

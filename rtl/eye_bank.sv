@@ -16,7 +16,8 @@ module eye_bank (
   input  logic [6:0]  drain_addr,
   output logic [63:0] drain_data,
   output logic        mark_written,
-  output logic        saturated
+  output logic        saturated,
+  output logic        full
 );
 
   logic [5:0]  bin;
@@ -205,6 +206,17 @@ module eye_bank (
       saturated <= 1'b0;
     end else begin
       saturated <= write_count & counter_full;
+    end
+  end
+
+  // Flag a counted write of 0xFFF0 or more
+  // The compare reads the commit registers, which hold the counter as written, so it stays off the
+  // merge loop.
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      full <= 1'b0;
+    end else begin
+      full <= commit_count & (&commit_counter[15:4]);
     end
   end
 

@@ -90,6 +90,7 @@ module goethite_eye
   logic [TIME_BINS-1:0]      bank_mark_written;
   logic                      mean_mark_written;
   logic [TIME_BINS-1:0]      bank_saturated;
+  logic [TIME_BINS-1:0]      bank_full;
   logic                      mean_row_full;
 
   logic [3:0]                command_toggle;
@@ -97,6 +98,7 @@ module goethite_eye
   logic [7:0]                gain_setting;
   logic [3:0]                window_first;
   logic [3:0]                window_last;
+  logic                      stop_on_full;
   logic [STATUS_WIDTH-1:0]   status;
   logic [EVENT_COUNT-1:0]    core_events;
   logic [31:0]               stop_index;
@@ -229,7 +231,8 @@ module goethite_eye
       .drain_addr   (drain_address),
       .drain_data   (bank_drain_data[64*t +: 64]),
       .mark_written (bank_mark_written[t]),
-      .saturated    (bank_saturated[t])
+      .saturated    (bank_saturated[t]),
+      .full         (bank_full[t])
     );
   end
 
@@ -277,6 +280,7 @@ module goethite_eye
     .gain_setting       (gain_setting),
     .window_first       (window_first),
     .window_last        (window_last),
+    .stop_on_full       (stop_on_full),
     .status             (status),
     .events             (core_events),
     .stop_index         (stop_index),
@@ -296,6 +300,7 @@ module goethite_eye
     .bank_mark_written  (bank_mark_written),
     .mean_mark_written  (mean_mark_written),
     .bank_saturated     (bank_saturated),
+    .bank_full          (bank_full),
     .mean_row_full      (mean_row_full),
     .enable_request     (enable_request),
     .fifo_write_enable  (fifo_write_enable),
@@ -366,6 +371,7 @@ module goethite_eye
     .gain           (gain_setting),
     .window_first   (window_first),
     .window_last    (window_last),
+    .stop_on_full   (stop_on_full),
     .status         (status),
     .core_events    (core_events),
     .stop_index     (stop_index),

@@ -25,7 +25,8 @@ package goethite_pkg;
   localparam int EVENT_STOP_DONE  = 4;
   localparam int EVENT_DRAIN_DONE = 5;
   localparam int EVENT_CLEAR_DONE = 6;
-  localparam int EVENT_COUNT      = 7;
+  localparam int EVENT_FULL_STOP  = 7;
+  localparam int EVENT_COUNT      = 8;
 
   // Status fields
   localparam int STATUS_CLEARED     = 3;
@@ -44,6 +45,7 @@ package goethite_pkg;
   localparam logic [5:0] REGISTER_WINDOW     = 6'h06;
   localparam logic [5:0] REGISTER_STOP_INDEX = 6'h07;
   localparam logic [5:0] REGISTER_UI_COUNT   = 6'h08;
+  localparam logic [5:0] REGISTER_CONTROL    = 6'h09;
 
   // Clock regions
   localparam int REGION_FRONT_WEST = 0;

@@ -24,6 +24,7 @@ module readout
   input  logic [7:0]                 gain_setting,
   input  logic [3:0]                 window_first,
   input  logic [3:0]                 window_last,
+  input  logic                       stop_on_full,
   output logic [STATUS_WIDTH-1:0]    status,
   output logic [EVENT_COUNT-1:0]     events,
   output logic [31:0]                stop_index,
@@ -43,6 +44,7 @@ module readout
   input  logic [TIME_BINS-1:0]       bank_mark_written,
   input  logic                       mean_mark_written,
   input  logic [TIME_BINS-1:0]       bank_saturated,
+  input  logic [TIME_BINS-1:0]       bank_full,
   input  logic                       mean_row_full,
   output logic [REGION_COUNT-1:0]    enable_request,
   output logic                       fifo_write_enable,
@@ -91,6 +93,8 @@ module readout
   logic frame_open;
 
   logic                trig_q;
+  logic                stop_on_full_run;
+  logic                full_q;
   logic                open_q;
   logic                phase;
   logic [31:0]         record_index;
@@ -320,7 +324,7 @@ module readout
   // Register the stop input and the open flag with the record
   // A record is open when it is captured while acquiring and before the stop mark. A configuration reset
   // stops the acquisition like a host STOP.
-  assign stop_now = open_q & (trig_q | stop_host | cfg_rst);
+  assign stop_now = open_q & (trig_q | stop_host | cfg_rst | full_q);
   assign open_record = open_q;
   assign stop_record = stop_now;
 
@@ -331,6 +335,26 @@ module readout
     end else begin
       trig_q <= trig_stop;
       open_q <= (state == STATE_ACQUIRING) & ~stop_now;
+    end
+  end
+
+  // Take the stop-on-full setting at START
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stop_on_full_run <= 1'b0;
+    end else if (start_accept) begin
+      stop_on_full_run <= stop_on_full;
+    end
+  end
+
+  // Register the banks' full flags beside the stop logic
+  // The OR crosses the die from the bank regions, so it is registered once more and the stop lands
+  // on the record captured at the crossing record's edge 8.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      full_q <= 1'b0;
+    end else begin
+      full_q <= stop_on_full_run & (|bank_full);
     end
   end
 
@@ -700,6 +724,7 @@ module readout
     event_now[EVENT_STOP_DONE] = stop_done;
     event_now[EVENT_DRAIN_DONE] = drain_done;
     event_now[EVENT_CLEAR_DONE] = clear_done;
+    event_now[EVENT_FULL_STOP] = open_q & full_q;
   end
 
   // Present status and events for two cycles

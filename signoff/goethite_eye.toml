@@ -98,3 +98,20 @@ reason = "the slave answers only OKAY (00) or SLVERR (10), so bit 0 of each resp
 what = "unread_input"
 names = ["s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
 reason = "no writable register is wider than 16 bits, so the upper half of a write and its strobes are ignored"
+
+# Planted faults in the stop-on-full logic, each of which the bench must catch
+[[fault]]
+patch = "tests/faults/flag_threshold.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/flag_uncounted.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/live_setting.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/no_full_event.patch"
+fails = "bench"

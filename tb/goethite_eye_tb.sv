@@ -21,6 +21,8 @@ module goethite_eye_tb;
   localparam logic [7:0] ADDRESS_WINDOW = 8'h18;
   localparam logic [7:0] ADDRESS_STOP_INDEX = 8'h1C;
   localparam logic [7:0] ADDRESS_UI_COUNT = 8'h20;
+  localparam logic [7:0] ADDRESS_CONTROL = 8'h24;
+  localparam logic [31:0] ID_VALUE = 32'h4745_0002 + (TIME_BINS << 8);
 
   localparam logic [3:0] CLEAR = 4'd1;
   localparam logic [3:0] START = 4'd2;
@@ -41,11 +43,18 @@ module goethite_eye_tb;
   localparam int EVENT_STOP_DONE = 4;
   localparam int EVENT_DRAIN_DONE = 5;
   localparam int EVENT_CLEAR_DONE = 6;
+  localparam int EVENT_FULL = 7;
 
   localparam int MODE_TOGGLE = 0;
   localparam int MODE_RANDOM = 1;
   localparam int MODE_CONSTANT = 2;
   localparam int MODE_CASE = 3;
+  localparam int MODE_FIXED = 4;
+
+  localparam int FULL_LEVEL = 16'hFFF0;
+  localparam int FULL_LEAD = 8;
+  localparam int FULL_AFTER = 7;
+  localparam int FIXED_BIN = 16;
 
   // Ports
   logic                     core_clk = 0;
@@ -228,12 +237,14 @@ module goethite_eye_tb;
   int          trig_until = -1;
   int          invalid_from = -1;
   int          invalid_until = -1;
+  int          invalid_edge = -1;
   logic [135:0] case_stimulus [CASE_RECORDS];
   int          case_pointer = 0;
   int          case_length = 0;
   int          case_start_edge = -1;
   int          case_trig_edge = -1;
   logic [7:0]  lane [TIME_BINS];
+  logic [7:0]  fixed_lane [TIME_BINS];
 
   function automatic logic [8*TIME_BINS-1:0] pack_lanes();
     logic [8*TIME_BINS-1:0] word;
@@ -286,6 +297,10 @@ module goethite_eye_tb;
         bit_value = constant_bit;
         valid = 1;
         for (int t = 0; t < TIME_BINS; t++) lane[t] = 8'(constant_sample + constant_step * ((t + constant_phase) % 4));
+      end else if (stimulus_mode == MODE_FIXED) begin
+        bit_value = constant_bit;
+        valid = 1;
+        for (int t = 0; t < TIME_BINS; t++) lane[t] = fixed_lane[t];
       end else begin
         bit_value = 1'($urandom);
         valid = ($urandom_range(0, 99) < valid_percent);
@@ -301,6 +316,7 @@ module goethite_eye_tb;
       if (stimulus_mode == MODE_TOGGLE && valid_percent == 0) valid = 0;
     end
     if (next >= invalid_from && next < invalid_until) valid = 0;
+    if (next == invalid_edge) valid = 0;
 
     rec_sample = word;
     rec_bit = bit_value;
@@ -332,6 +348,12 @@ module goethite_eye_tb;
   logic [15:0] register_window = 16'(((TIME_BINS - 1) << 8));
   logic [15:0] snapshot_binning = 16'h0800;
   logic [15:0] snapshot_window = 16'(((TIME_BINS - 1) << 8));
+  bit          register_control = 0;
+  bit          full_taken = 0;
+  int          model_stop;
+  int          model_crossing;
+  int          model_through;
+  bit          model_full;
 
   function automatic int bin_of(logic [7:0] sample, logic [7:0] offset, logic [7:0] gain);
     int product;
@@ -357,10 +379,16 @@ module goethite_eye_tb;
   endtask
 
   // Count the records of one acquisition, index 0 at edge first, stop marked at edge stop
+  // With STOP_ON_FULL taken, the first counted record that leaves a counter at FULL_LEVEL or more moves the mark to
+  // the record FULL_LEAD after it, unless the given stop comes first.
   task automatic score_body(input int first, input int stop);
     int counted = 0;
+    int requested = stop;
+    model_crossing = -1;
+    model_through = 0;
     for (int n = first + 3; n < stop; n++) begin
       bit ok = 1;
+      bit crossed = 0;
       logic [5:0] pattern;
       int plane;
       for (int d = -3; d <= 2; d++) begin
@@ -377,7 +405,13 @@ module goethite_eye_tb;
           index = plane * 64 + bin_of(lane_of(history_sample[n % HISTORY], t), snapshot_binning[7:0], snapshot_binning[15:8]);
           if (expected_eye[t][index] == 65535) expected_saturated = 1;
           else expected_eye[t][index]++;
+          if (expected_eye[t][index] >= FULL_LEVEL) crossed = 1;
         end
+      end
+      if (full_taken && crossed && model_crossing < 0) begin
+        model_crossing = n;
+        model_through = counted;
+        if (n + FULL_LEAD < stop) stop = n + FULL_LEAD;
       end
       if (expected_count[pattern] == ROW_CAP) begin
         expected_row_full = 1;
@@ -390,7 +424,12 @@ module goethite_eye_tb;
         end
       end
     end
+    model_stop = stop;
+    model_full = (model_crossing >= 0 && model_crossing + FULL_LEAD <= requested);
     note($sformatf("scoreboard: %0d records counted (index 0 at edge %0d, stop at edge %0d)", counted, first, stop));
+    if (model_crossing >= 0) begin
+      note($sformatf("scoreboard: crossing record at index %0d, %0d counted after it, %s", model_crossing - first, counted - model_through, model_full ? "stopped on full" : "stop came first"));
+    end
   endtask
 
   function automatic logic [63:0] mean_word(int macro, int row);
@@ -765,6 +804,7 @@ module goethite_eye_tb;
     if (response != 2'b00) fail($sformatf("write 0x%02h response %0d", address, response));
     if (address == ADDRESS_BINNING) register_binning = data[15:0];
     if (address == ADDRESS_WINDOW) register_window = data[15:0] & 16'h0F0F;
+    if (address == ADDRESS_CONTROL) register_control = data[0];
   endtask
 
   task automatic read_register(input logic [7:0] address, output logic [31:0] data);
@@ -802,7 +842,7 @@ module goethite_eye_tb;
 
   task automatic clear_events();
     logic [1:0] response;
-    axi_write(ADDRESS_EVENTS, 32'h7F, 4'hF, response);
+    axi_write(ADDRESS_EVENTS, 32'hFF, 4'hF, response);
   endtask
 
   // Write one command, then check the refusal event after it has settled
@@ -912,6 +952,7 @@ module goethite_eye_tb;
     cfg_rst_n = 1;
     register_binning = 16'h0800;
     register_window = 16'(((TIME_BINS - 1) << 8));
+    register_control = 0;
   endtask
 
   task automatic pulse_rd_reset(input int cycles);
@@ -989,6 +1030,7 @@ module goethite_eye_tb;
     wait (core_rst_n && cfg_rst_n && rd_rst_n);
     register_binning = 16'h0800;
     register_window = 16'(((TIME_BINS - 1) << 8));
+    register_control = 0;
   endtask
 
   // Check an access made in the first cycle after a reset ends, then the reset values
@@ -996,12 +1038,13 @@ module goethite_eye_tb;
     logic [31:0] data;
     logic [1:0] response;
     axi_read(ADDRESS_ID, data, response, 1);
-    if (data !== 32'h4745_0001 + (TIME_BINS << 8) || response !== 2'b00) fail($sformatf("%s: ID reads 0x%08h response %0d", what, data, response));
+    if (data !== ID_VALUE || response !== 2'b00) fail($sformatf("%s: ID reads 0x%08h response %0d", what, data, response));
   endtask
 
-  task automatic expect_defaults(input string what, input logic [31:0] events_mask = 32'h7F);
+  task automatic expect_defaults(input string what, input logic [31:0] events_mask = 32'hFF);
     expect_register(ADDRESS_EVENTS, events_mask, 32'h0, {what, ", EVENTS"});
-    expect_register(ADDRESS_IRQ_ENABLE, 32'h7F, 32'h0, {what, ", IRQ_ENABLE"});
+    expect_register(ADDRESS_IRQ_ENABLE, 32'hFF, 32'h0, {what, ", IRQ_ENABLE"});
+    expect_register(ADDRESS_CONTROL, 32'hFFFF_FFFF, 32'h0, {what, ", CONTROL"});
     expect_register(ADDRESS_BINNING, 32'hFFFF, 32'h0800, {what, ", BINNING"});
     expect_register(ADDRESS_WINDOW, 32'h0F0F, (TIME_BINS - 1) << 8, {what, ", WINDOW"});
   endtask
@@ -1017,6 +1060,7 @@ module goethite_eye_tb;
   int start_edge = 0;
 
   task automatic do_start(input string what);
+    full_taken = register_control;
     command_quick(START);
     start_edge = accept_edge;
   endtask
@@ -1139,7 +1183,7 @@ module goethite_eye_tb;
     end
     cfg_wait(4);
     access_after_reset("power-up");
-    expect_register(ADDRESS_ID, 32'hFFFF_FFFF, 32'h4745_0001 + (TIME_BINS << 8), "ID");
+    expect_register(ADDRESS_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
     expect_defaults("power-up");
     expect_register(ADDRESS_STATUS, 32'h6F, 32'h00, "status after power-up");
     expect_register(ADDRESS_STOP_INDEX, 32'hFFFF_FFFF, 0, "STOP_INDEX after power-up");
@@ -1732,20 +1776,20 @@ module goethite_eye_tb;
     note("commands: unmapped and read-only addresses");
     begin
       logic [31:0] data;
-      axi_read(8'h24, data, response);
+      axi_read(8'h28, data, response);
       if (data != 0 || response != 2'b10) fail($sformatf("unmapped read 0x%08h response %0d", data, response));
       axi_write(8'h80, 32'hFFFF_FFFF, 4'hF, response);
       if (response != 2'b10) fail("unmapped write not SLVERR");
       axi_write(ADDRESS_BINNING, 32'h0000_5A33, 4'h1, response);
       expect_register(ADDRESS_BINNING, 32'hFFFF, {16'd0, register_binning[15:8], 8'h33}, "wstrb on BINNING");
       axi_write(ADDRESS_ID, 32'h0, 4'hF, response);
-      expect_register(ADDRESS_ID, 32'hFFFF_FFFF, 32'h4745_0001 + (TIME_BINS << 8), "ID after write");
+      expect_register(ADDRESS_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after write");
       write_register(ADDRESS_BINNING, 32'h0800);
     end
 
     note("commands: read and write of one register in the same cycle");
     write_register(ADDRESS_IRQ_ENABLE, 32'h11);
-    read_meets_write(ADDRESS_IRQ_ENABLE, 32'h22, 32'h7F, 32'h11, 32'h22, "IRQ_ENABLE");
+    read_meets_write(ADDRESS_IRQ_ENABLE, 32'hA2, 32'hFF, 32'h11, 32'hA2, "IRQ_ENABLE");
     write_register(ADDRESS_IRQ_ENABLE, 32'h0);
     write_register(ADDRESS_BINNING, 32'h0000_1234);
     read_meets_write(ADDRESS_BINNING, 32'h0000_0800, 32'hFFFF, 32'h1234, 32'h0800, "BINNING");
@@ -1778,9 +1822,14 @@ module goethite_eye_tb;
   // Lane t sits in bin 10 + t mod 4, so each bank saturates a different counter of its words.
   task automatic test_saturate();
     logic [31:0] events;
-    note("saturate: constant record for 70,000 UIs");
+    note("saturate: constant record for 70,000 UIs, STOP_ON_FULL = 0");
     write_register(ADDRESS_IRQ_ENABLE, 32'h2);
     do_clear("saturate");
+
+    // Set and clear STOP_ON_FULL, so the START must take the last value written
+    write_register(ADDRESS_CONTROL, 32'h1);
+    write_register(ADDRESS_CONTROL, 32'h0);
+    expect_register(ADDRESS_CONTROL, 32'hFFFF_FFFF, 32'h0, "saturate, CONTROL");
     stimulus_mode = MODE_CONSTANT;
     constant_sample = 8'd40;
     constant_step = 4;
@@ -1789,11 +1838,14 @@ module goethite_eye_tb;
     do_start("saturate");
     core_wait(1000);
     if (cfg_irq) fail("saturate: cfg_irq before any counter is full");
-    core_wait(69000);
+    core_wait(65000);
+    expect_register(ADDRESS_STATUS, 32'h7, ACQUIRING, "saturate, still acquiring past 65,530 records");
+    core_wait(4000);
     stop_by_trigger(core_edge + 3, "saturate");
     read_register(ADDRESS_EVENTS, events);
     if (!events[EVENT_SATURATED]) fail("saturate: saturation event not set");
     if (events[EVENT_ROW_FULL]) fail("saturate: row full event set");
+    if (events[EVENT_FULL]) fail("saturate: stopped-on-full event set with STOP_ON_FULL = 0");
     if (!cfg_irq) fail("saturate: cfg_irq not raised");
     check_ui_count("saturate");
 
@@ -1812,6 +1864,694 @@ module goethite_eye_tb;
     valid_percent = 100;
     acquire(200, "after saturation");
     drain_and_compare("saturate");
+
+    // Check the counters of the first run in the frame
+    for (int t = 0; t < TIME_BINS; t++) begin
+      logic [15:0] counter;
+      counter = frame(64 * t + 1)[16 * (2 + t % 4) +: 16];
+      if (counter != 16'hFFFF) fail($sformatf("saturate: bank %0d counter of bin %0d reads 0x%04h, expected 0xFFFF", t, 10 + t % 4, counter));
+    end
+    expect_register(ADDRESS_EVENTS, 32'h80, 32'h00, "saturate, no stopped-on-full event");
+  endtask
+
+  // Stop on full
+  // Bank t sees bin FIXED_BIN + t on plane 7 in the fixed input, so one table loaded into every bank gives each
+  // bank its own counter.
+  logic [15:0] preload_table [512];
+  int          valid_start = 0;
+
+  function automatic int fixed_counter(int t);
+    return 7 * 64 + FIXED_BIN + t;
+  endfunction
+
+  task automatic use_fixed_input();
+    for (int t = 0; t < TIME_BINS; t++) fixed_lane[t] = 8'(4 * (FIXED_BIN + t) + 1);
+    constant_bit = 1;
+    stimulus_mode = MODE_FIXED;
+  endtask
+
+  // Fill the table with low counts
+  task automatic preload_begin();
+    for (int i = 0; i < 512; i++) preload_table[i] = 16'($urandom_range(0, 4000));
+  endtask
+
+  // Load the table into every eye bank and into the scoreboard
+  // The models are written behind the design's back, so the state must be idle or frozen with nothing in flight.
+  task automatic preload_apply();
+    for (int i = 0; i < 512; i++) fakeregfile_128x64_clock::preload_counter[i] = preload_table[i];
+    -> fakeregfile_128x64_clock::preload;
+    for (int t = 0; t < TIME_BINS; t++) begin
+      for (int i = 0; i < 512; i++) expected_eye[t][i] = int'(preload_table[i]);
+    end
+    core_wait(1);
+  endtask
+
+  task automatic clear_full_events();
+    clear_events();
+    expected_saturated = 0;
+  endtask
+
+  // Start with rec_valid low until STATUS reads acquiring, then let every record be valid from valid_start
+  // valid_start is chosen so that the edge action_offset after it is a cfg_clk rising edge. A control value of 0
+  // or 1 is written to CONTROL while acquiring, before the first valid record.
+  task automatic start_gap(input int action_offset, input string what, input int control = -1);
+    int cfg_rise;
+    invalid_from = core_edge;
+    invalid_until = 32'h7FFF_FFFF;
+    do_start(what);
+    wait_state(ACQUIRING, 100, what);
+    if (control >= 0) write_register(ADDRESS_CONTROL, 32'(control));
+    @(posedge cfg_clk);
+    #2;
+    cfg_rise = core_edge;
+    valid_start = cfg_rise + 6;
+    if ((valid_start + action_offset - cfg_rise) % 2 != 0) valid_start++;
+    invalid_until = valid_start;
+  endtask
+
+  // Wait until just after the cfg_clk rising edge that is core edge target
+  task automatic wait_cfg_rise(input int target, input string what);
+    while (core_edge < target) begin
+      @(posedge cfg_clk);
+      #2;
+    end
+    if (core_edge != target) fail($sformatf("%s: planned cfg_clk edge at core edge %0d, now at %0d", what, target, core_edge));
+  endtask
+
+  // Post a command so that both channels are taken at core edge accept
+  task automatic command_at(input logic [3:0] bits, input int accept, input string what);
+    wait_cfg_rise(accept - 4, what);
+    write_order = 0;
+    command_quick(bits);
+    write_order = -1;
+    if (accept_edge != accept) fail($sformatf("%s: command taken at edge %0d, bench planned %0d", what, accept_edge, accept));
+  endtask
+
+  task automatic end_gap();
+    trig_from = -1;
+    trig_until = -1;
+    invalid_from = -1;
+    invalid_until = -1;
+    invalid_edge = -1;
+  endtask
+
+  // Check how many counted records followed the crossing record
+  // With the stop from the crossing and the records around it valid, the count must be exactly FULL_AFTER.
+  task automatic check_crossing(input int ui_run, input string what);
+    int after;
+    bit steady;
+    if (model_crossing < 0) return;
+    after = ui_run - model_through;
+    steady = 1;
+    for (int n = model_crossing + 1; n <= model_crossing + FULL_LEAD + 1; n++) begin
+      if (!history_valid[n % HISTORY]) steady = 0;
+    end
+    note($sformatf("%s: %0d counted records after the crossing record", what, after));
+    if (after > FULL_AFTER) fail($sformatf("%s: %0d counted records after the crossing record, at most %0d allowed", what, after, FULL_AFTER));
+    if (steady && model_stop == model_crossing + FULL_LEAD && after != FULL_AFTER) begin
+      fail($sformatf("%s: %0d counted records after the crossing record with every record valid, expected %0d", what, after, FULL_AFTER));
+    end
+  endtask
+
+  // Judge a run whose records are valid from valid_start, with a stop of its own marked at edge other_stop
+  // UI_COUNT places the mark, and STOP_INDEX must then put index 0 just after the START.
+  task automatic judge_gap_run(input int other_stop, input logic [31:0] ui_before, input string what);
+    logic [31:0] stop_index;
+    logic [31:0] ui_count;
+    int mark;
+    int first;
+    wait_state(FROZEN, 200, what);
+    read_register(ADDRESS_STOP_INDEX, stop_index);
+    read_register(ADDRESS_UI_COUNT, ui_count);
+    mark = valid_start + 3 + int'(ui_count - ui_before);
+    first = mark - int'(stop_index);
+    if (first <= start_edge || first > start_edge + 40) begin
+      fail($sformatf("%s: STOP_INDEX %0d puts index 0 at edge %0d, START taken at edge %0d", what, stop_index, first, start_edge));
+    end
+    score(first, other_stop);
+    if (model_stop != mark) begin
+      fail($sformatf("%s: UI_COUNT puts the mark at edge %0d, the model at %0d (crossing record at %0d, other stop at %0d)", what, mark, model_stop, model_crossing, other_stop));
+    end
+    check_crossing(int'(ui_count - ui_before), what);
+    check_ui_count(what);
+  endtask
+
+  // Judge a run whose records were all the same and valid from before the START
+  // Such a run gives the same indices whichever edge took the START, so index 0 is put just after it.
+  task automatic judge_steady_run(input logic [31:0] ui_before, input int interface_index, input string what);
+    logic [31:0] stop_index;
+    logic [31:0] ui_count;
+    int first;
+    wait_state(FROZEN, 200, what);
+    read_register(ADDRESS_STOP_INDEX, stop_index);
+    read_register(ADDRESS_UI_COUNT, ui_count);
+    first = start_edge + 1;
+    score(first, first + 4000);
+    if (model_stop - first != interface_index) fail($sformatf("%s: the model stops at index %0d, the interface at %0d", what, model_stop - first, interface_index));
+    if (int'(stop_index) != interface_index) fail($sformatf("%s: STOP_INDEX %0d, expected %0d", what, stop_index, interface_index));
+    check_crossing(int'(ui_count - ui_before), what);
+    check_ui_count(what);
+  endtask
+
+  // Check the events of a run against the model, and cfg_irq for the enables in use
+  task automatic check_full_events(input logic [31:0] irq_enable, input string what);
+    logic [31:0] events;
+    read_register(ADDRESS_EVENTS, events);
+    note($sformatf("%s: EVENTS 0x%02h", what, events[7:0]));
+    if (events[EVENT_FULL] != model_full) fail($sformatf("%s: EVENTS[7] %0d, expected %0d", what, events[EVENT_FULL], model_full));
+    if (!events[EVENT_STOP_DONE]) fail($sformatf("%s: no stop-done event", what));
+    if (events[EVENT_SATURATED] != expected_saturated) fail($sformatf("%s: EVENTS[1] %0d, expected %0d", what, events[EVENT_SATURATED], expected_saturated));
+    if (events[EVENT_REFUSED]) fail($sformatf("%s: command-refused event", what));
+    if (events[EVENT_ROW_FULL] || events[EVENT_ABORTED]) fail($sformatf("%s: EVENTS 0x%02h", what, events[7:0]));
+    cfg_wait(2);
+    if (cfg_irq !== ((events & irq_enable) != 0)) fail($sformatf("%s: cfg_irq %b with EVENTS 0x%02h and IRQ_ENABLE 0x%02h", what, cfg_irq, events[7:0], irq_enable[7:0]));
+  endtask
+
+  // Check one counter of the last frame
+  task automatic expect_frame_counter(input int t, input int index, input logic [15:0] value, input string what);
+    logic [15:0] counter;
+    counter = frame(64 * t + index / 8)[16 * (index % 8) +: 16];
+    if (counter !== value) fail($sformatf("%s: bank %0d counter %0d reads 0x%04h in the frame, expected 0x%04h", what, t, index, counter, value));
+  endtask
+
+  // Whole run from a cleared state on a fixed input, stopped by its own crossing
+  task automatic test_full_length();
+    logic [31:0] stop_index;
+    logic [31:0] ui_count;
+    int first;
+    note("stop on full: every record valid and the same, STOP_ON_FULL = 1, from a cleared state");
+    stimulus_mode = MODE_CONSTANT;
+    constant_sample = 8'd40;
+    constant_step = 4;
+    constant_phase = 0;
+    constant_bit = 0;
+    write_register(ADDRESS_IRQ_ENABLE, 32'h80);
+    do_clear("full length");
+    write_register(ADDRESS_CONTROL, 32'h1);
+    clear_full_events();
+    do_start("full length");
+
+    // Check the run half way and just before the predicted stop
+    core_wait(30000);
+    expect_register(ADDRESS_STATUS, 32'h7, ACQUIRING, "full length, half way");
+    if (cfg_irq !== 1'b0) fail("full length: cfg_irq before the crossing");
+    core_wait(35400);
+    expect_register(ADDRESS_STATUS, 32'h7, ACQUIRING, "full length, 100 records before the predicted stop");
+    wait_state(FROZEN, 200, "full length");
+
+    // Compare with the model and with the figures of the interface
+    read_register(ADDRESS_STOP_INDEX, stop_index);
+    read_register(ADDRESS_UI_COUNT, ui_count);
+    note($sformatf("full length: STOP_INDEX %0d, UI_COUNT %0d", stop_index, ui_count));
+    first = start_edge + 1;
+    score(first, first + 70000);
+    if (model_crossing - first != 65522) fail($sformatf("full length: the model crosses at index %0d, the interface at 65,522", model_crossing - first));
+    if (model_stop - first != 65530) fail($sformatf("full length: the model stops at index %0d, the interface at 65,530", model_stop - first));
+    if (stop_index != 65530) fail($sformatf("full length: STOP_INDEX %0d, expected 65,530", stop_index));
+    if (ui_count != 65527) fail($sformatf("full length: UI_COUNT %0d, expected 65,527", ui_count));
+    check_crossing(int'(ui_count), "full length");
+    check_ui_count("full length");
+    check_full_events(32'h80, "full length");
+    if (!model_full || expected_saturated) fail("full length: the model does not stop on full without saturation");
+
+    // Check that the state stays frozen, then the frame
+    core_wait(200);
+    expect_register(ADDRESS_STATUS, 32'h3F, 32'h0C, "full length, frozen and cleared");
+    expect_register(ADDRESS_UI_COUNT, 32'hFFFF_FFFF, 65527, "full length, UI_COUNT after the stop");
+    expect_regions_still("after a stop on full");
+    drain_and_compare("full length");
+    for (int t = 0; t < TIME_BINS; t++) expect_frame_counter(t, 10 + t % 4, 16'hFFF7, "full length");
+    expect_register(ADDRESS_STATUS, 32'h7, FROZEN, "full length, frozen after the drain");
+    expect_register(ADDRESS_STOP_INDEX, 32'hFFFF_FFFF, 65530, "full length, STOP_INDEX after the drain");
+
+    write_register(ADDRESS_CONTROL, 32'h0);
+    write_register(ADDRESS_IRQ_ENABLE, 32'h0);
+    clear_full_events();
+    constant_step = 0;
+  endtask
+
+  // Crossing record against a trig_stop offset records from the stop that the crossing asks for
+  // Bank 3 starts at 0xFFED, so the third counted record crosses.
+  task automatic full_trig_case(input int offset, input bit drain);
+    string what;
+    int crossing;
+    int trig;
+    what = $sformatf("trig_stop %0d from the crossing's stop", offset);
+    note($sformatf("stop on full: %s", what));
+    do_clear(what);
+    preload_begin();
+    preload_table[fixed_counter(3)] = 16'hFFED;
+    preload_apply();
+    clear_full_events();
+    start_gap(0, what);
+    crossing = valid_start + 5;
+    trig = crossing + FULL_LEAD + offset;
+    trig_from = trig;
+    trig_until = trig + 1;
+    while (core_edge < trig + 2) core_wait(1);
+    judge_gap_run(trig, 0, what);
+    end_gap();
+    check_full_events(32'h80, what);
+    if (drain) drain_and_compare(what);
+  endtask
+
+  // Crossing record against a host STOP whose mark lands offset records from the crossing's stop
+  task automatic full_stop_case(input int offset, input int latency);
+    string what;
+    int accept_offset;
+    int accept;
+    what = $sformatf("host STOP %0d from the crossing's stop", offset);
+    note($sformatf("stop on full: %s", what));
+    do_clear(what);
+    preload_begin();
+    preload_table[fixed_counter(6)] = 16'hFFED;
+    preload_apply();
+    clear_full_events();
+    accept_offset = 5 + FULL_LEAD + offset - latency;
+    start_gap(accept_offset, what);
+    accept = valid_start + accept_offset;
+    command_at(STOP, accept, what);
+    judge_gap_run(accept + latency, 0, what);
+    end_gap();
+    check_full_events(32'h80, what);
+  endtask
+
+  // EVENTS[7] is RW1C under wstrb[0], and cfg_irq follows EVENTS[7] and IRQ_ENABLE[7]
+  task automatic full_event_register();
+    logic [1:0] response;
+    note("stop on full: EVENTS[7] and IRQ_ENABLE[7]");
+    axi_write(ADDRESS_EVENTS, 32'h20, 4'hF, response);
+    expect_register(ADDRESS_EVENTS, 32'hFF, 32'h90, "EVENTS after a stop on full and a drain");
+    write_register(ADDRESS_IRQ_ENABLE, 32'h6F);
+    cfg_wait(2);
+    if (cfg_irq !== 1'b0) fail("cfg_irq with EVENTS[7] and EVENTS[4] set but not enabled");
+    write_register(ADDRESS_IRQ_ENABLE, 32'h80);
+    cfg_wait(2);
+    if (cfg_irq !== 1'b1) fail("cfg_irq low with EVENTS[7] and IRQ_ENABLE[7] set");
+    axi_write(ADDRESS_EVENTS, 32'h7F, 4'hF, response);
+    expect_register(ADDRESS_EVENTS, 32'hFF, 32'h80, "EVENTS[7] after writing ones to the other bits");
+    axi_write(ADDRESS_EVENTS, 32'h80, 4'hE, response);
+    expect_register(ADDRESS_EVENTS, 32'hFF, 32'h80, "EVENTS[7] after a write without wstrb[0]");
+    cfg_wait(2);
+    if (cfg_irq !== 1'b1) fail("cfg_irq fell with EVENTS[7] still set");
+    write_register(ADDRESS_IRQ_ENABLE, 32'h7F);
+    cfg_wait(2);
+    if (cfg_irq !== 1'b0) fail("cfg_irq stays high after IRQ_ENABLE[7] cleared");
+    write_register(ADDRESS_IRQ_ENABLE, 32'h80);
+    cfg_wait(2);
+    if (cfg_irq !== 1'b1) fail("cfg_irq not raised again by IRQ_ENABLE[7]");
+    axi_write(ADDRESS_EVENTS, 32'hFFFF_FF80, 4'h1, response);
+    if (response != 2'b00) fail($sformatf("EVENTS write response %0d", response));
+    expect_register(ADDRESS_EVENTS, 32'hFF, 32'h00, "EVENTS[7] after writing 1");
+    cfg_wait(2);
+    if (cfg_irq !== 1'b0) fail("cfg_irq stays high after EVENTS[7] cleared");
+  endtask
+
+  task automatic test_full_commands();
+    logic [31:0] data;
+    logic [31:0] ui_before;
+    logic [1:0] response;
+    int stop_latency;
+    int accept;
+    int trig;
+
+    // CONTROL holds bit 0 alone, under wstrb like the other RW registers
+    note("stop on full: CONTROL register");
+    write_register(ADDRESS_BINNING, 32'h0800);
+    write_register(ADDRESS_WINDOW, 32'h0F00);
+    axi_read(ADDRESS_CONTROL, data, response);
+    if (data !== 32'h0 || response !== 2'b00) fail($sformatf("CONTROL reads 0x%08h response %0d before any write", data, response));
+    axi_write(ADDRESS_CONTROL, 32'hFFFF_FFFF, 4'hF, response);
+    if (response !== 2'b00) fail($sformatf("CONTROL write response %0d", response));
+    expect_register(ADDRESS_CONTROL, 32'hFFFF_FFFF, 32'h1, "CONTROL after writing ones");
+    axi_write(ADDRESS_CONTROL, 32'h0, 4'hE, response);
+    expect_register(ADDRESS_CONTROL, 32'hFFFF_FFFF, 32'h1, "CONTROL after a write without wstrb[0]");
+    axi_write(ADDRESS_CONTROL, 32'hFFFF_FF00, 4'h1, response);
+    expect_register(ADDRESS_CONTROL, 32'hFFFF_FFFF, 32'h0, "CONTROL after a write of byte 0");
+
+    // Refuse addresses with bits [1:0] set
+    axi_read(8'h03, data, response);
+    if (data !== 32'h0 || response !== 2'b10) fail($sformatf("read of 0x03 reads 0x%08h response %0d", data, response));
+    axi_read(8'h22, data, response);
+    if (data !== 32'h0 || response !== 2'b10) fail($sformatf("read of 0x22 reads 0x%08h response %0d", data, response));
+    axi_write(8'h27, 32'h1, 4'h1, response);
+    if (response !== 2'b10) fail($sformatf("write to 0x27 response %0d", response));
+    axi_read(8'h25, data, response);
+    if (data !== 32'h0 || response !== 2'b10) fail($sformatf("read of 0x25 reads 0x%08h response %0d", data, response));
+    expect_register(ADDRESS_CONTROL, 32'hFFFF_FFFF, 32'h1, "CONTROL after a write to 0x27, which acts on its word address");
+    write_register(ADDRESS_CONTROL, 32'h0);
+    write_register(ADDRESS_CONTROL, 32'h1);
+    read_meets_write(ADDRESS_CONTROL, 32'h0, 32'hFFFF_FFFF, 32'h1, 32'h0, "CONTROL");
+    register_control = 0;
+    axi_write(ADDRESS_IRQ_ENABLE, 32'hFFFF_FFFF, 4'hF, response);
+    expect_register(ADDRESS_IRQ_ENABLE, 32'hFFFF_FFFF, 32'hFF, "IRQ_ENABLE after writing ones");
+    axi_write(ADDRESS_IRQ_ENABLE, 32'h0, 4'hE, response);
+    expect_register(ADDRESS_IRQ_ENABLE, 32'hFFFF_FFFF, 32'hFF, "IRQ_ENABLE after a write without wstrb[0]");
+    write_register(ADDRESS_IRQ_ENABLE, 32'h0);
+    clear_full_events();
+    do_clear("CONTROL across CLEAR");
+    write_register(ADDRESS_CONTROL, 32'h1);
+    do_clear("CONTROL across CLEAR");
+    expect_register(ADDRESS_CONTROL, 32'hFFFF_FFFF, 32'h1, "CONTROL after CLEAR");
+    expect_register(ADDRESS_STATUS, 32'h10, 32'h00, "CONTROL is not a compared setting");
+    write_register(ADDRESS_CONTROL, 32'h0);
+    expect_register(ADDRESS_STATUS, 32'h10, 32'h00, "CONTROL is not a compared setting");
+
+    // Measure the STOP latency at the phase that command_at uses
+    use_fixed_input();
+    note("stop on full: STOP latency at a fixed cfg_clk phase");
+    do_clear("STOP latency");
+    start_gap(20, "STOP latency");
+    accept = valid_start + 20;
+    command_at(STOP, accept, "STOP latency");
+    wait_state(FROZEN, 200, "STOP latency");
+    read_register(ADDRESS_UI_COUNT, data);
+    stop_latency = valid_start + 3 + int'(data) - accept;
+    note($sformatf("stop on full: STOP marks the record %0d core cycles after the write is taken", stop_latency));
+    judge_gap_run(accept + stop_latency, 0, "STOP latency");
+    end_gap();
+
+    // trig_stop around the crossing's stop, and the event register after the first stop on full
+    write_register(ADDRESS_CONTROL, 32'h1);
+    write_register(ADDRESS_IRQ_ENABLE, 32'h80);
+    full_trig_case(0, 1);
+    full_event_register();
+    for (int offset = -9; offset <= 3; offset++) begin
+      if (offset == 0 || offset == -6 || offset == -5 || offset == -3 || offset == -2 || offset == 2) continue;
+      full_trig_case(offset, offset == -4);
+    end
+
+    // Host STOP before, at and after the crossing's stop
+    full_stop_case(-3, stop_latency);
+    full_stop_case(0, stop_latency);
+    full_stop_case(1, stop_latency);
+
+    // Crossings in several banks at once and in a row
+    note("stop on full: banks 5 and 9 cross on one record, banks 12 and 13 on the next two");
+    do_clear("banks");
+    preload_begin();
+    preload_table[fixed_counter(5)] = 16'hFFED;
+    preload_table[fixed_counter(9)] = 16'hFFED;
+    preload_table[fixed_counter(12)] = 16'hFFEC;
+    preload_table[fixed_counter(13)] = 16'hFFEB;
+    preload_apply();
+    clear_full_events();
+    do_start("banks");
+    judge_steady_run(0, 13, "banks");
+    check_full_events(32'h80, "banks");
+
+    // START from frozen with counters at 0xFFF7 and below
+    note("stop on full: START from frozen with counters at 0xFFF7, 0xFFF6 and 0xFFF5");
+    read_register(ADDRESS_UI_COUNT, ui_before);
+    clear_full_events();
+    do_start("frozen at 0xFFF7");
+    judge_steady_run(ui_before, 11, "frozen at 0xFFF7");
+    check_full_events(32'h80, "frozen at 0xFFF7");
+    if (expected_saturated) fail("frozen at 0xFFF7: the model saturates a counter that started at 0xFFF7");
+    drain_and_compare("frozen at 0xFFF7");
+    expect_frame_counter(5, fixed_counter(5), 16'hFFFF, "frozen at 0xFFF7");
+    expect_frame_counter(12, fixed_counter(12), 16'hFFFE, "frozen at 0xFFF7");
+
+    // START from frozen with counters above 0xFFF7, which may saturate before the stop
+    note("stop on full: START from frozen with counters at 0xFFFE, 0xFFF8 and 0xFFF0");
+    wait_state(FROZEN, 100, "frozen at 0xFFFE");
+    preload_begin();
+    preload_table[fixed_counter(7)] = 16'hFFFE;
+    preload_table[fixed_counter(2)] = 16'hFFF8;
+    preload_table[fixed_counter(3)] = 16'hFFF0;
+    preload_apply();
+    read_register(ADDRESS_UI_COUNT, ui_before);
+    clear_full_events();
+    do_start("frozen at 0xFFFE");
+    judge_steady_run(ui_before, 11, "frozen at 0xFFFE");
+    check_full_events(32'h80, "frozen at 0xFFFE");
+    if (!expected_saturated) fail("frozen at 0xFFFE: the model does not saturate");
+    drain_and_compare("frozen at 0xFFFE");
+    expect_frame_counter(7, fixed_counter(7), 16'hFFFF, "frozen at 0xFFFE");
+    expect_frame_counter(2, fixed_counter(2), 16'hFFFF, "frozen at 0xFFFE");
+    expect_frame_counter(3, fixed_counter(3), 16'hFFF8, "frozen at 0xFFFE");
+
+    // A hit on a counter that is already saturated still crosses
+    note("stop on full: START from frozen with one counter at 0xFFFF and the rest low");
+    preload_begin();
+    preload_table[fixed_counter(11)] = 16'hFFFF;
+    preload_apply();
+    read_register(ADDRESS_UI_COUNT, ui_before);
+    clear_full_events();
+    do_start("frozen at 0xFFFF");
+    judge_steady_run(ui_before, 11, "frozen at 0xFFFF");
+    check_full_events(32'h80, "frozen at 0xFFFF");
+
+    // A rec_valid gap after the crossing record leaves the mark where it was
+    // Record n + 4 is invalid, so only record n + 1 of the seven can be counted, and UI_COUNT no longer places the
+    // mark. The model gives it, and STOP_INDEX must then put index 0 just after the START.
+    note("stop on full: invalid record 4 after the crossing record");
+    do_clear("gap after crossing");
+    preload_begin();
+    preload_table[fixed_counter(14)] = 16'hFFED;
+    preload_apply();
+    clear_full_events();
+    start_gap(0, "gap after crossing");
+    invalid_edge = valid_start + 5 + 4;
+    wait_state(FROZEN, 200, "gap after crossing");
+    begin
+      logic [31:0] stop_index;
+      int first;
+      read_register(ADDRESS_STOP_INDEX, stop_index);
+      score(start_edge + 1, valid_start + 1000);
+      first = model_stop - int'(stop_index);
+      if (model_stop != valid_start + 5 + FULL_LEAD) fail($sformatf("gap after crossing: the model marks edge %0d, the interface %0d", model_stop, valid_start + 5 + FULL_LEAD));
+      if (first <= start_edge || first > start_edge + 40) begin
+        fail($sformatf("gap after crossing: STOP_INDEX %0d puts index 0 at edge %0d, START taken at edge %0d", stop_index, first, start_edge));
+      end
+      read_register(ADDRESS_UI_COUNT, data);
+      check_crossing(int'(data), "gap after crossing");
+      check_ui_count("gap after crossing");
+    end
+    end_gap();
+    check_full_events(32'h80, "gap after crossing");
+
+    // A bank outside the window never crosses
+    note("stop on full: bank 5 at 0xFFEF outside the window, bank 10 at 0xFFE0 inside");
+    write_register(ADDRESS_WINDOW, 32'h0F08);
+    do_clear("window");
+    preload_begin();
+    preload_table[fixed_counter(5)] = 16'hFFEF;
+    preload_table[fixed_counter(10)] = 16'hFFE0;
+    preload_apply();
+    clear_full_events();
+    do_start("window");
+    judge_steady_run(0, 26, "window");
+    check_full_events(32'h80, "window");
+    write_register(ADDRESS_WINDOW, 32'h0F00);
+
+    // CLEAR after a stop on full, then an ordinary run
+    note("stop on full: CLEAR after a stop on full, then a run of random records");
+    do_clear("after a stop on full");
+    expect_register(ADDRESS_EVENTS, 32'h80, 32'h80, "EVENTS[7] kept through CLEAR");
+    expect_register(ADDRESS_CONTROL, 32'hFFFF_FFFF, 32'h1, "CONTROL kept through CLEAR");
+    clear_full_events();
+    stimulus_mode = MODE_RANDOM;
+    sample_style = 0;
+    valid_percent = 100;
+    acquire(300, "after a stop on full");
+    check_ui_count("after a stop on full");
+    expect_register(ADDRESS_EVENTS, 32'hFF, 32'h10, "after a stop on full, stop done alone");
+    if (cfg_irq !== 1'b0) fail("after a stop on full: cfg_irq without EVENTS[7]");
+    drain_and_compare("run after a stop on full");
+
+    // STOP_ON_FULL written while acquiring applies from the next START
+    use_fixed_input();
+    note("stop on full: STOP_ON_FULL = 0 taken, 1 written while acquiring");
+    write_register(ADDRESS_CONTROL, 32'h0);
+    do_clear("set while acquiring");
+    preload_begin();
+    preload_table[fixed_counter(4)] = 16'hFFED;
+    preload_apply();
+    clear_full_events();
+    start_gap(0, "set while acquiring", 1);
+    trig = valid_start + 5 + 20;
+    trig_from = trig;
+    trig_until = trig + 1;
+    while (core_edge < trig + 2) core_wait(1);
+    judge_gap_run(trig, 0, "set while acquiring");
+    end_gap();
+    check_full_events(32'h80, "set while acquiring");
+    if (!expected_saturated || model_crossing >= 0) fail("set while acquiring: the model should count through to saturation");
+    expect_register(ADDRESS_CONTROL, 32'hFFFF_FFFF, 32'h1, "CONTROL written while acquiring");
+
+    note("stop on full: STOP_ON_FULL = 1 taken, 0 written while acquiring");
+    do_clear("cleared while acquiring");
+    preload_begin();
+    preload_table[fixed_counter(4)] = 16'hFFED;
+    preload_apply();
+    clear_full_events();
+    start_gap(0, "cleared while acquiring", 0);
+    while (core_edge < valid_start + 5 + FULL_LEAD + 2) core_wait(1);
+    judge_gap_run(valid_start + 1000, 0, "cleared while acquiring");
+    end_gap();
+    check_full_events(32'h80, "cleared while acquiring");
+
+    note("stop on full: the next START from frozen takes STOP_ON_FULL = 0");
+    read_register(ADDRESS_UI_COUNT, ui_before);
+    clear_full_events();
+    start_gap(0, "next START");
+    trig = valid_start + 30;
+    trig_from = trig;
+    trig_until = trig + 1;
+    while (core_edge < trig + 2) core_wait(1);
+    judge_gap_run(trig, ui_before, "next START");
+    end_gap();
+    check_full_events(32'h80, "next START");
+    drain_and_compare("STOP_ON_FULL written while acquiring");
+
+    write_register(ADDRESS_IRQ_ENABLE, 32'h0);
+    write_register(ADDRESS_CONTROL, 32'h0);
+    clear_full_events();
+    stimulus_mode = MODE_RANDOM;
+  endtask
+
+  // Resets that meet a stop on full
+  task automatic test_full_resets();
+    logic [31:0] data;
+    int reset_latency;
+    int reset_edge;
+    int crossing;
+
+    note("stop on full: CONTROL and IRQ_ENABLE[7] through a core reset, then a cfg reset");
+    wait_state(IDLE, 300, "CONTROL across resets");
+    write_register(ADDRESS_BINNING, 32'h0800);
+    write_register(ADDRESS_WINDOW, 32'h0F00);
+    write_register(ADDRESS_CONTROL, 32'h1);
+    write_register(ADDRESS_IRQ_ENABLE, 32'h80);
+    pulse_core_reset(16);
+    access_after_reset("core reset with CONTROL set");
+    expect_register(ADDRESS_CONTROL, 32'hFFFF_FFFF, 32'h1, "CONTROL after a core reset");
+    expect_register(ADDRESS_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h80, "IRQ_ENABLE after a core reset");
+    pulse_cfg_reset(8);
+    access_after_reset("cfg reset with CONTROL set");
+    expect_defaults("cfg reset with CONTROL set");
+
+    // Measure where a cfg reset taken at a cfg_clk edge marks
+    use_fixed_input();
+    note("stop on full: cfg reset latency to its mark");
+    do_clear("cfg reset latency");
+    start_gap(20, "cfg reset latency");
+    reset_edge = valid_start + 20;
+    wait_cfg_rise(reset_edge, "cfg reset latency");
+    cfg_rst_n = 0;
+    cfg_reset_left = 8;
+    wait (cfg_rst_n);
+    register_binning = 16'h0800;
+    register_window = 16'(((TIME_BINS - 1) << 8));
+    register_control = 0;
+    access_after_reset("cfg reset latency");
+    wait_state(FROZEN, 200, "cfg reset latency");
+    read_register(ADDRESS_UI_COUNT, data);
+    reset_latency = valid_start + 3 + int'(data) - reset_edge;
+    note($sformatf("stop on full: a cfg reset marks the record %0d core cycles after cfg_rst_n falls", reset_latency));
+    judge_gap_run(reset_edge + reset_latency, 0, "cfg reset latency");
+    end_gap();
+
+    // cfg reset of minimum length whose stop follows, meets or comes before the crossing's
+    // When the crossing's stop comes one cycle before the reset, its events cross while the reset is taking hold,
+    // so EVENTS[7] and EVENTS[4] may be recorded or not.
+    for (int offset = 1; offset >= -5; offset -= offset == 0 ? 5 : 1) begin
+      string what;
+      int reset_offset;
+      what = offset == 1 ? "cfg reset one cycle after the crossing's stop" : offset == 0 ? "cfg reset at the crossing's stop" : "cfg reset with the crossing in flight";
+      note($sformatf("stop on full: %s", what));
+      write_register(ADDRESS_CONTROL, 32'h1);
+      do_clear(what);
+      preload_begin();
+      preload_table[fixed_counter(8)] = 16'hFFED;
+      preload_apply();
+      clear_full_events();
+      reset_offset = 5 + FULL_LEAD + offset - reset_latency;
+      start_gap(reset_offset, what);
+      reset_edge = valid_start + reset_offset;
+      wait_cfg_rise(reset_edge, what);
+      cfg_rst_n = 0;
+      cfg_reset_left = 8;
+      wait (cfg_rst_n);
+      register_binning = 16'h0800;
+      register_window = 16'(((TIME_BINS - 1) << 8));
+      register_control = 0;
+      access_after_reset(what);
+      judge_gap_run(reset_edge + reset_latency, 0, what);
+      end_gap();
+      read_register(ADDRESS_EVENTS, data);
+      note($sformatf("%s: EVENTS 0x%02h", what, data[7:0]));
+      if ((data & (offset == 1 ? 32'h6F : 32'hFF)) != 0) fail($sformatf("%s: EVENTS 0x%02h, expected no event recorded", what, data[7:0]));
+      expect_register(ADDRESS_CONTROL, 32'hFFFF_FFFF, 32'h0, {what, ", CONTROL"});
+      expect_register(ADDRESS_STATUS, 32'h3F, 32'h0C, {what, ", frozen"});
+      if (cfg_irq !== 1'b0) fail($sformatf("%s: cfg_irq high", what));
+    end
+
+    // The START after the cfg reset takes STOP_ON_FULL = 0 and counts on
+    note("stop on full: START after the cfg reset counts past the crossing");
+    begin
+      logic [31:0] ui_before;
+      int trig;
+      read_register(ADDRESS_UI_COUNT, ui_before);
+      clear_full_events();
+      start_gap(0, "START after cfg reset");
+      trig = valid_start + 25;
+      trig_from = trig;
+      trig_until = trig + 1;
+      while (core_edge < trig + 2) core_wait(1);
+      judge_gap_run(trig, ui_before, "START after cfg reset");
+      end_gap();
+      check_full_events(32'h00, "START after cfg reset");
+      drain_and_compare("cfg reset with a crossing in flight");
+    end
+
+    // Core reset of minimum length with the crossing record in the pipeline
+    for (int lead = 4; lead <= 7; lead += 3) begin
+      string what;
+      what = $sformatf("core reset %0d cycles after the crossing record", lead);
+      note($sformatf("stop on full: %s", what));
+      write_register(ADDRESS_CONTROL, 32'h1);
+      write_register(ADDRESS_IRQ_ENABLE, 32'h80);
+      wait_state(FROZEN, 300, what);
+      do_clear(what);
+      preload_begin();
+      preload_table[fixed_counter(10)] = 16'hFFED;
+      preload_apply();
+      clear_full_events();
+      start_gap(0, what);
+      crossing = valid_start + 5;
+      while (core_edge < crossing + lead) core_wait(1);
+      core_rst_n = 0;
+      core_reset_left = 16;
+      wait (core_rst_n);
+      access_after_reset(what);
+      core_wait(60);
+      end_gap();
+      expect_register(ADDRESS_STATUS, 32'h2F, 32'h00, {what, ", idle and not cleared"});
+      expect_register(ADDRESS_UI_COUNT, 32'hFFFF_FFFF, 0, {what, ", UI_COUNT"});
+      expect_register(ADDRESS_STOP_INDEX, 32'hFFFF_FFFF, 0, {what, ", STOP_INDEX"});
+      expect_register(ADDRESS_EVENTS, 32'h92, 32'h00, {what, ", no stop and no saturation"});
+      expect_register(ADDRESS_CONTROL, 32'hFFFF_FFFF, 32'h1, {what, ", CONTROL"});
+      expect_register(ADDRESS_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h80, {what, ", IRQ_ENABLE"});
+      if (cfg_irq !== 1'b0) fail($sformatf("%s: cfg_irq high", what));
+
+      // The next START takes STOP_ON_FULL again
+      do_clear({what, ", then a run"});
+      preload_begin();
+      preload_table[fixed_counter(10)] = 16'hFFED;
+      preload_apply();
+      clear_full_events();
+      do_start({what, ", then a run"});
+      judge_steady_run(0, 13, {what, ", then a run"});
+      check_full_events(32'h80, {what, ", then a run"});
+    end
+    drain_and_compare("run after a core reset");
+
+    write_register(ADDRESS_IRQ_ENABLE, 32'h0);
+    write_register(ADDRESS_CONTROL, 32'h0);
+    clear_full_events();
+    stimulus_mode = MODE_RANDOM;
   endtask
 
   // Make some random state: commands, traffic and maybe a drain under backpressure
@@ -1869,8 +2609,11 @@ module goethite_eye_tb;
       random_state($urandom_range(0, 3));
       case (which)
         0: begin
+          write_register(ADDRESS_CONTROL, 32'h1);
           pulse_core_reset(16);
           access_after_reset("core reset");
+          expect_register(ADDRESS_CONTROL, 32'hFFFF_FFFF, 32'h1, "CONTROL after core reset");
+          write_register(ADDRESS_CONTROL, 32'h0);
           read_status(status);
           if (status[3] || status[5]) fail($sformatf("core reset: status 0x%02h", status));
           expect_register(ADDRESS_UI_COUNT, 32'hFFFF_FFFF, 0, "UI_COUNT after core reset");
@@ -1880,9 +2623,10 @@ module goethite_eye_tb;
         1: begin
           // A clear, stop or drain of the random state goes on through a cfg reset, and its done event is
           // recorded once the reset has ended
+          write_register(ADDRESS_CONTROL, 32'h1);
           pulse_cfg_reset(8);
           access_after_reset("cfg reset");
-          expect_defaults("cfg reset", 32'h0F);
+          expect_defaults("cfg reset", 32'h8F);
         end
         2: begin
           pulse_rd_reset(12);
@@ -2069,6 +2813,7 @@ module goethite_eye_tb;
       wait (cfg_rst_n);
       register_binning = 16'h0800;
       register_window = 16'(((TIME_BINS - 1) << 8));
+      register_control = 0;
       wait (!write_request);
       access_after_reset("toggle cfg");
       core_wait(60);
@@ -2271,14 +3016,14 @@ module goethite_eye_tb;
       core_wait(24);
       wait_state(IDLE, 200, name);
       expect_register(ADDRESS_STATUS, 32'h3F, 32'h08, {name, ", status after the CLEAR"});
-      expect_register(ADDRESS_EVENTS, 32'h7F, 32'h40, {name, ", clear done and nothing else"});
+      expect_register(ADDRESS_EVENTS, 32'hFF, 32'h40, {name, ", clear done and nothing else"});
       clear_events();
       core_wait(200);
-      expect_register(ADDRESS_EVENTS, 32'h7F, 32'h00, {name, ", no second CLEAR"});
+      expect_register(ADDRESS_EVENTS, 32'hFF, 32'h00, {name, ", no second CLEAR"});
       expect_register(ADDRESS_STATUS, 32'h3F, 32'h08, {name, ", still idle and cleared"});
       scoreboard_clear();
     end else begin
-      expect_register(ADDRESS_IRQ_ENABLE, 32'h7F, 32'h2A, {name, ", IRQ_ENABLE"});
+      expect_register(ADDRESS_IRQ_ENABLE, 32'hFF, 32'h2A, {name, ", IRQ_ENABLE"});
       write_register(ADDRESS_IRQ_ENABLE, 32'h0);
     end
   endtask
@@ -2445,17 +3190,17 @@ module goethite_eye_tb;
       core_wait(120);
       read_register(ADDRESS_EVENTS, events);
       seen = events[event_bit];
-      note($sformatf("reset timing: core reset %0d core cycles before %s loads EVENTS (latency %0d), EVENTS reads 0x%02h", lead, what, latency, events[6:0]));
+      note($sformatf("reset timing: core reset %0d core cycles before %s loads EVENTS (latency %0d), EVENTS reads 0x%02h", lead, what, latency, events[7:0]));
 
       // Judge the round
-      if ((events[6:0] & ~7'(1 << event_bit)) != 0) fail($sformatf("%s: reset %0d cycles ahead set other events 0x%02h", what, lead, events[6:0]));
+      if ((events[7:0] & ~8'(1 << event_bit)) != 0) fail($sformatf("%s: reset %0d cycles ahead set other events 0x%02h", what, lead, events[7:0]));
       if (lead == 0 && !seen) fail($sformatf("%s: core reset after EVENTS loaded lost the event", what));
       if (round == 10 && seen) fail($sformatf("%s: event set by a sequence that the reset cut %0d cycles ahead", what, lead));
       if (seen && dropped_at >= 0) fail($sformatf("%s: event kept by a reset %0d cycles ahead, dropped by one %0d cycles ahead", what, lead, dropped_at));
       if (!seen && dropped_at < 0) dropped_at = lead;
       clear_events();
       core_wait(100);
-      expect_register(ADDRESS_EVENTS, 32'h7F, 32'h00, $sformatf("%s, no event again after a reset %0d cycles ahead", what, lead));
+      expect_register(ADDRESS_EVENTS, 32'hFF, 32'h00, $sformatf("%s, no event again after a reset %0d cycles ahead", what, lead));
       expect_register(ADDRESS_STATUS, 32'h2F, 32'h00, $sformatf("%s, idle and not cleared after a reset %0d cycles ahead", what, lead));
     end
     write_register(ADDRESS_IRQ_ENABLE, 32'h0);
@@ -2582,12 +3327,14 @@ module goethite_eye_tb;
   initial begin
     wait (test_number == 2);
     test_stops();
+    test_full_length();
     test_done = 1;
   end
 
   initial begin
     wait (test_number == 3);
     test_commands();
+    test_full_commands();
     test_done = 1;
   end
 
@@ -2606,6 +3353,7 @@ module goethite_eye_tb;
   initial begin
     wait (test_number == 6);
     test_reset_commands();
+    test_full_resets();
     test_done = 1;
   end
 

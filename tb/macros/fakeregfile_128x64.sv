@@ -1,8 +1,11 @@
 // Register file model fakeregfile_128x64
 
-// Clock edges of every copy, read by the testbench's idle checks
+// Clock edges of every copy, read by the testbench's idle checks, and a table that the testbench can load into
+// every copy
 package fakeregfile_128x64_clock;
   int unsigned edges = 0;
+  logic [15:0] preload_counter [512];
+  event        preload;
 endpackage
 
 module fakeregfile_128x64 (
@@ -18,6 +21,8 @@ module fakeregfile_128x64 (
 );
 
   import fakeregfile_128x64_clock::edges;
+  import fakeregfile_128x64_clock::preload_counter;
+  import fakeregfile_128x64_clock::preload;
 
   logic [63:0] memory [128];
 
@@ -44,6 +49,14 @@ module fakeregfile_128x64 (
   // Count the clock edges
   always @(posedge rclk) begin
     edges = edges + 1;
+  end
+
+  // Load the testbench's table, four counters a word
+  // The testbench fires this only while the design is idle or frozen, so no write port activity meets it.
+  always @(preload) begin
+    for (int word = 0; word < 128; word++) begin
+      memory[word] = {preload_counter[4 * word + 3], preload_counter[4 * word + 2], preload_counter[4 * word + 1], preload_counter[4 * word]};
+    end
   end
 
   // Write port under mask

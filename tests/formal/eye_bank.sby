@@ -5,12 +5,15 @@ selects_cover
 commit
 commit_cover
 both
+commit_flag
+both_flag
 address
 address_cover
 no_reset
 selects_flush0
 commit_flush0
 flush0_ports
+flag_rst0
 
 [options]
 mode prove
@@ -25,6 +28,7 @@ no_reset: expect fail
 selects_flush0: expect fail
 commit_flush0: expect fail
 flush0_ports: expect fail
+flag_rst0: expect fail
 
 [engines]
 ~flush0_ports: smtbmc yices
@@ -38,10 +42,13 @@ commit: read_slang -G RESET_CYCLES=1 --top eye_bank_miter memory_cut.sv sample_b
 address: read_slang -G RESET_CYCLES=1 --top eye_bank_miter memory_cut.sv sample_binner.sv eye_bank.sv mutant.sv eye_bank_miter.sv
 address_cover: read_slang -G RESET_CYCLES=1 -D COVER_ADDRESS --top eye_bank_miter memory_cut.sv sample_binner.sv eye_bank.sv mutant.sv eye_bank_miter.sv
 both: read_slang -G RESET_CYCLES=1 --top eye_bank_miter memory_cut.sv sample_binner.sv eye_bank.sv mutant.sv eye_bank_miter.sv
+commit_flag: read_slang -G RESET_CYCLES=1 -D FULL_AFTER_RESET --top eye_bank_miter memory_cut.sv sample_binner.sv eye_bank.sv mutant.sv eye_bank_miter.sv
+both_flag: read_slang -G RESET_CYCLES=1 -D FULL_AFTER_RESET --top eye_bank_miter memory_cut.sv sample_binner.sv eye_bank.sv mutant.sv eye_bank_miter.sv
 commit_cover: read_slang -G RESET_CYCLES=1 -D COVER_COMMIT --top eye_bank_miter memory_cut.sv sample_binner.sv eye_bank.sv mutant.sv eye_bank_miter.sv
 no_reset: read_slang -G RESET_CYCLES=0 --top eye_bank_miter memory_cut.sv sample_binner.sv eye_bank.sv mutant.sv eye_bank_miter.sv
 selects_flush0: read_slang -G RESET_CYCLES=1 --top eye_bank_miter memory_cut.sv sample_binner.sv eye_bank.sv mutant.sv eye_bank_miter.sv
 commit_flush0: read_slang -G RESET_CYCLES=1 --top eye_bank_miter memory_cut.sv sample_binner.sv eye_bank.sv mutant.sv eye_bank_miter.sv
+flag_rst0: read_slang -G RESET_CYCLES=1 -D FULL_AFTER_RESET --top eye_bank_miter memory_cut.sv sample_binner.sv eye_bank.sv mutant.sv eye_bank_miter.sv
 flush0_ports: read_slang -G RESET_CYCLES=1 -D PORTS_ONLY --top eye_bank_miter memory_cut.sv sample_binner.sv eye_bank.sv mutant.sv eye_bank_miter.sv
 prep -top eye_bank_miter
 flatten
@@ -58,9 +65,12 @@ selects_cover: mutant.sv build/mutants/eye_bank_selects_rst0.sv
 commit: mutant.sv build/mutants/eye_bank_commit_rst0.sv
 commit_cover: mutant.sv build/mutants/eye_bank_commit_rst0.sv
 both: mutant.sv build/mutants/eye_bank_both_rst0.sv
+commit_flag: mutant.sv build/mutants/eye_bank_commit_rst0.sv
+both_flag: mutant.sv build/mutants/eye_bank_both_rst0.sv
 address: mutant.sv build/mutants/eye_bank_address_load.sv
 address_cover: mutant.sv build/mutants/eye_bank_address_load.sv
 no_reset: mutant.sv build/mutants/eye_bank_selects_rst0.sv
 selects_flush0: mutant.sv build/mutants/eye_bank_selects_flush0.sv
 commit_flush0: mutant.sv build/mutants/eye_bank_commit_flush0.sv
 flush0_ports: mutant.sv build/mutants/eye_bank_selects_flush0.sv
+flag_rst0: mutant.sv build/mutants/eye_bank_flag_rst0.sv

@@ -21,12 +21,16 @@ module eye_bank_miter #(
   logic [63:0] gold_drain_data;
   logic        gold_mark_written;
   logic        gold_saturated;
+  logic        gold_full;
   logic [63:0] gate_drain_data;
   logic        gate_mark_written;
   logic        gate_saturated;
+  logic        gate_full;
   logic [3:0]  cycle = '0;
   logic        settled;
   logic        released = 1'b0;
+  logic [1:0]  reset_history = 2'b11;
+  logic        flag_after_reset;
 
   eye_bank gold (
     .clk          (clk),
@@ -45,7 +49,8 @@ module eye_bank_miter #(
     .drain_addr   (drain_addr),
     .drain_data   (gold_drain_data),
     .mark_written (gold_mark_written),
-    .saturated    (gold_saturated)
+    .saturated    (gold_saturated),
+    .full         (gold_full)
   );
 
   eye_bank_mutant gate (
@@ -65,7 +70,8 @@ module eye_bank_miter #(
     .drain_addr   (drain_addr),
     .drain_data   (gate_drain_data),
     .mark_written (gate_mark_written),
-    .saturated    (gate_saturated)
+    .saturated    (gate_saturated),
+    .full         (gate_full)
   );
 
   // Hold reset for the first cycles
@@ -83,12 +89,27 @@ module eye_bank_miter #(
     end
   end
 
+  // Track the last two reset samples
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[0], rst};
+  end
+
+  // Excuse the flag loaded one edge after a reset edge
+  // A mutant that keeps the commit count bit at a reset edge can raise full from that stage at the
+  // next edge only. FULL_AFTER_RESET proves that no other port or edge differs.
+`ifdef FULL_AFTER_RESET
+  assign flag_after_reset = reset_history[1] && !reset_history[0];
+`else
+  assign flag_after_reset = 1'b0;
+`endif
+
   // Compare the ports
   always_comb begin
     if (settled) begin
       assert (gold_drain_data == gate_drain_data);
       assert (gold_mark_written == gate_mark_written);
       assert (gold_saturated == gate_saturated);
+      assert (gold_full == gate_full || flag_after_reset);
     end
   end
 
@@ -176,6 +197,7 @@ module eye_bank_miter #(
         assert (gold.commit_addr == gate.commit_addr);
         assert (gold.commit_field == gate.commit_field);
         assert (gold.commit_word == gate.commit_word);
+        assert (gold.commit_counter == gate.commit_counter);
       end
       if (gold.commit_count) begin
         assert (gold.commit_wen);

@@ -37,6 +37,9 @@ for design in mean_unit eye_bank; do
   mutate "$design" both_rst0 "if (1'b0 || flush)" "$commit <= 1'b0;" "$out/mutants/${design}_selects_rst0.sv"
 done
 
+# Keep the full flag through a reset, which the narrowed proofs must still refute
+mutate eye_bank flag_rst0 "if (1'b0 || flush)" "full <= 1'b0;"
+
 # Load the commit address at every edge, survivor 91 of the draw with seed 2
 if ! python3 mutate.py "$root/rtl/eye_bank.sv" "$out/mutants/eye_bank_address_load.sv" --module eye_bank_mutant \
     --find $'      commit_addr <= write_addr;\n      commit_field <= write_field;\n    end\n' \
@@ -72,10 +75,21 @@ run() {
 for design in mean_unit eye_bank; do
   run "$design" selects PASS
   run "$design" selects_cover PASS
-  run "$design" commit PASS
-  run "$design" commit_cover PASS
-  run "$design" both PASS
+  # The eye bank's full flag shows the lost count-bit reset at a port, where the unit bench catches it
   if [ "$design" = eye_bank ]; then
+    run "$design" commit FAIL
+  else
+    run "$design" commit PASS
+  fi
+  run "$design" commit_cover PASS
+  if [ "$design" = eye_bank ]; then
+    run "$design" both FAIL
+  else
+    run "$design" both PASS
+  fi
+  if [ "$design" = eye_bank ]; then
+    run "$design" commit_flag PASS
+    run "$design" both_flag PASS
     run "$design" address PASS
     run "$design" address_cover PASS
   fi
@@ -83,6 +97,9 @@ for design in mean_unit eye_bank; do
   run "$design" selects_flush0 FAIL
   run "$design" commit_flush0 FAIL
   run "$design" flush0_ports FAIL
+  if [ "$design" = eye_bank ]; then
+    run "$design" flag_rst0 FAIL
+  fi
 done
 
 echo "run_survivors: total $((SECONDS - start)) s"

@@ -3,6 +3,7 @@
 set -uo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 rtl=${RTL_DIR:-$root/rtl}
+design=${DESIGN_JSON:-$root/design.json}
 out=${GUARD_BUILD:-$root/build/guard}
 planted=0
 if [ "${1:-}" = "--planted" ]; then
@@ -26,7 +27,11 @@ if [ $planted -eq 1 ]; then
 fi
 
 # Build the bench with the guard bound into every bank and the mean unit
-files=$(python3 -c "import json; print(' '.join(json.load(open('$root/design.json'))['files']))")
+if [ ! -f "$design" ]; then
+  echo "commit_guard: $design not found"
+  exit 1
+fi
+files=$(python3 -c "import json; print(' '.join(json.load(open('$design'))['files']))")
 sources=""
 for file in $files; do
   sources="$sources $rtl/$(basename "$file")"
@@ -66,7 +71,7 @@ while IFS= read -r plusargs; do
   else
     echo "commit_guard: $plusargs passed"
   fi
-done < <(python3 -c "import json; print('\n'.join(json.load(open('$root/design.json'))['bench']['plusargs']))")
+done < <(python3 -c "import json; print('\n'.join(json.load(open('$design'))['bench']['plusargs']))")
 
 echo "commit_guard: $((runs - failed)) of $runs runs passed"
 if [ $planted -eq 1 ]; then

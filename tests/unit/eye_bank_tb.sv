@@ -20,6 +20,7 @@ module eye_bank_tb;
   logic [63:0] drain_data;
   logic        mark_written;
   logic        saturated;
+  logic        full;
 
   eye_bank dut (.*);
 
@@ -65,6 +66,7 @@ module eye_bank_tb;
   int lost_records = 0;
   int memory_writes = 0;
   int saturations = 0;
+  int fulls = 0;
   int marks = 0;
   int drains_checked = 0;
 
@@ -127,6 +129,7 @@ module eye_bank_tb;
     bit          expect_write;
     bit          expect_mark;
     bit          expect_saturated;
+    bit          expect_full;
 
     at = edge_index;
 
@@ -264,6 +267,16 @@ module eye_bank_tb;
     end
     if (saturated !== expect_saturated) begin
       fail("saturated", $sformatf("saturated %b, expected %b", saturated, expect_saturated));
+    end
+
+    // Check the full flag after edge 7
+    // The flag follows the commit stage, so it needs the commit count bit of edge 6 and no flush or
+    // reset at edge 7.
+    expect_full = live(at - 4) && records[(at - 4) % 8].older_ok && !rst && !flush &&
+                  records[(at - 4) % 8].result[16*records[(at - 4) % 8].field +: 16] >= 16'hFFF0;
+    fulls += int'(expect_full);
+    if (full !== expect_full) begin
+      fail("full", $sformatf("full %b, expected %b", full, expect_full));
     end
   endfunction
 
@@ -407,7 +420,7 @@ module eye_bank_tb;
   endtask
 
   // Check that a scenario exercised the merge path that it is meant to
-  int start_newer, start_older, start_random, start_dropped, start_lost, start_saturations, start_marks;
+  int start_newer, start_older, start_random, start_dropped, start_lost, start_saturations, start_fulls, start_marks;
 
   task automatic begin_scenario();
     start_newer = newer_forwards;
@@ -416,6 +429,7 @@ module eye_bank_tb;
     start_dropped = dropped_forwards;
     start_lost = lost_records;
     start_saturations = saturations;
+    start_fulls = fulls;
   endtask
 
   task automatic end_scenario(input string name, input int newer, input int older, input int random);
@@ -553,7 +567,119 @@ module eye_bank_tb;
     if (saturations - start_saturations != 2) begin
       fail("plan", $sformatf("long count: %0d pulses, expected 2", saturations - start_saturations));
     end
+    if (fulls - start_fulls != 18) begin
+      fail("plan", $sformatf("long count: full for %0d edges, expected 18", fulls - start_fulls));
+    end
     check_all("saturation");
+
+    // Write each value from 0xFFE0 to 0xFFFF once, then 0xFFFF again at saturation
+    $display("eye_bank_tb: full flag");
+    rest(6);
+    begin_scenario();
+    for (int value = 16'hFFE0; value <= 16'hFFFF; value++) begin
+      preload(76, value % 4, value - 1);
+      put(76, value % 4);
+      rest(5);
+    end
+    preload(76, 2, 16'hFFFF);
+    put(76, 2);
+    rest(5);
+
+    // Write 0xFFF0 with one bit of the compare low
+    for (int bit_index = 4; bit_index < 16; bit_index++) begin
+      preload(76, bit_index % 4, (16'hFFF0 ^ (1 << bit_index)) - 1);
+      put(76, bit_index % 4);
+      rest(5);
+    end
+    end_scenario("full at single values", 0, 0, 0);
+    if (fulls - start_fulls != 17) begin
+      fail("plan", $sformatf("full at single values: full for %0d edges, expected 17", fulls - start_fulls));
+    end
+
+    // Cross 0xFFF0 at distances 1 and 2 and on all fields of one word
+    // The distance 2 gaps hold records on the same counter that are uncounted or outside the window.
+    preload(77, 1, 16'hFFEB);
+    preload(77, 2, 16'hFFEB);
+    for (int field = 0; field < 4; field++) begin
+      preload(78, field, 16'hFFEE);
+    end
+    begin_scenario();
+    repeat (8) put(77, 1);
+    rest(4);
+    for (int round = 0; round < 8; round++) begin
+      put(77, 2);
+      put(77, 2, round % 2 == 0, round % 2 == 1);
+    end
+    rest(4);
+    repeat (4) begin
+      for (int field = 0; field < 4; field++) begin
+        put(78, field);
+      end
+    end
+    end_scenario("full across 0xFFF0", 7 + 15, 7, 0);
+    if (fulls - start_fulls != 4 + 4 + 12) begin
+      fail("plan", $sformatf("full across 0xFFF0: full for %0d edges, expected 20", fulls - start_fulls));
+    end
+
+    // Leave the flag low for uncounted records and a CLEAR of a word above 0xFFF0
+    preload(79, 0, 16'hFFF8);
+    begin_scenario();
+    put(79, 0, 1'b0, 1'b1);
+    put(79, 0, 1'b1, 1'b0);
+    put(79, 0, 1'b0, 1'b0);
+    rest(5);
+    clear_words(79, 1, 1'b0);
+    rest(5);
+    end_scenario("uncounted records and CLEAR", 0, 0, 0);
+    if (fulls != start_fulls || model[79] != '0) begin
+      fail("plan", $sformatf("uncounted records and CLEAR: full for %0d edges, word 79 %h", fulls - start_fulls,
+                             model[79]));
+    end
+
+    // Flush at each edge of a crossing record
+    // A flush at edge 6 drops the commit count bit, and one at edge 7 clears the flag as it loads.
+    begin_scenario();
+    for (int stage = 0; stage < 7; stage++) begin
+      preload(79, 1, 16'hFFF4);
+      put(79, 1);
+      for (int cycle = 0; cycle <= 6; cycle++) begin
+        if (cycle > 0) begin
+          rest(1);
+        end
+        if (cycle == stage) begin
+          flush = 1'b1;
+        end
+      end
+    end
+    end_scenario("flush with a crossing record", 0, 0, 0);
+    if (fulls - start_fulls != 5) begin
+      fail("plan", $sformatf("flush with a crossing record: full for %0d edges, expected 5", fulls - start_fulls));
+    end
+    check_all("full");
+
+    // Reset at each edge of a crossing record, with flush low
+    // A reset at edges 3 to 6 drops the record, so its kept commit count bit must not raise the flag.
+    ideal_valid = 1'b0;
+    begin_scenario();
+    for (int stage = 0; stage < 7; stage++) begin
+      preload(79, 2, 16'hFFF4);
+      put(79, 2);
+      for (int cycle = 0; cycle <= 6; cycle++) begin
+        if (cycle > 0) begin
+          rest(1);
+        end
+        if (cycle == stage) begin
+          rst = 1'b1;
+        end
+      end
+    end
+    end_scenario("reset with a crossing record", 0, 0, 0);
+    if (fulls - start_fulls != 2 || lost_records - start_lost != 4) begin
+      fail("plan", $sformatf("reset with a crossing record: full for %0d edges and %0d lost, expected 2 and 4",
+                             fulls - start_fulls, lost_records - start_lost));
+    end
+    resync_ideal();
+    check_all("full after reset");
 
     // Flush at each stage of a burst on one word
     // A flush drops the forwards that it meets, so the ideal model no longer holds until it is taken again.
@@ -659,6 +785,7 @@ module eye_bank_tb;
 
     $display("eye_bank_tb: %0d memory writes, %0d newer and %0d older forwards, %0d random reads, %0d drains checked",
              memory_writes, newer_forwards, older_forwards, random_reads, drains_checked);
+    $display("eye_bank_tb: %0d saturation pulses, full for %0d edges", saturations, fulls);
     if (errors == 0) begin
       $display("PASS eye_bank_tb");
       $finish;

@@ -1,0 +1,166 @@
+==============
+Functional ECO
+==============
+
+A functional ECO makes an RTL change on a released routed database. The
+placement of the released cells stays as it is, and only the logic that the
+change needs is added. The new cones are copied from a synthesis of the
+patched RTL, the cells that they replace are swept, and the block is routed
+again from that placement. The Goethite-EYE specification, section Functional
+ECO, describes the method and the figures of release 2.2, which was made this
+way on release 2.1's database.
+
+Running an ECO
+==============
+
+You write the change as one patch against ``rtl/``, ``tb/`` and ``tests/``,
+with paths such as ``a/rtl/csr.sv`` that apply with ``-p1`` from the project's
+root. The patch is never applied to the tree itself, so ``make final`` and
+``make signoff`` still rebuild and sign off the released database. Run the
+ECO with
+
+.. code-block:: sh
+
+   git diff -- rtl tb tests > /path/to/change.patch
+   git checkout -- rtl tb tests
+   make eco ECO_PATCH=/path/to/change.patch
+
+``make eco`` first brings ``build/flow`` up to date (``make final``), whose
+``results/6_final.odb`` is the frozen database. It then copies ``rtl/``,
+``tb/`` and ``tests/`` to ``build/eco/src``, applies the patch there and runs
+the stages below in ``build/eco/flow``. Each stage is redone only when its
+inputs change in content, and a different patch redoes synthesis and every
+stage after it. The copy is made again on every run.
+
+The patch is refused when it names a file outside ``rtl/``, ``tb/`` and
+``tests/``, changes no file, or has a hunk that does not apply without fuzz.
+The RTL file list is read from the project's design description, so the patch
+can change existing RTL files but cannot add one.
+
+.. list-table:: Stages of ``eco/Makefile``
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Result
+     - Step
+   * - ``1_2_yosys.v``
+     - Synthesis of the patched copy with the frozen flow's settings
+   * - ``5_5_edit.odb``
+     - Changed endpoints found (``eco/netlist_diff.py``), their cones copied
+       into the frozen database, new registers joined to a clock leaf and a
+       scan chain, unread gates swept (``eco/functional_eco.py``)
+   * - ``5_5_route.odb``
+     - New cells legalized with every other cell locked, repair of the new
+       nets alone, and the route (``eco/eco_route.tcl``)
+   * - ``5_5_fill.odb``
+     - Fill placed again over the core (``eco/eco_fill.tcl``)
+   * - ``5_5_trunk.odb``
+     - The frozen flow's trunk layer ECO, run only on a trunk net that goes
+       beyond the trunk rule's 1 um below M5
+   * - ``5_6_eco.odb``
+     - The frozen flow's timing ECO, in the func and then the shift mode
+   * - ``5_6_slew.odb``
+     - Threshold-voltage swaps of new drivers whose routed slew is over the
+       target (``eco/eco_slew.tcl``)
+   * - ``6_final.odb``, ``6_final.gds``
+     - The final report, netlist, parasitics and GDS
+
+.. list-table:: Settings
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Variable
+     - Default
+     - Meaning
+   * - ``ECO_PATCH``
+     - none
+     - The source change. ``make eco`` stops with an error without it
+   * - ``ECO_ROUTE_ALL``
+     - 1
+     - 1 removes every signal and clock wire and routes the block again.
+       0 routes only the changed nets inside an incremental global route
+   * - ``ECO_SLEW_TARGET_PS``
+     - 290
+     - Routed slew target for new drivers, 10% inside the cells' 320 ps limit
+   * - ``NUM_CORES``
+     - 8
+     - Threads of the flow's tools
+
+The incremental route stopped on release 2.2 when the detailed router found
+no access point for a kept net's pin next to a new cell (DRT-1231), which is
+why the whole block is routed by default.
+
+What the ECO reports
+====================
+
+``build/eco/flow/logs/5_5_edit.log`` holds the lines of ``netlist_diff`` and
+``functional_eco``, which ``make eco`` also prints. The reports are in
+``build/eco/flow/reports``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Report
+     - Contents
+   * - ``5_5_edit.json``
+     - Changed endpoints, added registers, rewired pins, reused nets, the
+       cells added and removed, the scan links and the nets to route
+   * - ``scan_chains.json``
+     - The frozen chain list with each new register ahead of its neighbour
+   * - ``5_5_trunk_layers.tsv``
+     - Length of each trunk net below M5 away from its pins, in um
+   * - ``5_5_eco_drc.rpt``
+     - The detailed router's violations
+
+The ECO stops, and writes no database, when the patched netlist drops a
+register, adds a register that is not a rising-edge ``DFFHQN`` flip-flop,
+changes the logic in front of an output port, or clocks a new register
+through logic. It also stops on a cell that is neither a standard cell nor a
+macro of the frozen database.
+
+Signing off the ECO
+===================
+
+The ECO's database is signed off with a configuration of its own, as release
+2.2 was. Start from ``signoff/goethite_eye.toml`` and change these entries:
+
+* ``name``, so that the run has a folder of its own under ``build/signoff``,
+* ``design``, a design description whose RTL, bench and data paths point into
+  ``build/eco/src``,
+* ``flow = "build/eco/flow"`` under ``[vars]``, with ``frozen = "build/flow"``,
+* the macro models, taken from ``build/eco/src/tb/macros``,
+* a ``[frozen]`` section with ``start = "$frozen/results/6_final.odb"``, and
+  ``keep`` with ports, pins, pin_order, outline, placement and clock_tree,
+* ``except`` in that section, with a ``reason``. It lists the new registers
+  by name pattern, the gates under ``cells_removed`` in ``5_5_edit.json``,
+  and any clock buffer that the timing ECO swapped,
+* ``[[fault]]`` entries with patches that break the new logic, each of which
+  the bench must catch,
+* ``[[goal]]`` entries for ``cells_moved`` (0), ``cells_added`` and
+  ``cells_removed``.
+
+``equiv`` then compares the final netlist with the patched copy's synthesis
+and ``rtl`` with the patched RTL. Run the bench groups on the copy with
+``signoff run CONFIG --only lock,design,bench,mutants,coverage`` and an
+``--out`` folder of their own. The project's own checks take the ECO's build
+folder, its design description and the copy's reset bench, and the floorplan
+rules read the ECO's final database against ``build/flow/results/2_1_floorplan.odb``
+(``signoff/floorplan_rules.py --odb ... --floorplan ...``).
+
+The top Makefile's ``views`` target reads ``build/flow``. Release 2.2 made
+its views from the ECO's build folder instead, with ``make -C flow views``
+given ``BUILD_DIR``, ``CLOCK_SPEF`` and ``CLOCK_SPEF_1G2`` of the ECO's build
+and sign-off runs. ``make views-compare VIEWS_BEFORE=<released views>`` then
+compares the released views with those in ``build/views``.
+
+Self-test
+=========
+
+``make eco-selftest`` runs ``eco/netlist_diff.py --self-check`` in a few
+seconds and needs no flow database. It compares planted netlist pairs built
+from ASAP7 cells and a register-file macro. The test passes when a pair of
+equal function reports no change, a pair with one gate changed reports that
+register, a change that only an equal 64-bit compare exposes is found by the
+proof, and a netlist with an unlisted macro is refused. It does not cover
+``eco/functional_eco.py`` or the Tcl stages, which need a routed database.

@@ -1,16 +1,0 @@
-// Clock gate wrapper
-module clock_gate (
-  input  logic clk,
-  input  logic enable,
-  input  logic scan_enable,
-  output logic gated_clk
-);
-
-  ICGx1_ASAP7_75t_R u_cell (
-    .CLK  (clk),
-    .ENA  (enable),
-    .SE   (scan_enable),
-    .GCLK (gated_clk)
-  );
-
-endmodule

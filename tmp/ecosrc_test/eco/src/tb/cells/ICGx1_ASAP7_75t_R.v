@@ -1,17 +1,0 @@
-// ASAP7 clock gate model
-module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
-  output GCLK;
-  input  ENA;
-  input  SE;
-  input  CLK;
-
-  reg enable_latch;
-
-  // Open the latch while the clock is low
-  always @(CLK or ENA or SE) begin
-    if (!CLK) enable_latch = ENA | SE;
-  end
-
-  assign GCLK = CLK & enable_latch;
-
-endmodule

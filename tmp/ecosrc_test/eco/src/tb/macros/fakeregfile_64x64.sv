@@ -1,56 +1,0 @@
-// Register file model fakeregfile_64x64
-
-// Clock edges of every copy, read by the testbench's idle checks
-package fakeregfile_64x64_clock;
-  int unsigned edges = 0;
-endpackage
-
-module fakeregfile_64x64 (
-  input  logic        rclk,
-  input  logic [5:0]  raddr_in,
-  input  logic        ren_in,
-  output logic [63:0] rdata_out,
-  input  logic        wclk,
-  input  logic [5:0]  waddr_in,
-  input  logic        wen_in,
-  input  logic [63:0] wdata_in,
-  input  logic [63:0] wmask_in
-);
-
-  import fakeregfile_64x64_clock::edges;
-
-  logic [63:0] memory [64];
-
-  // Start with random contents
-  initial begin
-    for (int word = 0; word < 64; word++) begin
-      memory[word] = {$urandom, $urandom};
-    end
-    rdata_out = {$urandom, $urandom};
-  end
-
-  // Read port
-  // Both clocks come from one region clock, so a write enabled at this rclk edge lands at the same edge.
-  always @(posedge rclk) begin
-    if (ren_in) begin
-      if (wen_in && waddr_in == raddr_in) begin
-        rdata_out <= {$urandom, $urandom};
-      end else begin
-        rdata_out <= memory[raddr_in];
-      end
-    end
-  end
-
-  // Count the clock edges
-  always @(posedge rclk) begin
-    edges = edges + 1;
-  end
-
-  // Write port under mask
-  always @(posedge wclk) begin
-    if (wen_in) begin
-      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
-    end
-  end
-
-endmodule
