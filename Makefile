@@ -76,17 +76,22 @@ PERIOD_PS = 889
 PERIOD_1G2_PS = 833
 
 # Own checks of one grade: $(1) its sign-off run, $(2) its core period, $(3) the clock report, $(4) the power folder,
-# $(5) the flow's build folder, $(6) the design description, $(7) the floorplan rules, $(8) the reset bench
+# $(5) the flow's build folder, $(6) the design description, $(7) the floorplan rules, $(8) the reset bench,
+# $(9) the power limits
 own_checks = \
   "clock_trunk|$(PYTHON) signoff/clock_trunk.py --odb $(5)/results/6_final.odb --core-period-ps $(2) --spef $(BUILD)/signoff/$(1)/parasitics/CORNER.spef --report $(3)" \
   "scan_shift|$(PYTHON) signoff/scan_shift.py --flow $(5) --odb $(5)/results/6_final.odb --out $(5)/../scan_shift" \
   "slvt_share|$(PYTHON) signoff/slvt_share.py --odb $(5)/results/6_final.odb --out $(5)/../slvt_share" \
-  "idle_power|$(PYTHON) signoff/idle_power.py --flow $(5) --design $(6) --core-period-ps $(2) --spef $(BUILD)/signoff/$(1)/parasitics/SS.spef --out $(4)" \
+  "idle_power|$(PYTHON) signoff/idle_power.py --flow $(5) --design $(6) --core-period-ps $(2) --spef $(BUILD)/signoff/$(1)/parasitics/SS.spef --out $(4) $(9)" \
+  "power_breakdown|$(PYTHON) signoff/power_breakdown.py --odb $(5)/results/6_final.odb --spef $(BUILD)/signoff/$(1)/parasitics/SS.spef --activity $(4) --core-period-ps $(2) --out $(4)/breakdown" \
   "reset_x|$(PYTHON) signoff/reset_x.py --self-check --design $(6) --bench $(8) --out $(5)/../reset_x" \
+  "spare_cells|openroad -python -no_splash -exit signoff/spare_cells.py --odb $(5)/results/6_final.odb" \
   "floorplan_rules|$(7)"
 RULES = $(MAKE) --no-print-directory -C flow check check-bad BUILD_DIR=$(CURDIR)/$(BUILD)/flow
-OWN_CHECKS = $(call own_checks,goethite_eye,$(PERIOD_PS),$(BUILD)/signoff/clock_trunk.md,$(BUILD)/idle_power,$(BUILD)/flow,design.json,$(RULES),tb/reset_x_tb.sv)
-OWN_CHECKS_1G2 = $(call own_checks,goethite_eye-1g2,$(PERIOD_1G2_PS),$(BUILD)/signoff/clock_trunk-1g2/clock_trunk.md,$(BUILD)/idle_power-1g2,$(BUILD)/flow,design.json,$(RULES),tb/reset_x_tb.sv)
+# Standard-cell power at 889 ps, 10% and 20% below release 2.2's 24.21 and 2.58 mW (run r17)
+POWER_LIMITS = --full-limit-mw 21.79 --idle-limit-mw 2.06
+OWN_CHECKS = $(call own_checks,goethite_eye,$(PERIOD_PS),$(BUILD)/signoff/clock_trunk.md,$(BUILD)/idle_power,$(BUILD)/flow,design.json,$(RULES),tb/reset_x_tb.sv,$(POWER_LIMITS))
+OWN_CHECKS_1G2 = $(call own_checks,goethite_eye-1g2,$(PERIOD_1G2_PS),$(BUILD)/signoff/clock_trunk-1g2/clock_trunk.md,$(BUILD)/idle_power-1g2,$(BUILD)/flow,design.json,$(RULES),tb/reset_x_tb.sv,)
 
 # Sign-off of one grade: $(1) the run, $(2) its variables, $(3) its own checks
 signoff_grade = $(SIGNOFF) $(SIGNOFF_FLAGS) $(2) --out $(BUILD)/signoff/$(1); \

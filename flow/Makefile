@@ -56,33 +56,64 @@ cts: $(RESULTS)/4_2_shift_hold.odb
 grt: cts
 	$(ORFS) $(BUILD_DIR)/results/5_1_grt.odb
 
-# Trunk layer ECO, then timing ECO, on the routed database
+# Trunk layer ECO, timing ECO and power recovery on the routed database
 # A trunk net that the detailed router took below M5 away from its pins gets that detour
 # replaced by an M6 run on a free track (flow/eco_trunk.py), and nothing else changes. The
 # result is extracted as the final report extracts it, and each mode,
 # in a session of its own, swaps cells on paths below the targets for a twin of another
 # threshold voltage with the same footprint (flow/eco.tcl), so that no wire changes. The
-# functional mode goes first; shift swaps only cells that feed scan inputs alone. The last
-# session times the functional mode again on the result.
+# functional mode goes first. Power recovery then swaps cells with setup to spare for their
+# slower twin, and shift swaps only cells that feed scan inputs alone. The last session times
+# the functional mode again on the result.
 ECO = $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl
+
+# The trunk rule allows 1 um of jogs a net away from its pins (clock_trunk), and the trunk
+# layer ECO stops on a detour shape that it can not rewrite even within that (r18a, a 0.29 um
+# detour on the bank1 branch), so it runs only when a net is over the allowance.
+TRUNK_JOG_UM = 1.0
+TRUNK_LAYERS = $(BUILD_DIR)/reports/5_4_trunk_layers.tsv
+
+# Setup floors of the power recovery, in ps at the flow's 833 ps core period
+# Release 2.2 signed off with 25.1 ps at 833 ps, and the recovery keeps 15 ps above that for the
+# difference to sign-off's extraction. rd_clk paths keep the same slack at both grades, so
+# their floor stands above release 2.2's 66.0 ps at 889 ps.
+RECOVER_FLOOR_PS = 40
+RECOVER_FLOOR_FIXED_PS = 75
+# Hold at FF keeps release 2.1's 8.9 ps margin with 3 ps to spare.
+RECOVER_HOLD_FLOOR_PS = 12
 
 $(RESULTS)/5_4_eco.odb: $(RESULTS)/4_2_shift_hold.odb $(PROJECT_ROOT)/flow/eco.tcl \
   $(PROJECT_ROOT)/flow/eco_trunk.py $(PROJECT_ROOT)/signoff/clock_trunk_layers.py
 	$(ORFS) cts
 	$(ORFS) route
-	openroad -python -no_splash -exit $(PROJECT_ROOT)/flow/eco_trunk.py --input $(RESULTS)/5_3_fillcell.odb \
-	  --output $(RESULTS)/5_4_trunk.odb --report $(BUILD_DIR)/reports/5_4_trunk.txt \
-	  > $(BUILD_DIR)/logs/5_4_trunk.log 2>&1 || { tail -n 20 $(BUILD_DIR)/logs/5_4_trunk.log; exit 1; }
+	openroad -python -no_splash -exit $(PROJECT_ROOT)/signoff/clock_trunk_layers.py --odb $(RESULTS)/5_3_fillcell.odb \
+	  --out $(TRUNK_LAYERS) > $(BUILD_DIR)/logs/5_4_trunk_layers.log 2>&1 \
+	  || { tail -n 20 $(BUILD_DIR)/logs/5_4_trunk_layers.log; exit 1; }
+	test -s $(TRUNK_LAYERS)
+	awk -F '\t' '{ printf "eco: %s runs %s um below M5 away from its pins\n", $$1, $$2 }' $(TRUNK_LAYERS)
+	if awk -F '\t' '$$2 > $(TRUNK_JOG_UM) { over = 1 } END { exit !over }' $(TRUNK_LAYERS); then \
+	  openroad -python -no_splash -exit $(PROJECT_ROOT)/flow/eco_trunk.py --input $(RESULTS)/5_3_fillcell.odb \
+	    --output $(RESULTS)/5_4_trunk.odb --report $(BUILD_DIR)/reports/5_4_trunk.txt \
+	    > $(BUILD_DIR)/logs/5_4_trunk.log 2>&1 || { tail -n 20 $(BUILD_DIR)/logs/5_4_trunk.log; exit 1; }; \
+	  grep "^eco_trunk: " $(BUILD_DIR)/logs/5_4_trunk.log; \
+	else \
+	  echo "eco: every trunk net within $(TRUNK_JOG_UM) um below M5 away from its pins, no trunk layer ECO"; \
+	  cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_4_trunk.odb; \
+	fi
 	$(ECO) RUN_LOG_NAME_STEM=5_4_eco_extract ECO_STEP=extract ECO_INPUT=5_4_trunk.odb
 	$(ECO) RUN_LOG_NAME_STEM=5_4_eco_func ECO_STEP=repair ECO_MODE=func \
 	  ECO_INPUT=5_4_trunk.odb ECO_OUTPUT=5_4_eco_func.odb
+	$(ECO) RUN_LOG_NAME_STEM=5_4_recover ECO_STEP=recover ECO_MODE=func \
+	  ECO_INPUT=5_4_eco_func.odb ECO_OUTPUT=5_4_recover.odb \
+	  ECO_RECOVER_FLOOR=$(RECOVER_FLOOR_PS) ECO_RECOVER_FLOOR_FIXED=$(RECOVER_FLOOR_FIXED_PS) \
+	  ECO_RECOVER_HOLD_FLOOR=$(RECOVER_HOLD_FLOOR_PS)
 	$(ECO) RUN_LOG_NAME_STEM=5_4_eco_shift ECO_STEP=repair ECO_MODE=shift \
-	  ECO_INPUT=5_4_eco_func.odb ECO_OUTPUT=5_4_eco_shift.odb
+	  ECO_INPUT=5_4_recover.odb ECO_OUTPUT=5_4_eco_shift.odb
 	$(ECO) RUN_LOG_NAME_STEM=5_4_eco_func_after ECO_STEP=report ECO_MODE=func ECO_LABEL=final \
 	  ECO_INPUT=5_4_eco_shift.odb
 	cp $(RESULTS)/5_4_eco_shift.odb $(RESULTS)/5_route.odb
 	cp $(RESULTS)/5_4_eco_shift.odb $@
-	@grep -h "^eco_trunk: \|^eco: " $(BUILD_DIR)/logs/5_4_trunk.log $(BUILD_DIR)/logs/5_4_eco_*.log
+	@grep -h "^eco: " $(BUILD_DIR)/logs/5_4_eco_*.log $(BUILD_DIR)/logs/5_4_recover.log
 
 route: $(RESULTS)/5_4_eco.odb
 
@@ -228,8 +259,13 @@ reports: global-place
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/report_place.tcl RUN_LOG_NAME_STEM=report_place
 	$(PYTHON) $(PROJECT_ROOT)/flow/report_density.py $(BUILD_DIR)/reports/region_density.json
 
+# The spare check runs on the placed database, then plants faults in a copy of what it read,
+# each of which must fail its rule.
+SPARES = openroad -python -no_splash -exit $(PROJECT_ROOT)/signoff/spare_cells.py
+
 check: global-place
 	$(RULES) --odb $(BUILD_DIR)/results/3_3_place_gp.odb
+	$(SPARES) --odb $(BUILD_DIR)/results/3_3_place_gp.odb --self-check
 
 # Each bad case must fail the rules, for each of its planted faults
 floorplan_bad_RULES = "FAIL  core " "FAIL  die " "FAIL  every DFFHQN swapped" \

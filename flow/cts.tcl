@@ -5,6 +5,11 @@ set dbu [$block getDefUnits]
 set trunk_buffer BUFx12f_ASAP7_75t_L
 set tree_buffer BUFx12_ASAP7_75t_L
 
+# Drive the leaves with a smaller buffer
+# A leaf drives about 11 registers, and release 2.2's 688 BUFx12 leaves drew 3.1 mW of
+# internal power at full load, a third of the clock tree's (run r17, power breakdown).
+set leaf_buffer BUFx6f_ASAP7_75t_L
+
 # Estimate clock wires on M5
 set_wire_rc -clock -layer M5
 
@@ -160,5 +165,6 @@ foreach port {cfg_clk rd_clk} {
   }
 }
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
-  -buf_list $tree_buffer -root_buf $tree_buffer -clk_nets [join $subtree_nets " "]]
+  -buf_list $tree_buffer -root_buf $tree_buffer -sink_clustering_buffer $leaf_buffer \
+  -clk_nets [join $subtree_nets " "]]
 puts "Subtree nets: $subtree_nets"

@@ -23,9 +23,10 @@ file mkdir $work
 
 # Targets in ps
 # Sign-off times one corner a session, and its reference pin for the port budgets can differ
-# from this two-corner session's by about 1 ps (r08's scan_in[12]: -0.88 against 0.00), so
-# hold is repaired to 5 ps and setup to 2 ps.
-set hold_target 5.0
+# from this two-corner session's by about 1 ps (r08's scan_in[12]: -0.88 against 0.00). Hold
+# is repaired to 11 ps, so that sign-off keeps release 2.1's 8.9 ps margin at FF, and setup
+# to 2 ps.
+set hold_target 11.0
 set setup_target 2.0
 # A swap is taken only where the other side keeps this much slack, in ps.
 set guard 30.0
@@ -132,7 +133,7 @@ if {$step eq "report"} {
   exit
 }
 
-if {$step ne "repair"} { error "eco: unknown ECO_STEP $step" }
+if {$step ni {repair recover}} { error "eco: unknown ECO_STEP $step" }
 
 # Twins
 # The ASAP7 cells come in R, L and SL flavours of one layout. A twin is taken only when its
@@ -232,6 +233,161 @@ proc candidates {insts side} {
     lappend found [list $room $inst $new]
   }
   return [lsort -real -decreasing -index 0 $found]
+}
+
+# Power recovery
+# Cells with setup slack to spare are swapped for their slower, lower-power twin (SL to L,
+# then L to R) in batches from the most slack down. Registers are swapped too, since an RVT
+# flip-flop draws 5% less clock pin power than an LVT one. After each batch, every endpoint
+# that fell below its floor gets the batch's swaps on its worst path undone. The setup floor
+# is ECO_RECOVER_FLOOR ps at the flow's core period, and ECO_RECOVER_FLOOR_FIXED ps for paths
+# captured on rd_clk, whose period is the same at both speed grades. Hold at FF keeps
+# ECO_RECOVER_HOLD_FLOOR ps, because a slower flip-flop can need more hold. Clock tree cells,
+# clock gates, latches, memories and dont_touch cells are never swapped.
+proc clock_cell {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { return 1 }
+  }
+  return [regexp {^(clkbuf|clkload|clock_)} [$inst getName]]
+}
+
+# Endpoints below a floor, as {side:endpoint {slack_ps instance...}}, instances by database name
+# The instances are those on the worst path and every other cell on a net of a path cell: a
+# swap changes a load's input capacitance and so its driver's delay, a side input's slew
+# reaches the path gate's output, and a swapped register moves its clock leaf's arrival.
+proc below_floor {floor fixed_floor hold_floor} {
+  set found [dict create]
+  foreach {side scene to floor_ps} [list max slow "" $floor max slow rd_clk $fixed_floor min fast "" $hold_floor] {
+    set options [list -path_delay $side -scenes $scene -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max [sta::time_sta_ui [expr {$floor_ps * 1e-12}]]]
+    if {$to ne ""} { lappend options -to [get_clocks $to] }
+    foreach end [sta::find_timing_paths {*}$options] {
+      set pins [[$end path] pins]
+      set names [dict create]
+      set visited [dict create]
+      foreach pin $pins {
+        if {[$pin is_top_level_port]} continue
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {[dict exists $visited [$inst getName]]} continue
+        dict set visited [$inst getName] 1
+        dict set names [$inst getName] 1
+        foreach iterm [$inst getITerms] {
+          if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+          if {[$iterm getNet] eq "NULL"} continue
+          foreach other [[$iterm getNet] getITerms] { dict set names [[$other getInst] getName] 1 }
+        }
+      }
+      dict set found $side:[get_full_name [lindex $pins 0]] [list [expr {[$end slack] * 1e12}] {*}[dict keys $names]]
+    }
+  }
+  return $found
+}
+
+# Worst setup slack over a cell's signal pins, in ps
+proc cell_slack {inst} {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} continue
+    set pin [sta::find_pin [$iterm getName]]
+    if {[get_property [$pin liberty_port] is_clock]} continue
+    set slack [get_property $pin slack_max]
+    if {$slack eq ""} continue
+    set slack [expr {[sta::time_ui_sta $slack] * 1e12}]
+    if {$slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+# Misses that the recovery made: endpoints new below their floor, or 0.5 ps worse than before it
+proc new_misses {misses baseline} {
+  set found [dict create]
+  dict for {key entry} $misses {
+    if {[dict exists $baseline $key] && [lindex $entry 0] >= [lindex [dict get $baseline $key] 0] - 0.5} continue
+    dict set found $key $entry
+  }
+  return $found
+}
+
+if {$step eq "recover"} {
+  set floor $::env(ECO_RECOVER_FLOOR)
+  set fixed_floor $::env(ECO_RECOVER_FLOOR_FIXED)
+  set hold_floor $::env(ECO_RECOVER_HOLD_FLOOR)
+  report_slack before
+  set baseline [below_floor $floor $fixed_floor $hold_floor]
+  puts "eco: recover starts with [dict size $baseline] endpoints below their floors, which it may not worsen"
+  set log [open $::env(REPORTS_DIR)/5_4_recover.txt w]
+  puts $log "# Power recovery swaps in $mode, made by flow/eco.tcl on $::env(ECO_INPUT)"
+  set total 0
+  foreach {from to} {SL L L R} {
+    foreach threshold {300 220 160 120 90 70 55 45} {
+      if {$threshold < $floor} continue
+      set chosen {}
+      foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![regexp "^(.*_ASAP7_75t_)${from}\$" [$master getName]]} continue
+        if {[regexp {^(ICG|DHL|DLL|TIE|TAP|FILL|DECAP)} [$master getName]]} continue
+        if {[$inst isDoNotTouch] || [clock_cell $inst]} continue
+        set other [twin $master [dict create $from $to]]
+        if {$other eq ""} continue
+        if {[cell_slack $inst] < $threshold} continue
+        lappend chosen [list $inst $master $other]
+      }
+      set batch [dict create]
+      foreach entry $chosen {
+        lassign $entry inst master other
+        dict set batch [$inst getName] [list $inst $master]
+        $inst swapMaster $other
+      }
+
+      # Undo the batch's swaps on each new miss's worst path
+      set undone 0
+      set misses {}
+      for {set pass 0} {$pass < 20} {incr pass} {
+        set misses [new_misses [below_floor $floor $fixed_floor $hold_floor] $baseline]
+        if {![dict size $misses]} break
+        set changed 0
+        dict for {key entry} $misses {
+          foreach name [lrange $entry 1 end] {
+            if {![dict exists $batch $name]} continue
+            lassign [dict get $batch $name] inst master
+            $inst swapMaster $master
+            dict unset batch $name
+            incr undone
+            incr changed
+          }
+        }
+        if {!$changed} break
+      }
+
+      # Undo the whole batch where a miss is left that no path undo mends
+      if {[dict size $misses]} {
+        puts "eco: recover $from to $to at $threshold ps: [dict size $misses] misses left, such as\
+          [lindex [dict keys $misses] 0], so the batch is undone"
+        dict for {name entry} $batch {
+          lassign $entry inst master
+          $inst swapMaster $master
+          incr undone
+        }
+        set batch [dict create]
+      }
+      set kept [dict size $batch]
+      incr total $kept
+      puts [format "eco: recover %-2s to %-2s at %3d ps: %5d swapped, %4d undone" $from $to $threshold $kept $undone]
+      dict for {name entry} $batch {
+        puts $log "$name [[lindex $entry 1] getName] $from -> $to at $threshold ps"
+      }
+    }
+  }
+  puts $log "# $total swaps"
+  close $log
+  set left [new_misses [below_floor $floor $fixed_floor $hold_floor] $baseline]
+  if {[dict size $left]} {
+    error "eco: recover left [dict size $left] endpoints below their floors, such as [lindex [dict keys $left] 0]"
+  }
+  report_slack after
+  write_db $results/$::env(ECO_OUTPUT)
+  exit
 }
 
 report_slack before

@@ -6,9 +6,9 @@ import klayout.db as db
 import klayout.lay as lay
 
 COLOURS = {
-    "macro": 0x505050, "front": 0xd03030, "bank0": 0xe08020, "bank1": 0xc8b000, "bank2": 0x30a8a8,
-    "bank3": 0x70b030, "mean": 0x3060d0, "readout": 0x20a050, "csr": 0xa040c0, "clock": 0x000000,
-    "other": 0xc0c0c0,
+    "highlight": 0xff00c0, "macro": 0x505050, "front": 0xd03030, "bank0": 0xe08020, "bank1": 0xc8b000,
+    "bank2": 0x30a8a8, "bank3": 0x70b030, "mean": 0x3060d0, "readout": 0x20a050, "csr": 0xa040c0,
+    "clock": 0x000000, "other": 0xc0c0c0,
 }
 
 
@@ -33,6 +33,9 @@ def main():
                 die = shape
                 continue
             kind = kind.replace("[", "").replace("]", "")
+            # Draw marked cells 0.5 um larger on each side, so that one cell still shows at 800 pixels
+            if kind == "highlight":
+                shape = shape.enlarged(500, 500)
             cell.shapes(layers[kind]).insert(shape)
             counts[kind] = counts.get(kind, 0) + 1
     print("Instances per unit: " + ", ".join(f"{key} {value}" for key, value in sorted(counts.items())))

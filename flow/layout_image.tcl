@@ -40,6 +40,20 @@ for {set round 0} {$round < 6} {incr round} {
   }
 }
 
+# Mark the cells that IMAGE_HIGHLIGHT matches, such as spare_*
+set highlight [expr {[info exists ::env(IMAGE_HIGHLIGHT)] ? $::env(IMAGE_HIGHLIGHT) : ""}]
+set highlighted 0
+if {$highlight ne ""} {
+  foreach inst [$block getInsts] {
+    if {[string match $highlight [$inst getName]]} {
+      dict set unit [$inst getName] highlight
+      incr highlighted
+    }
+  }
+  if {!$highlighted} { error "no instance matches IMAGE_HIGHLIGHT $highlight" }
+  puts "Highlighting $highlighted instances matching $highlight"
+}
+
 # Write one line per instance
 set out [open $::env(IMAGE_TSV) w]
 set die [$block getDieArea]

@@ -185,6 +185,10 @@ foreach port {cfg_clk rd_clk} {
     utl::warn FLW 5 [format "%s lands %.1f ps after the core_clk leaves" $port [expr {($port_mean - $core_mean) * 1e12}]]
   }
 }
+
+# Schedule each memory clock ahead of its drivers
+set ::memory_corners $balance_corner
+source $::env(PROJECT_ROOT)/flow/memory_clock.tcl
 detailed_placement
 estimate_parasitics -placement
 

@@ -310,3 +310,6 @@ close $report
 puts "Scan stitch: $summary"
 puts "Scan stitch: $wire_summary, $removed_ties scan_out ties removed"
 puts "Scan stitch: chain list in $::env(REPORTS_DIR)/scan_chains.txt and scan_chains.json"
+
+# Add the spare cell groups
+source $::env(PROJECT_ROOT)/flow/spares.tcl

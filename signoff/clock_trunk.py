@@ -11,7 +11,8 @@ import sys
 
 INSERTION_LIMIT = 350.0
 SKEW_LIMIT = 80.0
-MACRO_LEAD_LIMIT = 20.0
+MACRO_LEAD_LIMIT = 30.0
+MACRO_LAG_LIMIT = 0.0
 CFG_OFFSET_LIMIT = 25.0
 TRUNK_LAYERS = ["M5", "M6", "M7"]
 ACCESS_REACH = 5.0
@@ -104,6 +105,7 @@ def analyse(args, records, corner, mode, report):
     unmeasured = []
     macro_pins = {}
     drivers = {}
+    memory_inputs = []
     enables = []
     slack = None
     period = None
@@ -122,6 +124,8 @@ def analyse(args, records, corner, mode, report):
             macro_pins[record[1]] = record[2] if len(record) > 2 else ""
         elif kind == "drivers":
             drivers[record[1]] = record[2]
+        elif kind == "memory_input":
+            memory_inputs.append((record[1], int(record[2])))
         elif kind == "enable":
             enables.append((record[1], record[2], record[3]))
         elif kind == "slack":
@@ -196,16 +200,32 @@ def analyse(args, records, corner, mode, report):
         if sink is None or not times:
             fail(f"{label}: no lead for memory clock pin {pin}")
             continue
-        lead = max(times) - sink["arrival"]
+        lead = min(times) - sink["arrival"]
         leads.append((lead, pin, sink["arrival"], min(times), max(times), len(times)))
     if leads:
         leads.sort(reverse=True)
         worst_lead = leads[0]
-        report.append(f"Memory clock lead over their driving registers: worst {worst_lead[0]:.1f} ps at `{worst_lead[1]}` "
+        report.append(f"Memory clock lead over their earliest driving register: most {worst_lead[0]:.1f} ps at `{worst_lead[1]}` "
                       f"(memory {worst_lead[2]:.1f} ps, drivers {worst_lead[3]:.1f} to {worst_lead[4]:.1f} ps), "
                       f"least {leads[-1][0]:.1f} ps.")
         if corner == "slow" and worst_lead[0] > MACRO_LEAD_LIMIT:
-            fail(f"{label}: memory clock {worst_lead[1]} leads its drivers by {worst_lead[0]:.1f} ps, over {MACRO_LEAD_LIMIT:.0f} ps")
+            fail(f"{label}: memory clock {worst_lead[1]} leads its earliest driver by {worst_lead[0]:.1f} ps, over {MACRO_LEAD_LIMIT:.0f} ps")
+
+        # Memory pins after their earliest driver
+        lags = sorted(((sink_arrival - earliest, pin, sink_arrival, earliest) for _, pin, sink_arrival, earliest, _, _ in leads),
+                      reverse=True)
+        worst_lag = lags[0]
+        report.append(f"Memory clock after their earliest driving register: worst {worst_lag[0]:+.1f} ps at `{worst_lag[1]}` "
+                      f"(memory {worst_lag[2]:.1f} ps, earliest driver {worst_lag[3]:.1f} ps), "
+                      f"{sum(1 for lag in lags if lag[0] > MACRO_LAG_LIMIT)} of {len(lags)} pins later than their earliest driver.")
+        if corner == "slow" and worst_lag[0] > MACRO_LAG_LIMIT:
+            fail(f"{label}: memory clock {worst_lag[1]} arrives {worst_lag[0]:.1f} ps after its earliest driver")
+    if not memory_inputs:
+        fail(f"{label}: no memory input was found")
+    else:
+        delayed = [cells for _, cells in memory_inputs if cells]
+        report.append(f"Memory inputs with hold delay: {len(delayed)} of {len(memory_inputs)} data, address and enable pins, "
+                      f"{sum(delayed)} delay cells and hold buffers in all.")
     if mode == "func" and "cfg_clk" in means:
         offset = means["cfg_clk"] - mean
         report.append(f"cfg_clk mean leaf arrival lies {offset:+.1f} ps from the core_clk mean.")
@@ -296,7 +316,8 @@ def main():
               f"`{os.path.relpath(os.path.abspath(args.odb), ROOT)}`, measured from the clock port with its driving cell, "
               f"midway between the early and late derates, from {parasitics}. One corner is loaded at a time. "
               f"The limits are {INSERTION_LIMIT:.0f} ps of core_clk insertion, {SKEW_LIMIT:.0f} ps of skew over all regions "
-              f"and the control branch, a memory lead of {MACRO_LEAD_LIMIT:.0f} ps at the slow corner, and "
+              f"and the control branch, memory clock pins no later than their earliest driving register and at most "
+              f"{MACRO_LEAD_LIMIT:.0f} ps ahead of it at the slow corner, and "
               f"{CFG_OFFSET_LIMIT:.0f} ps between the cfg_clk and core_clk means. The functional mode runs "
               f"core_clk at {args.core_period_ps:g} ps and cfg_clk at {2 * args.core_period_ps:g} ps, and its regional "
               f"gate enables must meet setup and hold there.", ""]

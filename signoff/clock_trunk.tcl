@@ -145,6 +145,29 @@ foreach inst [$block getInsts] {
   record $out drivers [$inst getName] [join [lsort -unique $drivers] " "]
 }
 
+# Count the hold delay on each memory input
+# The chain of buffers and delay cells ahead of a data, address or enable pin is walked back
+# to its first other driver. Hold repair names its buffers hold*, and the HB cells are delay cells.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] ne "INPUT" || [$iterm getNet] eq "NULL"} continue
+    if {[get_property [[sta::find_pin [$iterm getName]] liberty_port] is_clock]} continue
+    set cells 0
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set cell [$driver getInst]
+      set master [[$cell getMaster] getName]
+      if {![regexp {^(BUF|HB)} $master]} break
+      if {[string match HB* $master] || [string match hold* [$cell getName]]} { incr cells }
+      set net [[$cell findITerm A] getNet]
+    }
+    record $out memory_input [$iterm getName] $cells
+  }
+}
+
 # Time the gate enables
 foreach name $gate_pins {
   set enable [sta::find_pin [regsub {/CLK$} $name /ENA]]

@@ -359,9 +359,14 @@ def trace_chain(block, chain, limit):
 
 def check_scan(block):
     print("Scan")
-    plain_flops = [inst for inst in block.getInsts() if re.match(r"DFF[HL]QN", inst.getMaster().getName())]
+    # Leave out the spare flip-flops, which stay plain and out of the chains
+    spare_flops = [inst for inst in block.getInsts()
+                   if inst.getName().startswith("spare_") and inst.getMaster().getName().startswith("DFF")]
+    plain_flops = [inst for inst in block.getInsts() if re.match(r"DFF[HL]QN", inst.getMaster().getName())
+                   and not inst.getName().startswith("spare_")]
     scan_flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDF")]
-    check(not plain_flops, f"every DFFHQN swapped ({len(plain_flops)} left, {len(scan_flops)} scan flip-flops)")
+    check(not plain_flops, f"every DFFHQN swapped ({len(plain_flops)} left, {len(scan_flops)} scan flip-flops, "
+          f"{len(spare_flops)} spare flip-flops left out)")
     unconnected = [inst for inst in scan_flops if inst.findITerm("SE").getNet() is None]
     check(scan_flops and not unconnected, "every scan enable connected")
 

@@ -334,6 +334,8 @@ def main():
     parser.add_argument("--sdc", default=os.path.join(ROOT, "constraints/func.sdc"))
     parser.add_argument("--out", default=os.path.join(ROOT, "build/idle_power"))
     parser.add_argument("--limit", type=float, default=LIMIT_PCT, help="highest idle share in percent")
+    parser.add_argument("--full-limit-mw", type=float, help="highest standard-cell power at full load in mW")
+    parser.add_argument("--idle-limit-mw", type=float, help="highest standard-cell power idle in mW")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--design", default="design.json", help="design description, relative to the project's root")
     parser.add_argument("--reuse-activity", action="store_true", help="keep the window activity of an earlier run")
@@ -353,6 +355,9 @@ def main():
     # period that it cannot run is refused before anything is built.
     if args.core_period_ps <= 0:
         fail(f"core period {args.core_period_ps} ps is not a positive time")
+    for option, limit in (("--full-limit-mw", args.full_limit_mw), ("--idle-limit-mw", args.idle_limit_mw)):
+        if limit is not None and limit <= 0:
+            fail(f"{option} {limit:g} is not a positive power")
     say(f"core_clk at {args.core_period_ps} ps, cfg_clk at {2 * args.core_period_ps} ps")
 
     # Find the design, netlist and parasitics
@@ -500,9 +505,21 @@ def main():
         fail("the full-load window shows no standard-cell power")
     ratio = 100.0 * idle / full
     say(f"{time.time() - started:.0f} s, parasitics {parasitics_note}")
-    verdict = "PASS" if ratio <= args.limit else "FAIL"
+    passed = ratio <= args.limit
+
+    # Hold both windows to their own limits
+    against = ""
+    for name, power, limit in (("full", full, args.full_limit_mw), ("idle", idle, args.idle_limit_mw)):
+        if limit is None:
+            continue
+        over = 1000.0 * power > limit
+        if over:
+            say(f"the {name} window's standard-cell power {1000.0 * power:.4f} mW is over its limit of {limit:g} mW")
+        passed = passed and not over
+        against += f" {name}_mw {1000.0 * power:.4f} (limit {limit:g}{', over' if over else ''})"
+    verdict = "PASS" if passed else "FAIL"
     say(f"{verdict} idle_power_pct {ratio:.2f} (idle {1000.0 * idle:.4f} mW, full {1000.0 * full:.4f} mW, "
-        f"limit {args.limit:g}, core_clk at {args.core_period_ps} ps)")
+        f"limit {args.limit:g}, core_clk at {args.core_period_ps} ps){against}")
     sys.exit(0 if verdict == "PASS" else 1)
 
 

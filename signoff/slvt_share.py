@@ -11,7 +11,7 @@ import subprocess
 import sys
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
-LIMIT_PCT = 25.0
+LIMIT_PCT = 15.0
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 STANDARD = re.compile(r"_ASAP7_75t_(R|L|SL|SRAM)$")
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
