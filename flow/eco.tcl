@@ -28,6 +28,9 @@ file mkdir $work
 # to 2 ps.
 set hold_target 11.0
 set setup_target 2.0
+# rd_clk paths keep the same slack at both speed grades, so in func they are repaired to the
+# 1.125 GHz grade's 66.0 ps of release 2.2 with 9 ps to spare, as the power recovery's floor.
+set fixed_setup_target 75.0
 # A swap is taken only where the other side keeps this much slack, in ps.
 set guard 30.0
 set rounds 20
@@ -86,11 +89,13 @@ read_parasitics $spef
 
 # Endpoints below a target, as {endpoint corner slack_ps}
 # A path end lives only until the next search, so names and figures are taken at once.
-proc failing {side target} {
+proc failing {side target {clock ""}} {
   set found {}
   foreach corner $::env(CORNERS) {
-    foreach end [sta::find_timing_paths -path_delay $side -scenes $corner -group_path_count 100000 \
-                   -endpoint_path_count 1 -slack_max [sta::time_sta_ui [expr {$target * 1e-12}]]] {
+    set options [list -path_delay $side -scenes $corner -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max [sta::time_sta_ui [expr {$target * 1e-12}]]]
+    if {$clock ne ""} { lappend options -to [get_clocks $clock] }
+    foreach end [sta::find_timing_paths {*}$options] {
       lappend found [list [get_full_name [lindex [[$end path] pins] 0]] $corner [expr {[$end slack] * 1e12}]]
     }
   }
@@ -244,6 +249,10 @@ proc candidates {insts side} {
 # captured on rd_clk, whose period is the same at both speed grades. Hold at FF keeps
 # ECO_RECOVER_HOLD_FLOOR ps, because a slower flip-flop can need more hold. Clock tree cells,
 # clock gates, latches, memories and dont_touch cells are never swapped.
+# Sign-off limits slew to 320 ps, and the recovery leaves 40 ps of it for extraction, since a
+# first recovery took two scan_out port buffers to 353 ps (r18d).
+set slew_ceiling 280.0
+
 proc clock_cell {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { return 1 }
@@ -360,6 +369,20 @@ if {$step eq "recover"} {
         if {!$changed} break
       }
 
+      # Undo the swaps that leave an output slew over the ceiling
+      dict for {name entry} $batch {
+        lassign $entry inst master
+        foreach iterm [$inst getITerms] {
+          if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+          set slew [get_property [sta::find_pin [$iterm getName]] slew_max]
+          if {$slew eq "" || $slew <= $::slew_ceiling} continue
+          $inst swapMaster $master
+          dict unset batch $name
+          incr undone
+          break
+        }
+      }
+
       # Undo the whole batch where a miss is left that no path undo mends
       if {[dict size $misses]} {
         puts "eco: recover $from to $to at $threshold ps: [dict size $misses] misses left, such as\
@@ -395,9 +418,11 @@ set swapped 0
 set log [open $::env(REPORTS_DIR)/5_4_eco_$mode.txt w]
 puts $log "# Threshold-voltage swaps in $mode, made by flow/eco.tcl on $::env(ECO_INPUT)"
 if {[catch {
-foreach {side target} [list max $setup_target min $hold_target] {
+set passes [list max $setup_target "" min $hold_target ""]
+if {$mode eq "func"} { set passes [linsert $passes 3 max $fixed_setup_target rd_clk] }
+foreach {side target clock} $passes {
   for {set round 1} {$round <= $rounds} {incr round} {
-    set misses [failing $side $target]
+    set misses [failing $side $target $clock]
     if {![llength $misses]} break
     set done {}
     set changed 0
