@@ -25,9 +25,10 @@ file mkdir $work
 # Sign-off times one corner a session, and its reference pin for the port budgets can differ
 # from this two-corner session's by about 1 ps (r08's scan_in[12]: -0.88 against 0.00). Hold
 # is repaired to 11 ps, so that sign-off keeps release 2.1's 8.9 ps margin at FF, and setup
-# to 2 ps.
+# to 30 ps at the flow's 833 ps, 5 ps above release 2.2's 25.1 ps at that grade, so that an
+# ECO that routes again is repaired to the release's goals and not to zero.
 set hold_target 11.0
-set setup_target 2.0
+set setup_target 30.0
 # rd_clk paths keep the same slack at both speed grades, so in func they are repaired to the
 # 1.125 GHz grade's 66.0 ps of release 2.2 with 9 ps to spare, as the power recovery's floor.
 set fixed_setup_target 75.0
@@ -248,7 +249,8 @@ proc candidates {insts side} {
 # is ECO_RECOVER_FLOOR ps at the flow's core period, and ECO_RECOVER_FLOOR_FIXED ps for paths
 # captured on rd_clk, whose period is the same at both speed grades. Hold at FF keeps
 # ECO_RECOVER_HOLD_FLOOR ps, because a slower flip-flop can need more hold. Clock tree cells,
-# clock gates, latches, memories and dont_touch cells are never swapped.
+# clock gates, latches, memories, dont_touch cells and the synchronizers' flip-flops, whose
+# resolution time the RVT twin would lengthen, are never swapped.
 # Sign-off limits slew to 320 ps, and the recovery leaves 40 ps of it for extraction, since a
 # first recovery took two scan_out port buffers to 353 ps (r18d).
 set slew_ceiling 280.0
@@ -337,6 +339,8 @@ if {$step eq "recover"} {
         if {![regexp "^(.*_ASAP7_75t_)${from}\$" [$master getName]]} continue
         if {[regexp {^(ICG|DHL|DLL|TIE|TAP|FILL|DECAP)} [$master getName]]} continue
         if {[$inst isDoNotTouch] || [clock_cell $inst]} continue
+        set plain [string map {\\ ""} [$inst getName]]
+        if {[string match *.u_sync.* $plain] || [regexp {^u_\w*reset\w*\.stage} $plain]} continue
         set other [twin $master [dict create $from $to]]
         if {$other eq ""} continue
         if {[cell_slack $inst] < $threshold} continue
