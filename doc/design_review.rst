@@ -15,7 +15,10 @@ of the commit stage added for the 1.2 GHz grade, worked from the requirements,
 the specification and the change alone, with cycle tables and small benches of
 its own for every case listed there. Rows 52 to 61 come from a review of the stop-on-full
 change of release 2.2, worked from the requirements, the specification and the change alone,
-case by case through the pipeline table, and from the ECO's own testbench. Bench runs are named
+case by case through the pipeline table, and from the ECO's own testbench. Rows 62 to 72 come
+from a review of release 3.0's new layout (spares, memory clock schedule, smaller clock leaves and
+power recovery), worked from the requirements, the specification and the list of changes with
+the release candidate's figures (run r18d), and were then checked on the release run r18. Bench runs are named
 as ``test=NAME``. The fixes are part of the Goethite-EYE specification and the Goethite-EYE
 interface.
 
@@ -579,3 +582,104 @@ interface.
      - none
      - None needed, each is caught
      - Sign-off faults of the ECO configuration (``eco/faults``)
+   * - 62
+     - The power recovery leaves a wall of endpoints just above its floor: at
+       833 ps, 132 endpoints between 40 and 50 ps and 368 below 60 ps, against
+       27 below 50 ps in release 2.2. Each floor keeps the goal, but a later ECO
+       that routes again was repaired only to 2 ps of setup, below release 2.2's
+       +25.1 ps at 833 ps, and a metal-only fix can swap no threshold voltage
+     - serious
+     - The timing ECO now repairs setup to 30 ps at 833 ps and, in ``func``,
+       paths captured on ``rd_clk`` to 75 ps, 5 and 9 ps above the goals. The
+       floors stay at 40 and 75 ps, and the histogram is recorded with each
+       release
+     - Setup goals at both grades in the grade limits; histogram in run record
+       r18
+   * - 63
+     - The release candidate failed sign-off at 889 ps: the ``rd_clk`` beat
+       gate's enable from ``m_axis_tready`` had +53.6 ps against release 2.2's
+       +66.0 ps, because its slack does not grow with the core period, and two
+       ``scan_out`` port buffers swapped to RVT had 353 and 342 ps of slew
+       against 320 ps
+     - serious
+     - The ``rd_clk`` repair of row 62, and the recovery undoes any swap that
+       leaves an output slew over 280 ps
+     - Sign-off of r18 at both grades (``slack``, ``electrical``, ``goals``)
+   * - 64
+     - The recovery could take the two-flop and reset synchronizers'
+       flip-flops to RVT, which resolve more slowly at 0.63 V
+     - minor
+     - They are never swapped
+     - ``5_4_recover.txt`` of r18 lists no cell of a ``bit_sync`` or
+       ``reset_sync``
+   * - 65
+     - Slower cells and RVT flip-flops at FF: an RVT flip-flop can need more
+       hold, and the recovery times the functional mode alone while it swaps
+       registers on shift links
+     - minor
+     - The recovery holds every endpoint at FF to 12 ps in ``func`` and may
+       not worsen one that was below it, the shift session that follows
+       repairs shift hold, and sign-off holds hold at FF in both modes to
+       +8.9 ps as a goal
+     - ``goals`` (``hold_slack_ns``) of r18 at both grades
+   * - 66
+     - The skew budget allowed 20 ps of memory lead while ``clock_trunk``
+       allows 30 ps, so the budget's sum would reach the 80 ps limit, and the
+       earliest sink of the candidate's tree is a memory pin
+     - minor
+     - The budget keeps 20 ps as the expected lead, and the measured skew over
+       all register and memory pins, not the budget, is held to 80 ps by
+       ``clock_trunk``
+     - ``clock_trunk`` of r18 at SS and FF
+   * - 67
+     - A tied spare flip-flop used by a fix adds an unbalanced sink to a built
+       leaf that a metal-only fix can not resize, has no reset, and is not
+       scanned
+     - minor
+     - The specification (Spare cells, Flip-flops and scan) tells you to take
+       a leaf of the new logic's clock and gate, measure skew and hold on it
+       again, and build a reset term from a spare gate. Clocking the spares
+       would cost about 45 uW and a sink on every leaf
+     - None; a trial fix was not run
+   * - 68
+     - A fix can leave an input of a used spare that must sit at the other tie
+       level (an AND4 used as an AND3)
+     - minor
+     - The specification states the rule and each group's room on its ties,
+       and ``spare_cells`` leaves a spare in use out of its tie rules
+     - ``spare_cells --self-check`` (a tie cell with 16 loads fails)
+   * - 69
+     - Write setup at memories clocked earlier, shift hold with earlier memory
+       clocks, and the front end not held at START were worked through
+     - none
+     - None needed. Write-pin setup rose (+224.6 to +309.6 ps at 833 ps in
+       r18d), because the hold cells left the memory inputs, and the earlier
+       clock adds hold margin at the memory inputs in both modes
+     - Memory pin timing in run record r18 (estimates on the macros'
+       typical-only view)
+   * - 70
+     - Registers on the regional gates' enable paths can be swapped, and the
+       requirements ask that every gate enable is met without exceptions
+     - minor
+     - None needed beyond measuring them, because the enables keep hundreds
+       of ps
+     - ``clock_trunk`` gate enable slack of r18 at both grades
+   * - 71
+     - The new and changed checks (memory clock rule, power limits, SLVT limit
+       of 15%, power breakdown) had no bad input on record
+     - minor
+     - Each was run once on a bad input: ``clock_trunk`` on release 2.2's
+       database (memories up to 37.0 ps after their earliest driver),
+       ``idle_power`` with an idle limit of 2.5 mW on release 2.2 (2.58 mW),
+       ``slvt_share`` on ``tests/cases/slvt_high.v`` (40%) and
+       ``power_breakdown --self-check`` (a missing window, and a class left out
+       of the sums)
+     - Run record r18
+   * - 72
+     - The spares serve no function, against the requirement that every cell
+       serves the function
+     - minor
+     - Written reason in the specification (Spare cells): they are there for a
+       metal-only fix, at 1.35% of the instances and an estimated 7 uW of
+       leakage
+     - ``spare_cells`` on the final database

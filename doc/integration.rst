@@ -9,9 +9,11 @@ clock spine against it. The ports and their behaviour are described in the
 Goethite-EYE interface, and the derivation of the budgets below is in the
 Goethite-EYE specification.
 
-Release 2.2 is release 2.1's layout with the stop-on-full change made as a
-functional ECO (see Release 2.2 below). Every section after it gives release
-2.1's figures, from run r16, unless it names r17.
+Release 3.0 is a new layout of release 2.2's function, on the same outline and
+pins (see Release 3.0 below). Release 2.2 was release 2.1's layout with the
+stop-on-full change made as a functional ECO (see Release 2.2). Every section
+after those two gives release 2.1's figures, from run r16, unless it names r17
+or r18.
 
 Release 2.1 is one layout for two speed grades, 1.125 GHz (``core_clk`` at
 889 ps) and 1.2 GHz (833 ps). It was built at 833 ps, with a commit stage in the
@@ -30,6 +32,67 @@ and latency); every figure here is r15's but the ``bank1`` region's arrivals, wh
 moved by at most 0.9 ps. The sign-off results are given in the Targets and results
 section of the Goethite-EYE README.
 
+
+Release 3.0
+===========
+
+Release 3.0 is the layout of run r18. Software sees release 2.2's block, with
+``ID`` 0x4745_1002, and the Goethite-EYE interface is unchanged. For the chip
+the outline, the pins with their layers, shapes and order, the clocks, the port
+budgets, the resets and the scan ports are release 2.2's. Inside, the block
+carries 56 groups of spare cells for a metal-only fix, its memories are
+clocked ahead of their driving registers, its clock leaves are smaller, and
+99% of its cells are LVT or RVT. The table gives the figures that you balance
+and budget the chip against, beside release 2.2's.
+
+.. list-table:: Release 3.0 (r18) against release 2.2 (r17)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - r17
+     - r18
+   * - core_clk insertion at SS (mean)
+     - 269.6 to 332.5 ps (287.6)
+     - 253.2 to 325.5 ps (292.1)
+   * - core_clk skew at SS and FF
+     - 62.9 and 56.8 ps
+     - 72.3 and 53.8 ps
+   * - Mean clock arrival at SS, core_clk, cfg_clk and rd_clk (sign-off)
+     - 287.5, 298.0 and 275.4 ps
+     - 292.2, 278.0 and 275.6 ps
+   * - Setup at SS, worst path, 889 and 833 ps
+     - +66.0 and +25.1 ps
+     - +81.3 and +40.1 ps
+   * - Hold at FF, worst path
+     - +5.7 ps
+     - +11.0 ps
+   * - Standard cells on the workload at SS, 889 and 833 ps (estimate)
+     - 24.21 and 25.76 mW
+     - 20.53 and 21.89 mW
+   * - Idle at SS, 889 and 833 ps (estimate)
+     - 2.58 and 2.66 mW
+     - 1.43 and 1.50 mW
+   * - Power on the workload, typical, memories included (estimate)
+     - 159.9 mW
+     - 157.8 mW
+   * - Static IR drop, VDD and VSS, 889 ps
+     - 1.98% and 2.04%
+     - 1.98% and 2.04%
+
+The per-region latency and skew report of each grade is among the views
+(``goethite_eye_clock.md``, ``goethite_eye_1g2_clock.md``). ``make
+views-compare VIEWS_BEFORE=...`` compares the views of two releases. For r18
+against r17 the abstract has the same size and the same 403 pins with the same
+layers and shapes, and the constraints differ only in the reference pin that
+each port budget names, while every budget value is the same. Every timing arc
+of the models moved. The most is 151 ps at SS, the clock-to-output of
+``m_axis_tdata[18]`` from ``rd_clk``, and 56 ps at FF, ``scan_out[11]``,
+because the power recovery took cells with slack to spare on those paths to
+RVT. Each output still meets its port budget, which sign-off holds, but an
+output valid arrives later within the budget, so time the chip with release
+3.0's models. The ``cfg_clk`` mean arrival moved from 10 ps after the
+``core_clk`` mean to 14 ps ahead of it, within the tree's 25 ps rule.
 
 Release 2.2
 ===========

@@ -97,8 +97,11 @@ standard-cell area rose from 6,463 to 7,452 um2 inside the fixed outline.
 
 The hold cells follow from the macro input pins. A 128x64 macro has 144 inputs
 (two 7-bit addresses, two enables, 64 data and 64 mask bits) and a 64x64 macro
-has 142, so the 24 macros at 16 bins have 3,440 inputs that take one or two
-delay cells each (see Clock structure and budgets).
+has 142, so the 24 macros at 16 bins have 3,440 inputs. Up to release 2.2 the
+memories were clocked after their drivers, and those inputs took one or two
+delay cells each. From release 3.0 the memories are clocked ahead of their
+drivers, and the estimate's hold cells serve the other hold paths (see Clock
+structure and budgets).
 
 The target is 50,000 placed instances. At 12 bins the banks, the binners, the
 mean sums and a quarter of the front shrink by about 8,500 cells, and the
@@ -756,9 +759,15 @@ free track. Each gate is an ICG (``ICGx*_ASAP7_75t_R``, pins
 ``CLK``, ``ENA``, ``SE``, ``GCLK``) behind the ``clock_gate`` wrapper. It is
 placed at its region's sink centroid, and the tree builder then moves it to the
 edge of its region that faces the trunk (the ``bank3`` gate from x = 180 um to
-138 um). The tree builder makes each region's subtree alone (``-clk_nets``).
-The subtrees are then measured, and each trunk branch is padded so that the
-regions' mean leaf arrivals match, rather than the gate inputs.
+138 um). The tree builder makes each region's subtree alone (``-clk_nets``). It
+clusters the registers under ``BUFx6f_ASAP7_75t_L`` leaf buffers and uses
+``BUFx12_ASAP7_75t_L`` above them. Release 2.2 had 688 BUFx12 leaves, which
+drew 3.1 mW of internal power at full load (power breakdown of run r17). In the
+kit's SS Liberty a BUFx6f has about half the internal energy per edge of a
+BUFx12 and the same input capacitance. The memory clock pins are then hung on
+the built tree (see Memory clock schedule). The subtrees are measured, and each
+trunk branch is padded so that the regions' mean leaf arrivals match, rather
+than the gate inputs.
 
 .. list-table::
    :header-rows: 1
@@ -820,7 +829,7 @@ within 25 ps.
      - 105 ps
    * - Insertion delay, 70 + 100 + 35 + 105
      - 310 ps, limit 350 ps, margin 40 ps
-   * - Macro clock lead over the flip-flops that drive it
+   * - Memory clock lead over its earliest driving register
      - 20 ps
    * - Between regions, after padding
      - 25 ps
@@ -841,11 +850,44 @@ then has
 
 for wire, with no logic, and 507 ps at 833 ps. The gate enables must be met without exceptions.
 
-Macro clock pins lead the flip-flops that drive them by at most 20 ps at SS.
-That lead shrinks at FF, where the macros' hold of 55 ps with derate still
-exceeds a flip-flop's clock-to-Q. The macro inputs therefore get delay cells,
-one or two on each of the 3,440 inputs, which the cell estimate and the
-channel areas include. These macro figures are estimates.
+Memory clock schedule
+---------------------
+
+A memory that is clocked after the registers that drive its address, enable and
+data needs hold delay on every input, because the memories' hold of 55 ps with
+derate exceeds a flip-flop's clock-to-Q at FF. Each memory is therefore clocked
+ahead of its drivers. At SS, every memory clock pin must arrive no later than
+the earliest register that drives its address, enable or data, and at most 30
+ps ahead of it. The skew budget above allows 20 ps of this lead.
+``clock_trunk`` fails on either rule at SS and reports the same figures at FF.
+
+The tree builder never sees the memory clock pins, because it would give the
+memories a tree of their own, clocked far ahead of their registers. Once the
+register tree is built, each memory gets a clock buffer of its own beside its
+pins, driven from the net above the nearest leaf buffer of its region. After
+the branches are padded, the schedule (``flow/memory_clock.tcl``) times the
+memories at the slow corner on placement estimates. A memory whose clock pins
+do not arrive at least 6 ps before its earliest driving register has its buffer
+made one size stronger, through ``BUFx4f``, ``BUFx6f``, ``BUFx8``, ``BUFx10``,
+``BUFx12``, ``BUFx16f`` and ``BUFx24`` (LVT). A buffer that is already
+``BUFx24`` is moved one level up its region's tree and starts again at
+``BUFx4f``. The rounds repeat until no memory is late, at most 40 times. Each
+size moves the memory by a few ps, so it lands a few ps ahead. The first tree
+of run r18d stepped only through ``BUFx12`` to ``BUFx24`` and restarted a moved
+buffer at ``BUFx12``, which took a level's 30 to 40 ps at once and left seven
+memories more than 30 ps ahead of their earliest driver.
+
+The buffer stays beside its memory. In trial r18c a buffer was moved beside
+the upper level's driver, where it drove the long wire alone, and its memory
+arrived up to 56 ps after its earliest driver. Trial r18b scheduled at both
+corners, which pulled memories up to their region roots and raised the skew
+to 87 ps. The schedule therefore reads SS alone.
+
+Hold repair still adds delay cells to any memory input that is short of hold.
+``clock_trunk`` reports how many of the 3,440 memory inputs carry hold delay
+and how many cells they take (``Memory inputs with hold
+delay``). The release run's figures are in Status. The memory figures in this
+section are estimates, because they rest on the macros' typical-only timing.
 
 
 Timing budgets at SS
@@ -967,13 +1009,22 @@ Timing is repaired in four places, each with its own reason.
    final report extracts it, and each mode, timed in a session of its own with
    sign-off's constraints, has cells on its failing paths swapped for a twin of
    another threshold voltage (SL, L, R) with the same footprint and pins, so
-   that no wire changes. Hold is taken to 5 ps and setup to 2 ps, because this
+   that no wire changes. Hold is taken to 11 ps, setup to 30 ps at the flow's
+   833 ps period and, in ``func``, paths captured on ``rd_clk`` to 75 ps. This
    two-corner session can read a port budget's reference arrival about 1 ps
-   away from sign-off's one-corner session. A hold swap must leave 30 ps of
-   setup on the cell, and in shift it may only touch cells that drive scan
-   inputs alone. The swaps are listed in the reports ``5_4_eco_func.txt`` and
-   ``5_4_eco_shift.txt``.
+   away from sign-off's one-corner session, and 11 ps of hold lets sign-off
+   keep the hold goal at FF (see Power recovery). The setup targets stand 5 ps
+   and 9 ps above the release's goals at 833 and 889 ps, so that an ECO that
+   routes the block again is repaired to the goals. Run r18d, repaired to 2 ps,
+   signed off with +53.6 ps on the ``rd_clk`` beat gate's enable at 889 ps. A hold swap must leave 30 ps
+   of setup on the cell, and in shift it may only touch cells that drive scan
+   inputs alone. The power recovery runs between the functional and the shift
+   session. The swaps are listed in the reports ``5_4_eco_func.txt``,
+   ``5_4_recover.txt`` and ``5_4_eco_shift.txt``.
 
+The trunk layer ECO runs only where a trunk net has more than the trunk rule's
+1 um below M5 away from its pins, because it stops on detour shapes that it can
+not rewrite, even within the rule (run r18a, 0.29 um on the ``bank1`` branch).
 Ahead of the timing ECO, the trunk layer ECO (``flow/eco_trunk.py``) looks for
 trunk wire below M5 farther than 5 um from the net's pins, as the
 ``clock_trunk`` check measures it. Each such detour lies between two M6 runs of
@@ -997,71 +1048,136 @@ reroutes was tried on run r05 and diverged in routing (run record r06).
 Functional ECO
 ==============
 
-Release 2.2 is release 2.1's routed database with the stop-on-full change made
-as a functional ECO. The RTL, the flow scripts and the constraints of release
-2.1 stay as they are, so that ``make signoff-frozen`` still rebuilds and signs
-off release 2.1. The RTL and testbench change is the patch
-``eco/release-2.2.patch``, which ``make eco-src`` applies to a copy in
-``build/eco/src``. Release 2.1 has no spare cells, so the ECO adds cells on all
-layers while the placement of every existing cell stays frozen.
+A change to the function of a released layout can be made as a functional
+ECO on its routed database. The placement of every released cell stays as it
+is, and only the logic that the change needs is added. The new cones are
+copied from a synthesis of the patched RTL, the cells that they replace are
+swept, and the block is routed again from that placement. A fix of a few gates
+and a register bit can instead take the spare cells (see Spare cells) and
+change the metal layers alone. The ECO described here adds cells on all
+layers.
 
-The ECO takes these steps, each a stage of ``eco/Makefile``.
+Release 2.2 was made this way on release 2.1's database (run record r17), and
+its figures serve as the examples below. Release 3.0 holds release 2.2's
+function in the RTL and is a layout of its own, so a later ECO starts from
+release 3.0's database. Release 2.2 is rebuilt from commit b6b879e and
+release 2.1 from commit 90c9186.
 
-1. Synthesize the patched copy with the frozen flow's settings.
+Running an ECO
+--------------
+
+You write the change as one patch against ``rtl/``, ``tb/`` and ``tests/``,
+with paths that apply with ``-p1`` from the project's root, and give it to
+``make eco``:
+
+.. code-block:: sh
+
+   make eco ECO_PATCH=/path/to/change.patch
+
+The working tree keeps the released RTL, so ``make final`` and ``make
+signoff`` still rebuild and sign off the released database. ``make eco``
+first brings that database up to date with ``make final``. It then copies
+``rtl/``, ``tb/`` and ``tests/`` to ``build/eco/src``, applies the patch there
+and runs the stages of ``eco/Makefile`` in ``build/eco/flow``. The patch is
+refused when it names a file outside those three folders, changes no file, or
+does not apply without fuzz. The RTL file list comes from the design
+description, so a patch can change RTL files but cannot add one.
+
+The stages are these.
+
+1. Synthesize the patched copy with the released flow's settings.
 2. Find what changed (``eco/netlist_diff.py``). Both synthesized netlists are
    simulated over the same random values at every register output, port and
    memory output, in four groups of 1,024 patterns with bias 0.5, 0.5, 0.875
    and 0.125. Every register, clock gate and memory input and every output
    port whose value differs is changed. The rest are put in one miter and
    proved equal by ABC (``dprove``), and each counterexample is simulated to
-   find the endpoint that it shows. For release 2.2 this gives 88 changed
-   endpoints on 65 cells, among them 23 new registers, and proves the other
+   find the endpoint that it shows. For release 2.2 this gave 88 changed
+   endpoints on 65 cells, among them 23 new registers, and proved the other
    19,094 equal after one counterexample (``s_axil_bresp[1]``, which differs
    only for a write at 0x24).
 3. Copy the changed registers' cones into the database
    (``eco/functional_eco.py``). The cone of each changed endpoint is walked
    back from the patched netlist to registers, ports and memories. Where a
-   frozen net computes the same function, proved by a second miter, the cone
-   stops there and reads that net, which must still exist in the database with
-   the same driver. Each remaining gate is created with its synthesized cell,
-   an SLVT cell taken as its RVT twin. The changed endpoints are connected to
-   the new cones, and gates that nothing reads any more are swept, buffers and
-   hold cells included. Clock tree cells are never swept.
+   released net computes the same function, proved by a second miter, the
+   cone stops there and reads that net, which must still exist in the
+   database with the same driver. Each remaining gate is created with its
+   synthesized cell, an SLVT cell taken as its RVT twin. The changed endpoints
+   are connected to the new cones, and gates that nothing reads any more are
+   swept, buffers and hold cells included. Clock tree cells and dont_touch
+   cells, the spares among them, are never swept.
 4. Join each new register to its region. Its clock pin takes the leaf net of
    the nearest register under the same clock gate (or the ungated trunk), and
    it enters the scan chain ahead of that register, with the same scan enable,
    so that every chain keeps one clock and grows by at most a few flip-flops.
 5. Place each new cell at the centre of the pins that it connects to, take out
    the fill, and legalize the new cells alone, every other cell locked. Then
-   repair slew, capacitance and fanout with every net of the frozen design
+   repair slew, capacitance and fanout with every net of the released design
    held, so that only the new nets get buffers (30 in r17).
-6. Route and fill (``eco/eco_route.tcl``, ``eco/eco_fill.tcl``). Run the frozen
-   flow's trunk layer ECO where a trunk net runs over the trunk rule's 1 um
-   below M5, and its timing ECO, which may swap any cell on a failing path,
-   clock buffers included, for a twin of another threshold voltage.
+6. Route and fill (``eco/eco_route.tcl``, ``eco/eco_fill.tcl``). Run the
+   released flow's trunk layer ECO where a trunk net runs over the trunk
+   rule's 1 um below M5, and its timing ECO, which may swap any cell on a
+   failing path, clock buffers included, for a twin of another threshold
+   voltage.
 7. Swap the drivers of new nets whose routed slew is over 290 ps for their
    faster twin (``eco/eco_slew.tcl``), new cells only, and write the final
    database, netlist, parasitics and GDS.
 
-An incremental route was tried first: the changed nets lost their wires and
-were routed again inside an incremental global route, the rest kept theirs.
-The detailed router cleared its violations from 2,327 to 421 and then ripped up
-a kept net near a new cell, whose pin it had no access point for (DRT-1231 on
-``u_csr.command_toggle[0]``). A retry that also removed that net's wire
-restarted the detailed route from its first iteration and was stopped
-unfinished. The ECO therefore removes every signal and clock wire and routes the
-block again from the ECO placement (``ECO_ROUTE_ALL``, the default). Placement, the clock tree's cells and the pins are kept,
-and only wires change beyond the new cells (see Status for the figures).
+The ECO stops and writes no database when the patched netlist drops a
+register, adds a register that is not a rising-edge ``DFFHQN`` flip-flop,
+changes the logic in front of an output port, or clocks a new register
+through logic.
 
-The ECO's own targets are those of ``signoff/goethite_eye_eco.toml``: the
-``[frozen]`` check keeps the ports, pins, pin order, outline, placement and
-clock tree of release 2.1, less the new cells, the swept gates and the fill,
-which it lists with the reason. No start cell moves. Every target of release
-2.1 holds at both grades: SIGNOFF PASS at 889 and 833 ps, hold at FF, the
-trunk's insertion, skew, gate enables and layers, idle power, the SLVT share,
-IR drop, scan shift, the reset check and the floorplan rules. ``equiv``
-compares the final netlist with the patched RTL's synthesized netlist, and
-``rtl`` with the patched RTL.
+An incremental route was tried first on release 2.2 (trial r17a). The changed
+nets lost their wires and were routed again inside an incremental global
+route, and the rest kept theirs. The detailed router cleared its violations
+from 2,327 to 421 and then ripped up a kept net near a new cell, whose pin it
+had no access point for (DRT-1231 on ``u_csr.command_toggle[0]``). A retry
+that also removed that net's wire restarted the detailed route from its first
+iteration and was stopped unfinished. The ECO therefore removes every signal
+and clock wire and routes the block again from the ECO placement
+(``ECO_ROUTE_ALL``, the default). Placement, the clock tree's cells and the
+pins are kept, and only wires change beyond the new cells.
+
+Signing off an ECO
+------------------
+
+The ECO's database is signed off with a sign-off configuration of its own, made
+from the project's. Its design description points the RTL, bench and data paths
+into ``build/eco/src``, and its memory models are taken from the copy too. Its
+flow folder is ``build/eco/flow`` and its frozen folder ``build/flow``. Its
+``[frozen]`` section starts from the released database
+(``$frozen/results/6_final.odb``) and keeps the ports, pins, pin order,
+outline, placement and clock tree. The ``except`` list of that section names,
+with a reason, the new registers, the swept gates and any clock buffer that the
+timing ECO swapped. When the fix takes spare cells, ``except`` also holds
+``"spare*"``. No start cell may move. ``[[fault]]`` entries plant faults in the
+new logic, each of which the bench must catch, and ``[[goal]]`` entries bound
+the cells moved (0), added and removed. ``equiv`` compares the final netlist
+with the patched copy's synthesized netlist, and ``rtl`` with the patched RTL.
+
+Every target of the released layout must hold at both grades: SIGNOFF PASS at
+889 and 833 ps, hold at FF, the trunk's insertion, skew, gate enables and
+layers, the power targets, the SLVT share, IR drop, scan shift, the reset
+check, the spare cells and the floorplan rules. The project's own checks take
+the ECO's build folder, its design description and the copy's reset bench.
+
+.. list-table:: Release 2.2 against release 2.1 (run records r16 and r17), at 889 ps
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 2.1 (r16)
+     - Release 2.2 (r17)
+   * - Cells added, removed and moved (``frozen``)
+     -
+     - 323, 98 and 0
+   * - Setup at SS
+     - +73.9 ps
+     - +66.0 ps
+   * - Hold at FF, func and shift
+     - +8.9 ps
+     - +5.7 ps
 
 Floorplan
 =========
@@ -1143,10 +1259,144 @@ full load. With all regional gates closed, idle power is mostly leakage, plus
 the trunk and the control branch. At 100 C, SLVT cells leak about 6 times as
 much as LVT, and LVT about 7 times as much as RVT. With a fraction f of cells
 in SLVT and the rest in LVT, leakage is (1 + 5f) times that of an all-LVT
-block, 2.25 times at the 25% cap. The SLVT share is therefore set from the idle
+block, 1.75 times at the 15% cap. The SLVT share is therefore set from the idle
 budget rather than from the cap, and SLVT is used only on paths that need it.
-LVT is unrestricted. After routing, leakage is recovered by Vt swaps on paths
-with slack.
+
+Power targets
+-------------
+
+Release 3.0 must draw 10% less standard-cell power than release 2.2 at full
+load and 20% less idle, both at 889 ps. ``idle_power`` holds the 1.125 GHz
+grade to these limits. At 833 ps the two figures are reported beside release
+2.2's, with no limit of their own. Every other target of release 2.2 stands,
+from the clock insertion, skew, gate enables and trunk layers to IR drop, scan,
+reset, DRC, LVS and SIGNOFF PASS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 18 20 26
+
+   * - Figure
+     - Limit
+     - Release 2.2 (run r17)
+     - Check
+   * - Standard-cell power at full load, 889 ps
+     - at most 21.79 mW
+     - 24.21 mW
+     - ``idle_power --full-limit-mw``
+   * - Standard-cell power idle, 889 ps
+     - at most 2.06 mW
+     - 2.58 mW
+     - ``idle_power --idle-limit-mw``
+   * - SLVT share of the standard cells
+     - at most 15%
+     - 22.19%
+     - ``slvt_share``
+   * - Standard-cell power at full load and idle, 833 ps
+     - reported
+     - 25.76 and 2.66 mW
+     - ``idle_power``
+
+Power breakdown
+---------------
+
+``make signoff`` and ``make signoff-1g2`` each break the standard-cell power
+down (``signoff/power_breakdown.py``), on the grade's sign-off parasitics and
+the activity that ``idle_power`` simulated for both windows. The report gives
+the power of each class, the leakage by threshold voltage and the power of
+each clock region. It fails when the class sums differ from the standard-cell
+total of ``report_power`` by more than 0.5%.
+
+.. list-table:: Release 2.2 at 889 ps (run r17)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Class
+     - Full load (mW)
+     - Idle (mW)
+   * - Clock tree
+     - 7.83
+     - 0.76
+   * - Registers
+     - 9.57
+     - 0.67
+   * - Hold delay cells
+     - 0.32
+     - 0.03
+   * - Other buffers and inverters
+     - 2.21
+     - 0.15
+   * - Combinational logic
+     - 4.27
+     - 0.97
+   * - Standard cells
+     - 24.21
+     - 2.58
+
+At full load the clock tree and the registers take 72% of the total, and most
+of the registers' power is internal power at their clock pins. Idle, leakage
+takes 1.34 mW, of which SLVT cells take 0.97 mW, and the ungated ``core_clk``
+control branch and trunk draw 1.01 mW. The smaller leaf buffers (see Clock
+structure and budgets) and the power recovery below act on these figures.
+
+Power recovery
+--------------
+
+After the functional timing ECO on the routed database and before the shift
+one, the flow swaps cells with setup to spare for their slower twin of the same
+footprint, first SL to L and then L to R (``flow/eco.tcl`` with
+``ECO_STEP=recover``). Registers are swapped too, because an RVT flip-flop
+draws 5% less clock pin power than an LVT one. Each step takes its cells in
+batches, first those with at least 300 ps of setup slack and then 220, 160,
+120, 90, 70, 55 and 45 ps. After each batch, every endpoint that falls below
+its floor, or that was below it before the recovery and lost more than 0.5 ps,
+has the batch's swaps undone on its worst path and on every other cell on a net
+of that path. A swap changes a load's input capacitance and so its driver's
+delay, a side input's slew reaches the path's gate, and a swapped register
+moves its clock leaf's arrival, so the path's own cells are not enough (run
+r18a). A batch that still leaves such a miss is undone whole, and so is any
+swap that leaves an output slew above 280 ps, 40 ps inside sign-off's limit
+(run r18d took two ``scan_out`` port buffers to 353 ps). The recovery stops
+the flow if a miss is left at the end. Clock tree cells, clock gates, latches,
+memories, dont_touch cells (the spares among them) and the flip-flops of the
+synchronizers, which resolve more slowly in RVT, are never swapped. The swaps
+are listed in the report ``5_4_recover.txt``.
+
+The recovery times the functional mode alone. A cell on shift paths only, such
+as a ``scan_out`` port buffer, has no functional constraint and is swapped
+unless its slew forbids it, and shift then has over 3 ns of setup to spare at
+its 5 ns period. The shift session that follows repairs shift hold.
+
+Sign-off then holds the result to release 2.2's setup at SS, at least
++66.0 ps at 889 ps and +25.1 ps at 833 ps, and to release 2.1's hold of at
+least +8.9 ps at FF. These are goals in each grade's limits file. The floors
+are set in ``flow/Makefile`` and stand above these goals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 26 10 38
+
+   * - Floor
+     - Setting
+     - Value
+     - Reason
+   * - Setup at SS at the flow's 833 ps period
+     - ``RECOVER_FLOOR_PS``
+     - 40 ps
+     - 15 ps above the 833 ps goal, for the difference to sign-off's
+       extraction
+   * - Setup at SS on paths captured on ``rd_clk``
+     - ``RECOVER_FLOOR_FIXED_PS``
+     - 75 ps
+     - Above the 889 ps goal, because a path launched on ``rd_clk`` or from an
+       ``rd_clk`` port keeps the same slack at both grades. Release 2.2's worst
+       path at 889 ps was one of them. The FIFO paths into ``rd_clk`` are held
+       to one core period and scale with the grade
+   * - Hold at FF
+     - ``RECOVER_HOLD_FLOOR_PS``
+     - 12 ps
+     - 3 ps above the hold goal, for the difference to sign-off's one-corner
+       sessions. The timer already charges a swapped flip-flop's own hold
 
 Supply grid
 -----------
@@ -1237,7 +1487,8 @@ Scan
 Each flip-flop is mapped to a cell that has an SDFH twin. The scan cells are
 swapped in at the floorplan and stitched by the project's own odb script after
 global placement, before resizing and timing repair. The reset synchronizers
-are not scanned.
+are not scanned, and neither are the spare flip-flops, which are created after
+the stitch (see Spare cells).
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -1300,6 +1551,287 @@ whole bank region of 617 flip-flops and its shortest 192, so the shift time was
 set by 617 cycles against a mean of 394.
 
 
+Spare cells
+===========
+
+Release 3.0 carries groups of spare cells, so that a later fix of a few gates
+and a register bit can be made on the metal layers alone. Each group holds 13
+LVT logic cells and the 5 tie cells that hold their inputs. Grid groups reach
+every point of the standard-cell area, and local groups stand beside the logic
+that the release 2.2 ECO had to change.
+
+The groups are added after global placement, once the scan chains are
+stitched (``flow/spares.tcl``). Each cell is named ``spare_<group>_<index>``.
+Its inputs are tied, its supplies are connected by the database's global
+connection rules, and every spare cell and tie net is dont_touch. The cells of
+a group are placed in three rows around its point with status PLACED, so that
+detailed placement legalizes them with the rest of the block. The flow prints
+a ``spares:`` summary and writes the group list to ``spares.txt`` among its
+reports.
+
+Group mix
+---------
+
+The mix follows the cells that the release 2.2 ECO created, 270 gates and 23
+registers before its 30 repair buffers, and what a small fix needs: a compare,
+a mux, a register bit and an inverter on a clock enable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 40 32
+
+   * - Cell (LVT)
+     - In a group
+     - Use in a fix
+     - Release 2.2 ECO cells of that kind
+   * - ``NAND2x1``
+     - 1
+     - any function with inverters, compare tree
+     - 8 NAND2
+   * - ``NOR2x1``
+     - 1
+     - any function with inverters
+     - 10 NOR2, 4 OR3 and OR4
+   * - ``AND2x2``
+     - 1
+     - enable term
+     - 10 AND2
+   * - ``AND4x1``
+     - 1
+     - compare tree, decode
+     - 79 AND3, AND4 and AND5
+   * - ``XNOR2x1``
+     - 1
+     - equality bit
+     - none
+   * - ``XOR2x1``
+     - 1
+     - inequality bit, parity
+     - none
+   * - ``AOI21x1``
+     - 1
+     - inverted select or enable term
+     - 18 AOI and OAI
+   * - ``OA21x2``
+     - 1
+     - select and enable term
+     - 62 OA21 and OA211
+   * - ``AO22x1``
+     - 1
+     - two-input mux, with an inverter on the select
+     - 20 AO21, AO22, AO32 and AO221
+   * - ``INVx1``
+     - 2
+     - mux select, clock-enable inverter
+     - 43 INV
+   * - ``BUFx2``
+     - 1
+     - repair of a long fix wire
+     - 16 BUF
+   * - ``DFFHQNx1``
+     - 1
+     - register bit
+     - 23 SDFHx1
+   * - ``TIEHIx1``
+     - 2
+     - ties 11 inputs
+     -
+   * - ``TIELOx1``
+     - 3
+     - ties 18 inputs
+     -
+
+A group keeps the ECO's share of inverters (2 of 13, against 16%) and of
+registers and buffers (1 of 13 each, against 8% and 6%). The AND, AND-OR and
+OR-AND cells, which made most of the ECO's cones, take five of the 13. The
+ECO's cones held no XOR or XNOR, but a fix that compares a register with a
+value needs one a bit, so each group holds one of each.
+
+Spares are LVT, because a metal-only fix cannot change a cell's threshold
+voltage, which the base layers set, and the new wires of a fix can need fast
+cells. The new nets of release 2.2 needed 30 repair buffers, and after routing
+6 of their drivers were swapped for faster twins. The cost is leakage. At SS,
+0.63 V and 100 C the kit's Liberty gives a group 124 nW in LVT and 18 nW in
+RVT, so 56 groups add 6.9 uW, which is 0.27% of release 2.2's idle power of
+2.58 mW. This is an estimate from the Liberty's state-dependent leakage at the
+tie levels below, not a power run.
+
+Placement
+---------
+
+The grid divides the core (211.14 x 105.57 um) into cells no larger than
+sqrt(2) x 19 = 26.87 um a side, which gives 8 columns and 4 rows of
+26.39 x 26.39 um, and a group stands at the centre of each cell. No point is
+then more than half the diagonal, 18.66 um, from its cell's centre. The grid
+is planned for 19 um so that 1 um of the 20 um reach is left for
+legalization. A centre that falls on a memory or its halo moves to the nearest
+point of a row. Fill groups are then added, each at the sampled point farthest
+from every group, until every sampled point lies within 19 um.
+
+Each local group stands at the register of its set that is nearest the set's
+mean position.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 46 36
+
+   * - Group
+     - Registers
+     - What the release 2.2 ECO changed there
+   * - ``csr1``
+     - ``u_csr.s_axil_r*``, ``u_csr.cfg_irq``
+     - read data and the interrupt
+   * - ``csr2``
+     - ``u_csr.events``, ``irq_enable``, ``stop_on_full``, ``write_*``
+     - a new event bit, its enable and the stop-on-full setting
+   * - ``stop1``
+     - ``u_readout.stop_on_full_run``, ``full_q``, ``trig_q``, ``*_marked``,
+       ``closing_*``
+     - the stop on a full counter
+   * - ``stop2``
+     - ``u_readout.stop_index``, ``events``, ``event_pending``, ``status``
+     - the stop's status and event bits
+   * - ``bank0`` to ``bank15``
+     - ``g_bank[N].u_bank.commit*``
+     - a full flag beside each bank's commit stage
+
+Of the release 2.2 ECO's 270 gates, 173 stood in the 30 x 40 um at the
+south-west corner of the core, which holds the csr and the readout's status
+registers. A change of that size is beyond the spares and still needs an ECO
+on all layers (see Functional ECO). On the release 2.2 placement, seven groups
+(84 gates and 7 registers) lie within 20 um of ``csr1``, and three to six
+groups within 20 um of each bank's group.
+
+Ties
+----
+
+Each input is tied to the level of its cell's lowest-leakage state in the LVT
+Liberty at SS. The inputs of ``NOR2x1``, ``AOI21x1`` and ``AO22x1``, the input
+of ``BUFx2`` and the clock pin of ``DFFHQNx1`` are tied high, and every other
+input low. This leaks 8% less than tying every input low. A tie cell drives at
+most 8 inputs, all in its own group, so its net stays inside the group's
+2.5 x 0.8 um, far below the SDC's fanout limit of 32, and repair never buffers
+it. A fix that takes a spare disconnects only that cell's pins, and the tie
+cell stays with the rest of the group. An input that the fix leaves unused must
+sit at its non-controlling level, which is often the other tie (an ``AND4x1``
+used as an AND3, an ``AO22x1`` used as an AND2), so the fix moves it to the
+group's tie of that level. The two high and three low tie cells of a group
+have room for 5 more high and 6 more low inputs. ``spare_cells`` judges every
+spare that is still tied, and leaves out a spare whose output drives a net.
+
+Flip-flops and scan
+-------------------
+
+A spare flip-flop has its clock pin tied high and D tied low, and it joins no
+scan chain. It is a ``DFFHQNx1``, which has no scan pins, so it is not a scan
+cell left out of the chains. The floorplan rules leave the spare flip-flops out
+of their rule that every ``DFFHQN`` is swapped for its scan twin.
+``scan_shift`` and the chain balance are unchanged. Clocked, each spare
+flip-flop would add its clock pin's 0.46 fF and about 0.5 fJ a cycle of
+internal energy, about 0.8 uW at 1.125 GHz and SS, or about 45 uW for 56, and a
+sink to every region's tree. This estimate comes from the Liberty and leaves
+out the leaf wire. Tied, a spare flip-flop costs only its leakage.
+
+The tree builder stops on a dont_touch sink (ODB-0370). A tied clock pin sits
+on a tie net, so the builder never reaches a spare flip-flop. dont_touch also
+keeps the resizer and the power recovery's swaps off the spares. To use a
+spare register, you connect its clock pin to the nearest leaf net of the
+clock and gate that the new logic runs on, which adds one sink and its wire to
+that leaf, and clear dont_touch on each cell and tie net that you reconnect.
+Then measure the skew and the hold on that leaf again, since a metal-only fix
+can not resize its buffer. The spare flip-flop has no reset, so a register that
+needs one takes a spare gate as a synchronous reset term. A used register is
+not scanned, so the chains do not cover it or its cone.
+
+Sign-off reads a tied clock pin as a constant. On the trial below, after the
+clock tree step, the early run reported 0 register clock pins without a clock
+and 0 registers clocked in no mode, and ``structure`` found no undriven net and
+no unlisted constant output, with every spare output left unconnected.
+
+Count and check
+---------------
+
+At least 1% of the placed instances, taps and fill left out, must be spares.
+Tie cells and spares in use do not count. In release 2.2 the count grew by
+13% from global placement to the final database (48,023 to 54,214), mostly by
+hold buffers after the clock tree. ``flow/spares.tcl`` therefore stops the
+flow below 1.3% at global placement, which leaves about 1.15% at the end.
+
+``signoff/spare_cells.py`` judges a placed or final database. ``make check``
+in ``flow/`` runs it on the global placement with ``--self-check``, which then
+plants faults in a copy of what it read: the groups of one area dropped, two
+groups in three dropped, a floating flip-flop clock, an input tied by another
+group, a tie cell with 16 loads, a spare without dont_touch, a spare 10 um from
+its group and a bank's group removed. Each must fail its rule. ``make
+signoff`` and ``make signoff-1g2`` run it on the final database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Rule
+     - Limit
+   * - Spare cells against placed instances without taps and fill
+     - at least 1%
+   * - Distance from each point of a 1 um grid over the rows to the nearest
+       group centre (the mean of its cells' centres)
+     - at most 20 um
+   * - Distance of each spare from its group's centre
+     - at most 5 um
+   * - Distance of each local group's centre from the register nearest its
+       set's mean
+     - at most 5 um
+   * - Inputs driven by a tie cell of the same group, at the planned level
+     - every input
+   * - Inputs on one tie cell
+     - at most 8
+   * - Mix, LVT, supplies and dont_touch (cells and tie nets)
+     - every group and spare
+   * - Spares that are scan flip-flops
+     - none
+
+The plan was tried on the release 2.2 global placement (run r17) with the
+spares added, and then taken through the flow's resize, detailed placement and
+clock tree steps. The figures below come from that trial. The release run's
+figures are in Status.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Trial on the release 2.2 placement
+   * - Groups
+     - 56, of which 20 local, 32 grid and 4 fill
+   * - Cells
+     - 728 spares (56 of each kind, 112 ``INVx1``) and 280 tie cells
+   * - Share at global placement
+     - 1.48% of 49,031 placed instances
+   * - Share after the clock tree step
+     - 1.35% of 54,076 placed instances
+   * - Farthest point from a group, after detailed placement and after the
+       clock tree step
+     - 18.43 um and 18.44 um
+   * - Largest move of a spare in legalization
+     - 2.61 um
+   * - Farthest spare from its group's centre after the clock tree step
+     - 2.41 um
+   * - Repair after placement
+     - 28 buffers, 13 slew and 1 capacitance fixes, the same as without
+       spares, and no spare changed
+   * - Clock tree sinks
+     - the same on every clock net as without spares
+   * - ``scan_shift`` after the clock tree step
+     - PASS, 16 chains through 7,688 flip-flops
+   * - Sign-off early run, ``structure`` and ``placement`` after the clock
+       tree step
+     - PASS
+
+Routing, extraction, timing, power and the whole sign-off were not run with
+spares on the trial. From release 2.2's final count, the share in the final
+database is estimated at 1.32%.
+
+
 Status
 ======
 
@@ -1341,6 +1873,17 @@ and memory area over the core, taps and fill left out.
    * - r17 (release 2.2, the functional ECO on r16's placement)
      - 56.01%
      - 61.59% after routing, with the tree and repair cells
+   * - r18 (release 3.0, with the spare cells)
+     - 56.01%
+     - 58.88%, and 61.72% after routing
+
+In the final database of r18 the 728 spares are 1.35% of 54,028 placed
+instances, taps and fill left out, and every point of the standard-cell area
+lies within 18.4 um of a group. Every memory clock pin arrives 3.0 to 27.0 ps
+ahead of its earliest driving register at SS and 1.8 to 18.1 ps at FF, and no
+memory input carries a hold delay cell, where 702 of 3,440 did in release 2.2.
+The standard cells draw 20.53 mW on the workload at 889 ps and 1.43 mW idle,
+and 0.87% of them are SLVT (run record r18).
 
 A change to the RTL needs a reason from a report, a review or a failing test,
 named with the change.

@@ -219,3 +219,49 @@ ideal.
      - 0 router, 0 deck markers
      - 54,415 placed cells by sign-off (323 added, 98 removed)
      - 7,366
+   * - r18a_release_3_0 (trial: folded RTL, memory clock schedule, BUFx12 leaves, no spares)
+     - routed database with the recovery, no finish
+     - +40.1 at 833 ps (flow extraction, SS)
+     - 0
+     - +11.2 func FF (flow extraction)
+     - 0
+     - 0 router
+     - not counted
+     - not measured
+   * - r18b_release_3_0 (trial: BUFx6f leaves, memory schedule at SS and FF)
+     - clock tree, rejected (skew 87.1 ps)
+     - +11.0 at 889 ps (placement estimate)
+     - not measured
+     - +15.0 func FF (placement estimate)
+     - not routed
+     - not routed
+     - not counted
+     - not measured
+   * - r18c_release_3_0 (trial: moved memory buffers beside their upper driver)
+     - clock tree, rejected (memories up to 56 ps late)
+     - not measured
+     - not measured
+     - not measured
+     - not routed
+     - not routed
+     - not counted
+     - not measured
+   * - r18d_release_3_0 (release candidate, from synthesis in the main build)
+     - GDS; sign-off at 889 ps failed on ``rd_clk`` setup (+53.6 ps against the +66.0 ps goal) and two port buffers' slew
+     - +53.6 at 889 ps, +40.1 at 833 ps (sign-off, SS)
+     - 0
+     - +11.0 func FF (flow extraction)
+     - 0
+     - 0 router, 0 deck markers
+     - 54,028 placed cells by ``spare_cells``, 728 of them spares
+     - not measured
+
+   * - r18_release_3_0 (release 3.0)
+     - clean clone with an empty build folder, ``make signoff`` and ``make signoff-1g2``; SIGNOFF PASS at 889 and 833 ps, every own check passes; ``--release`` PASS at both; views
+     - +81.3 at 889 ps, +40.1 at 833 ps (sign-off, SS)
+     - 0
+     - +11.0 func FF, +11.0 shift FF
+     - 0
+     - 0 router, 0 deck markers
+     - 54,004 placed cells by sign-off (728 spares)
+     - 7,277

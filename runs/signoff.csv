@@ -1,40 +1,40 @@
 name,figure,value
-goethite_eye,bench_full_end_ns,1339.84
-goethite_eye,bench_full_start_ns,273.036
+goethite_eye,bench_full_end_ns,1341.61
+goethite_eye,bench_full_start_ns,274.814
 goethite_eye,bench_idle_end_ns,2472.42
 goethite_eye,bench_idle_start_ns,1405.62
 goethite_eye,bench_ui_per_cycle,1
-goethite_eye,cell_area_um2,7338.58
+goethite_eye,cell_area_um2,7277.17
 goethite_eye,core_area_um2,22290
 goethite_eye,die_area_um2,23676.9
-goethite_eye,excepted_endpoints,2608
+goethite_eye,excepted_endpoints,2654
 goethite_eye,exceptions,22
-goethite_eye,hold_slack_ns,0.008859
+goethite_eye,hold_slack_ns,0.011001
 goethite_eye,max_delays_ns,5.889
 goethite_eye,period_ns,0.889
-goethite_eye,power_mw,160.104
-goethite_eye,setup_slack_ns,0.073853
-goethite_eye,synth_cells,48056
-goethite_eye,timed_endpoints,37043
-goethite_eye,wire_length_um,282448
-goethite_eye-1g2,bench_full_end_ns,1339.84
-goethite_eye-1g2,bench_full_start_ns,273.036
+goethite_eye,power_mw,157.85
+goethite_eye,setup_slack_ns,0.081274
+goethite_eye,synth_cells,48114
+goethite_eye,timed_endpoints,37135
+goethite_eye,wire_length_um,284272
+goethite_eye-1g2,bench_full_end_ns,1341.61
+goethite_eye-1g2,bench_full_start_ns,274.814
 goethite_eye-1g2,bench_idle_end_ns,2472.42
 goethite_eye-1g2,bench_idle_start_ns,1405.62
 goethite_eye-1g2,bench_ui_per_cycle,1
-goethite_eye-1g2,cell_area_um2,7338.58
+goethite_eye-1g2,cell_area_um2,7277.17
 goethite_eye-1g2,core_area_um2,22290
 goethite_eye-1g2,die_area_um2,23676.9
-goethite_eye-1g2,excepted_endpoints,2608
+goethite_eye-1g2,excepted_endpoints,2654
 goethite_eye-1g2,exceptions,22
-goethite_eye-1g2,hold_slack_ns,0.008859
+goethite_eye-1g2,hold_slack_ns,0.011001
 goethite_eye-1g2,max_delays_ns,5.833
 goethite_eye-1g2,period_ns,0.833
-goethite_eye-1g2,power_mw,168.22
-goethite_eye-1g2,setup_slack_ns,0.046618
-goethite_eye-1g2,synth_cells,48056
-goethite_eye-1g2,timed_endpoints,37043
-goethite_eye-1g2,wire_length_um,282448
+goethite_eye-1g2,power_mw,165.792
+goethite_eye-1g2,setup_slack_ns,0.040086
+goethite_eye-1g2,synth_cells,48114
+goethite_eye-1g2,timed_endpoints,37135
+goethite_eye-1g2,wire_length_um,284272
 goethite_eye-eco,bench_full_end_ns,1341.61
 goethite_eye-eco,bench_full_start_ns,274.814
 goethite_eye-eco,bench_idle_end_ns,2472.42

@@ -5,94 +5,91 @@ acquisition ASIC. In every core cycle it takes one unit interval (16 samples of 
 valid) from the resampler, counts each sample into a 64-bin amplitude histogram for its time bin on one of
 eight planes chosen by the previous, current and next bit, and adds the samples into per-pattern sums for the
 mean waveform. The host sets it up over AXI4-Lite, and the planes are drained over a 128-bit AXI4-Stream after
-a stop. It is hardened flat in ASAP7 as one level, `goethite_eye`, with 24 SRAM macros. One layout serves two
-speed grades: 1.125 GHz (core_clk 889 ps), the specification's, and 1.2 GHz (833 ps). Release 2.2 adds a stop
-before any eye counter saturates (`CONTROL` at 0x24), made as a functional ECO on release 2.1's routed database.
+a stop, which the block can also take by itself before any eye counter saturates (`CONTROL` at 0x24). It is
+hardened flat in ASAP7 as one level, `goethite_eye`, with 24 SRAM macros. One layout serves two speed grades:
+1.125 GHz (core_clk 889 ps), the specification's, and 1.2 GHz (833 ps). Release 3.0 is a new layout of
+release 2.2's function on the same outline and pins, with spare cells for a metal-only fix, memories clocked
+ahead of their drivers, and the standard cells' power recovered.
 
-![Routed layout](runs/images/r17_routed.png)
+![Routed layout](runs/images/r18_routed.png)
 
-The picture is the routed layout of run r17, release 2.2. Cells are coloured by the unit that they serve:
+The picture is the routed layout of run r18, release 3.0. Cells are coloured by the unit that they serve:
 bank regions 0 to 3 orange, yellow, teal and light green from west to east, the mean unit blue, the readout
 green, the front end (record input) red, the csr purple, the clock cells black and other logic light grey. The
-24 macros are dark grey.
+24 macros are dark grey, and the 56 spare cell groups are magenta.
 
 ## Targets and results
 
-Figures come from run r17 (`runs/r17_functional_eco.rst`), release 2.2: release 2.1's database built by
-`make final` on a clean clone with an empty build folder (commit af9ec00, whose frozen inputs equal HEAD's in
-content), then, on that clone at commit b6b879e, `make signoff` and `make signoff-1g2`, which made the ECO from
-an empty ECO folder and signed its database off at both grades.
+Figures come from run r18 (`runs/r18_release_3_0.rst`), release 3.0: `make signoff SIGNOFF_FLAGS=--record` on
+a clean clone with an empty build folder (flow inputs of commit aaa3a50, which the release commit keeps in
+content), then `make signoff-1g2` on the same database, and `signoff run --release` at both grades.
 `signoff`'s own figures are used where it measures them. Slack that ends at a macro, power and IR drop rest on
 the macros' typical-only views and are estimates.
 
 | Target | Limit | 1.125 GHz (889 ps) | 1.2 GHz (833 ps) | Source |
 |---|---|---|---|---|
 | Throughput | 1 UI per cycle | 1.0 (`bench_ui_per_cycle`) | the same RTL | bench, test=workload |
-| Size | about 50,000 placed instances, 24 macros | 54,415 placed cells, 24 macros | the same layout | `signoff` |
-| ECO | no start cell moved, a few hundred cells | 0 moved, 323 added, 98 removed, 8 resized (`frozen`) | the same | `signoff` |
-| Outline | die 215.46 x 109.89 um and core 211.14 x 105.57 um, exactly | as fixed, 61.61% of the core in the final database (58.32% at release 2.1's global placement), taps and fill left out | the same | `floorplan_rules`, `signoff` |
-| Setup at SS | the period, 27 ps uncertainty, 5% OCV | +66.0 ps (func) | +25.1 ps (func), drain path `u_readout.tag[2][4]` to a region word register | `signoff` |
-| Hold at FF and SS | 8 ps uncertainty | func and shift +5.7 ps (FF) at a readout register, +18.1 ps (SS); memories +11.8 ps (FF, estimate) | the same | `signoff` |
-| core_clk insertion | at most 350 ps | 269.6 to 332.5 ps at SS, mean 287.6 | the same | `clock_trunk` |
-| core_clk skew | at most 80 ps | 62.9 ps at SS, 56.8 ps at FF | the same | `clock_trunk` |
-| Regional gate enables | met without exceptions | +371.7 ps setup (SS), +139.5 ps hold (FF) | +315.7 ps setup (SS) | `clock_trunk` |
-| Trunk layers | M5 to M7, 1 um of jogs a net | within the rule, 0.77 um at most (bank3 branch) | the same layout | `clock_trunk` |
-| Idle power | at most 15% of full load | 10.67% (2.58 of 24.21 mW) | 10.33% (2.66 of 25.76 mW) | `idle_power` |
-| SLVT share | at most 25% of cells | 22.19% | the same | `slvt_share` |
+| Size | about 50,000 placed instances, 24 macros | 54,004 placed cells, 24 macros | the same layout | `signoff` |
+| Spare cells | at least 1% of the instances, every point within 20 um of a group | 728 in 56 groups, 1.35% of 54,028 instances, farthest point 18.4 um | the same layout | `spare_cells` |
+| Outline | die 215.46 x 109.89 um and core 211.14 x 105.57 um, exactly | as fixed, 61.72% of the core, taps and fill left out | the same | `floorplan_rules`, `signoff` |
+| Setup at SS | release 2.2's, +66.0 and +25.1 ps (goals) | +81.3 ps (func) | +40.1 ps (func), bank merge path `g_bank[7]` binner from the front end | `signoff` |
+| Hold at FF and SS | release 2.1's +8.9 ps at FF (goal) | func and shift +11.0 ps (FF), +28.8 ps (SS) | the same | `signoff` |
+| core_clk insertion | at most 350 ps | 253.2 to 325.5 ps at SS, mean 292.1 | the same | `clock_trunk` |
+| core_clk skew | at most 80 ps | 72.3 ps at SS, 53.8 ps at FF, over register and memory pins | the same | `clock_trunk` |
+| Memory clocks | no later than their earliest driving register, at most 30 ps ahead (SS) | 3.0 to 27.0 ps ahead at SS, 1.8 to 18.1 ps at FF; 0 of 3,440 memory inputs with hold delay (702 in release 2.2) | the same | `clock_trunk` |
+| Regional gate enables | met without exceptions | +393.3 ps setup (SS), +137.9 ps hold (FF) | +337.3 ps setup (SS) | `clock_trunk` |
+| Trunk layers | M5 to M7, 1 um of jogs a net | within the rule, no wire below M5 away from the pins | the same layout | `clock_trunk` |
+| Standard-cell power on the workload (SS) | at most 21.79 mW at 889 ps | 20.53 mW (release 2.2: 24.21) | 21.89 mW, reported (release 2.2: 25.76) | `idle_power` |
+| Idle power | at most 2.06 mW at 889 ps, and 15% of full load | 1.43 mW, 6.97% (release 2.2: 2.58 mW) | 1.50 mW, 6.87% (release 2.2: 2.66 mW) | `idle_power` |
+| SLVT share | at most 15% of cells | 0.87% (release 2.2: 22.19%) | the same | `slvt_share` |
 | Static IR drop | 3% per rail | VDD 1.98%, VSS 2.04% (14.3 mV) | VDD 2.08%, VSS 2.15% (15.0 mV) | `signoff` |
-| Scan chains | longest within 15% of the core mean | 14 core chains of 530 to 535, cfg chain 113, all 16 within 15% | the same | `scan_shift`, `floorplan_rules` |
+| Scan chains | longest within 15% of the core mean | 14 core chains of 532 to 533, all 16 within 15% | the same | `scan_shift`, `floorplan_rules` |
 | Reset | no X at the outputs after reset | clean, both broken inputs caught | the same RTL | `reset_x` |
 | DRC, LVS, routing | clean | 0 router and 0 deck violations, LVS clean | the same | `signoff` |
-| Bench | every run passes, mutants caught | 12 runs pass on the patched RTL, `gatesim` 24 of 24; 30 of 30 and 20 of 20 mutants caught; 4 planted faults in the new logic caught | the same | `signoff` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks), every own check passes | SIGNOFF PASS (30 checks), every own check passes | `signoff`, r17 |
+| Bench | every run passes, mutants caught | 12 runs pass, `gatesim` 24 of 24, mutants 100%, 4 planted faults caught | the same | `signoff` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks), `--release` PASS (30), every own check passes | SIGNOFF PASS (29 checks), `--release` PASS (30), every own check passes | `signoff`, r18 |
 
 ## Status
 
-Release 2.2 is signed off at both grades. Run r17 gave SIGNOFF PASS on the ECO's database at 889 ps and, on
-the same database, at 833 ps, `signoff run --release` passed at both grades (31 checks each, `record`
-comparing the figures with `runs/signoff.csv`), and every own check passed (both recorded in `runs/signoff.csv` under `goethite_eye-eco` and
-`goethite_eye-eco-1g2`; `signoff/pending` is empty). Release 2.1's RTL, flow scripts and constraints are
-unchanged, and `make final` rebuilt its database in r17. `make signoff-frozen` and `make signoff-frozen-1g2`
-sign it off alone with release 2.1's configuration; they were not run at HEAD, and their last run is r16.
+Release 3.0 is signed off at both grades (run r18, recorded in `runs/signoff.csv` under `goethite_eye` and
+`goethite_eye-1g2`), and `signoff/pending` is empty. Its RTL is release 2.2's, identical in content to the
+release 2.2 patch applied to release 2.1's RTL, and the bench is release 2.2's. Against release 2.2 the
+standard cells draw 15% less at full load and 45% less idle at 889 ps, the clock tree 6.16 mW in place of
+7.83 mW, and no memory input needs a hold delay cell.
 
-The ECO (`eco/`, the specification's Functional ECO) found 88 changed endpoints on 65 cells between the frozen
-and the patched synthesized netlists and proved the other 19,094 equal, copied 270 gates and 23 registers into
-the routed database with 347 proved reuses of frozen nets, and swept 98 gates. The new registers joined a leaf
-of their region's clock tree and their region's scan chain. The ECO then routed the block again from its
-placement, because an incremental route stopped on a kept net's pin (DRT-1231, trial r17a). That reroute
-moved the clock wires, so the worst hold at FF fell from +8.9 to +5.7 ps, at readout registers that the
-frozen flow's timing ECO mended by swapping seven clock buffers for their slower twin; the memories' hold
-margin rose from +8.9 to +11.8 ps.
+Earlier releases are rebuilt from their own commits: release 2.2 from commit b6b879e (figures in 175090d, run
+r17), release 2.1 from commit 90c9186 (run r16). The ECO scripts in `eco/` are kept for a later functional ECO
+on release 3.0's database (`eco/README.rst`, the specification's Functional ECO).
 
 Limitations and open points:
 
-- The ECO routes every signal and clock wire again from the ECO placement. The cells and their places are
-  release 2.1's, but the wiring, the clock arrivals (skew 62.9 ps against 58.8 at SS) and the parasitics are
-  new, and the views differ from 2.1's in their timing arcs (run record r17).
-- The timing ECO of the frozen flow swapped seven clock buffers from L to R for hold; `[frozen]` lists them.
-  The ECO's own slew stage swapped six new gates to faster twins, one of them to SLVT.
-- The copied gates take their synthesized cells, SLVT taken as RVT. The bank flag registers sit at the centre
-  of their pins, near the stop logic, on a leaf of their own bank region's clock.
-- An access with address bits [1:0] other than 00 answers SLVERR, but a write there still acts on the register
-  of its word address, as in release 2.1 (design review row 53). Software must use aligned addresses.
-- The trunk layer ECO mends one detour on a net, between two M6 runs. The ECO calls it only when a trunk net
-  runs over the rule's 1 um below M5, because it stops on other detour shapes; in r17 no net needed it.
+- The power recovery leaves a wall of endpoints just above its floors: at 833 ps 367 endpoints have
+  between +40 and +60 ps, where release 2.2 had 27 below +50 ps (histogram in the run record). The timing
+  ECO repairs a later reroute to +30 ps at 833 ps and +75 ps on rd_clk paths, but a metal-only fix can not
+  swap a threshold voltage.
+- The memory clock schedule reads SS on placement estimates. Routed, every memory stays ahead of its earliest
+  driver at both corners, by 1.8 ps at least at FF. The skew over register and memory pins is 72.3 ps at SS,
+  8 ps inside the limit, and its earliest sink is a memory clock pin.
+- A spare flip-flop has its clock tied and joins no chain, so a register added by a fix is not scanned and
+  needs a spare gate for its reset (the specification's Spare cells).
+- Cells on shift paths alone have no functional constraint, so the recovery takes them to RVT unless their
+  slew forbids it. Shift keeps over 3.6 ns of setup at 200 MHz.
 - Every slack that ends at a memory, the memory clock pins' load, power and IR drop rest on the memories'
   typical-only views and are estimates.
 - The timing ECO (`flow/eco.tcl`) mends misses only by threshold-voltage swaps, with no new cells and no
-  rerouting.
+  rerouting. The trunk layer ECO runs only where a trunk net is over the rule's 1 um below M5.
 - The hold repair after the tree may use the HB delay cells, which the platform's dont-use list bars with every
-  xp cell. The memories' data pins hang on flip-flops and need them.
+  xp cell.
 - The root net of the clock trunk runs below M5 within pin reach, which the trunk rule allows as pin access.
 - Mutant survivors of earlier draws (lost resets of the forward selects and commit count bits, the commit
-  address load) are proved equal at the ports (`make formal`). In the patched eye bank the lost count-bit reset
-  shows at the new `full` port and the unit bench catches it.
+  address load) are proved equal at the ports (`make formal`). The lost count-bit reset shows at the eye
+  bank's `full` port and the unit bench catches it.
 - After a cfg reset from a random start, `test=resets` ignores the three done events, because a CLEAR, stop or
   drain of that state may finish after the reset and set its event.
 - The bench runs without delays, so the FIFO crossing is tested for every order of core_clk and rd_clk edges
   but not for metastability or pointer skew.
-- The locked bench runs on release 2.1's RTL, and the ECO's bench is its patched copy. The workload runs at
-  889 ps for activity in the 1.125 GHz sign-off; the grade's power and IR run it at 833 ps.
+- An access with address bits [1:0] other than 00 answers SLVERR, but a write there still acts on the register
+  of its word address (design review row 53). Software must use aligned addresses.
 - The timing models carry no derate and no early clock-to-output, as the integration notes say.
 - The clear sequence keeps the bank and mean regions clocked one edge beyond the last commit write. Transport
   registers on edges 8 and 9 would need a longer clear (`tests/guard` catches a held write) and would add two
@@ -100,7 +97,16 @@ Limitations and open points:
 
 ## Release notes
 
-Release 2.2 is the layout of run r17 (commit b6b879e): release 2.1 with the stop on full made as a functional
+Release 3.0 is the layout of run r18 (flow inputs of commit aaa3a50): release 2.2's function, laid out again
+from synthesis. Software sees release 2.2's block (`ID` 0x4745_1002). The chip sees the same outline, pins, pin
+order, layers, clocks and budgets, and the same abstract (integration notes, Release 3.0). What changed is
+inside: 56 groups of spare cells (1.35% of the instances) for a metal-only fix, every memory clocked ahead of
+the registers that drive it, BUFx6f clock leaves, and threshold-voltage recovery of every cell with setup to
+spare. The standard cells draw 20.53 mW on the workload at 889 ps and 1.43 mW idle, against 24.21 and 2.58 mW,
+and 0.87% of them are SLVT, against 22.19%. Setup at SS rose from +66.0 to +81.3 ps at 1.125 GHz
+(from +25.1 to +40.1 ps at 1.2 GHz), and hold at FF from +5.7 to +11.0 ps.
+
+Release 2.2 was the layout of run r17 (commit b6b879e): release 2.1 with the stop on full made as a functional
 ECO. Software sees `ID` 0x4745_1002, `CONTROL` at 0x24 with `STOP_ON_FULL`, and `EVENTS[7]` with its enable;
 with `STOP_ON_FULL` = 0 the block behaves as release 2.1. The chip sees the same outline, pins, pin order,
 clocks and budgets (integration notes, Release 2.2). Against release 2.1 the setup slack at SS fell from +73.9 to +66.0 ps at 1.125 GHz and from +46.6 to +25.1 ps at 1.2 GHz, and the worst hold at FF from +8.9 to +5.7 ps, because the ECO routed the block again; the views keep the size, pins and budgets, and their timing arcs moved by up to 82 ps at SS (`runs/reports/r17_views.md`).
@@ -132,34 +138,41 @@ Yosys, Verilator, Icarus Verilog, SymbiYosys with Yices, KLayout, Python 3.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI checks: lock, design, bench, mutants and coverage in `signoff` for release 2.1's RTL and for the ECO's patched copy, the unit benches, the mutant survivor proofs and the commit stage guard on both, the reset check on both, the flow through global placement, `signoff run --early` on the placed database, and the floorplan rules |
-| `make bench` | lock, design, bench, mutants and coverage of release 2.1's RTL only |
+| `make test` | the CI checks: lock, design, bench, mutants and coverage in `signoff`, the unit benches, the mutant survivor proofs, the commit stage guard, the reset check, the ECO's netlist comparison on planted pairs, the flow through global placement, `signoff run --early` on the placed database, the floorplan rules and the spare cell rules with their planted faults |
+| `make bench` | lock, design, bench, mutants and coverage only |
 | `make formal` | the proofs that the lost-reset mutants of the forward selects and commit count bits, and the commit address load, change no port, with their failing cases (SymbiYosys) |
 | `make guard` | the commit stage guard bound into every bench run, then a planted CLEAR that must fail it |
-| `make place`, `make final` | release 2.1's stages under `build/flow`, to placement or to GDS |
-| `make eco-src` | the patched copy of the RTL, benches and tests in `build/eco/src` (`eco/release-2.2.patch`, then `eco/bench/reset_x_tb.patch`) |
-| `make eco` | release 2.1's database, then the functional ECO under `build/eco/flow` (`eco/Makefile`) |
-| `make signoff` | `make eco`, then `signoff run signoff/goethite_eye_eco.toml` at 1.125 GHz (core_clk 889 ps) and the project's own checks on the ECO's database; `SIGNOFF_FLAGS=--record` records the figures under `goethite_eye-eco` in `runs/signoff.csv` |
-| `make signoff-1g2` | the same at 1.2 GHz (core_clk 833 ps, cfg_clk 1666 ps), recorded under `goethite_eye-eco-1g2` |
-| `make signoff-frozen`, `make signoff-frozen-1g2` | release 2.1 alone: `make final`, then `signoff run signoff/goethite_eye.toml` and the own checks at each grade |
-| `make views` | the hand-off views of both grades from the ECO's database (GDS, LEF, netlist, SPEF and shift SDC once; functional SDC, Liberty at SS and FF and clock report for each grade); needs the parasitics of both ECO sign-offs |
-| `make views-frozen`, `make views-compare` | release 2.1's views in `build/views-frozen`, and the comparison of release 2.2's views with them (`eco/compare_views.py`; `VIEWS_BEFORE` names another folder) |
+| `make place`, `make final` | the flow's stages under `build/flow`, to placement or to GDS |
+| `make signoff` | `make final`, then `signoff run signoff/goethite_eye.toml` at 1.125 GHz (core_clk 889 ps) and the project's own checks; `SIGNOFF_FLAGS=--record` records the figures under `goethite_eye` in `runs/signoff.csv` |
+| `make signoff-1g2` | the same at 1.2 GHz (core_clk 833 ps, cfg_clk 1666 ps), recorded under `goethite_eye-1g2` |
+| `make views` | the hand-off views of both grades (GDS, LEF, netlist, SPEF and shift SDC once; functional SDC, Liberty at SS and FF and clock report for each grade); needs the parasitics of both sign-offs |
+| `make views-compare` | the views against an earlier release's in `VIEWS_BEFORE` (`eco/compare_views.py`) |
+| `make eco ECO_PATCH=...` | a functional ECO of the final database with a patch against `rtl/`, `tb/` and `tests/` (`eco/README.rst`) |
+| `make eco-selftest` | the ECO's netlist comparison on planted netlist pairs |
+
+The project's own checks in `make signoff` are `clock_trunk` (insertion, skew, memory clock rule, gate enables,
+trunk layers), `scan_shift`, `slvt_share`, `idle_power` (with the full and idle limits at 889 ps),
+`power_breakdown` (a report by class, threshold voltage and region, which fails when its classes do not add up
+to the total), `reset_x`, `spare_cells` on the final database and the floorplan rules with their bad cases.
+Two reports for the run records are run by hand with `openroad`: `flow/slack_histogram.tcl` (endpoints per
+slack bin) and `flow/memory_timing.tcl` (setup and hold at the memory pins), each configured by its
+environment variables.
 
 The layout is built once, for 1.2 GHz, and signed off at both speed grades. `make signoff` and
 `make signoff-1g2` judge the same database and differ only in the core period that they give the functional
-SDC. The grade's clock limits (core_clk 0.833 ns, cfg_clk 1.666 ns) and its power workload at 833 ps are in
-`signoff/grade-1g2.limits.toml`, and every other limit is the specification's. Run both before `make views`, because each grade's clock
-report reads the parasitics of its own sign-off. By hand, the ECO's sign-off at the faster grade is
+SDC. The grade's clock limits (core_clk 0.833 ns, cfg_clk 1.666 ns), its power workload at 833 ps and the
+release's setup and hold goals are in `signoff/grade-1g2.limits.toml` and `signoff/grade.limits.toml`, and
+every other limit is the specification's. Run both before `make views`, because each grade's clock report
+reads the parasitics of its own sign-off. By hand, the sign-off at the faster grade is
 
-    signoff run signoff/goethite_eye_eco.toml -D grade=-1g2 -D core_period_ps=833 --out build/signoff/goethite_eye-eco-1g2
+    signoff run signoff/goethite_eye.toml -D grade=-1g2 -D core_period_ps=833 --out build/signoff/goethite_eye-1g2
 
 and the own checks that depend on the period take it as an argument (`--core-period-ps`). The flow reads
 `CORE_PERIOD_PS` from `flow/config.mk` (833). A different value in the environment or on the `make` command
-line rebuilds every stage. The ECO's configuration reads the frozen database as `$frozen` (`build/flow`) and
-its own as `$flow` (`build/eco/flow`), and both can be set with `-D`.
+line rebuilds every stage.
 
-`build/` may be a link to a cache folder. A stage runs again when the content of its inputs changes, in the
-frozen build (`build/flow`) and in the ECO's (`build/eco/flow`, whose stamps also cover the frozen build's).
+`build/` may be a link to a cache folder. A stage runs again when the content of its inputs changes
+(`flow/stamp.py`).
 
 ## Layout of the repository
 
@@ -168,10 +181,10 @@ frozen build (`build/flow`) and in the ECO's (`build/eco/flow`, whose stamps als
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the top-level bench and the macro models |
 | `model/` | the Python reference model |
-| `tests/` | unit benches, survivor proofs (`tests/formal/`), the commit stage guard (`tests/guard/`), generated directed cases (`tests/cases/`) |
+| `tests/` | unit benches, survivor proofs (`tests/formal/`), the commit stage guard (`tests/guard/`), planted faults of the stop-on-full logic (`tests/faults/`), generated directed cases (`tests/cases/`) |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | the Tcl flow on ORFS, with Python reports |
-| `signoff/` | the sign-off configurations of release 2.1 (`goethite_eye.toml`) and of the ECO (`goethite_eye_eco.toml`), the locked limits, the pending list and the project's own checks |
-| `eco/` | the release 2.2 ECO: the RTL and bench patch, its design description, the ECO scripts and their Makefile, the planted faults of the new logic, and the view comparison |
+| `signoff/` | the sign-off configuration (`goethite_eye.toml`), the grades' limits, the locked limits, the pending list and the project's own checks |
+| `eco/` | the functional ECO scripts and their Makefile, and the view comparison |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | the run table and a record of each run that decided something |
