@@ -1,6 +1,7 @@
 # Goethite-EYE build
 
 PYTHON ?= python3
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 BUILD ?= build
 NUM_CORES ?= 8
 FROZEN_CONFIG = signoff/goethite_eye.toml
@@ -9,10 +10,10 @@ FLOW = $(MAKE) --no-print-directory -C flow BUILD_DIR=$(CURDIR)/$(BUILD)/flow NU
 STAMP = $(PYTHON) flow/stamp.py
 
 .PHONY: test bench unit model formal guard reset-x doc ci-flow synth floorplan place cts grt route final \
-  eco eco-selftest signoff signoff-1g2 views views-compare clean
+  eco eco-selftest eco31 eco31-src eco31-bench mask-selftest signoff signoff-1g2 signoff-eco31 signoff-eco31-1g2 views views-eco31 views-compare clean
 
 # Checks run on every landing
-test: bench unit model formal guard reset-x eco-selftest ci-flow
+test: bench unit model formal guard reset-x eco-selftest mask-selftest eco31-bench ci-flow
 	@echo "make test: all checks passed"
 
 bench:
@@ -65,9 +66,32 @@ eco: final
 	$(ECO) final
 	$(ECO_STAMP) record $(ECO_FLOW_DIR)
 
-# Netlist comparison of the ECO on planted netlist pairs, with no flow database
+# Release 3.1: the metal-only ECO of eco/release-3.1.patch on release 3.0's final database
+ECO31_DIR = $(BUILD)/eco31
+ECO31 = $(MAKE) --no-print-directory -f eco/Makefile ECO_DIR=$(CURDIR)/$(ECO31_DIR) FROZEN_DIR=$(CURDIR)/$(BUILD)/flow \
+  NUM_CORES=$(NUM_CORES) ECO_PATCH=$(CURDIR)/eco/release-3.1.patch ECO_KIND=metal
+eco31-src:
+	$(ECO31) src
+
+# Layer comparison of two GDS files on planted cases
+mask-selftest:
+	$(KLAYOUT_PYTHON) signoff/mask_compare.py --self-check --work $(BUILD)/signoff/mask_selftest
+
+# Release 3.1's bench on the patched copy, and its reset check
+eco31-bench: eco31-src
+	signoff run $(ECO31_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/eco31-bench
+	$(PYTHON) signoff/reset_x.py --self-check --design eco/design31.json --bench $(ECO31_DIR)/src/tb/reset_x_tb.sv \
+	  --out $(ECO31_DIR)/reset_x
+
+eco31: final
+	$(ECO_STAMP) refresh $(ECO31_DIR)/flow
+	$(ECO31) final
+	$(ECO_STAMP) record $(ECO31_DIR)/flow
+
+# Netlist comparison and spare mapping of the ECO on planted netlists, with no flow database
 eco-selftest:
 	$(PYTHON) eco/netlist_diff.py --self-check --work $(BUILD)/eco/selftest
+	$(PYTHON) eco/spare_patch.py --self-check --work $(BUILD)/eco/spare_selftest
 
 # Core periods of the two speed grades in ps, given to the functional SDC as CORE_PERIOD_PS
 # They have names of their own because CORE_PERIOD_PS on the command line or in the
@@ -93,8 +117,9 @@ POWER_LIMITS = --full-limit-mw 21.79 --idle-limit-mw 2.06
 OWN_CHECKS = $(call own_checks,goethite_eye,$(PERIOD_PS),$(BUILD)/signoff/clock_trunk.md,$(BUILD)/idle_power,$(BUILD)/flow,design.json,$(RULES),tb/reset_x_tb.sv,$(POWER_LIMITS))
 OWN_CHECKS_1G2 = $(call own_checks,goethite_eye-1g2,$(PERIOD_1G2_PS),$(BUILD)/signoff/clock_trunk-1g2/clock_trunk.md,$(BUILD)/idle_power-1g2,$(BUILD)/flow,design.json,$(RULES),tb/reset_x_tb.sv,)
 
-# Sign-off of one grade: $(1) the run, $(2) its variables, $(3) its own checks
-signoff_grade = $(SIGNOFF) $(SIGNOFF_FLAGS) $(2) --out $(BUILD)/signoff/$(1); \
+# Sign-off of one grade: $(1) the run, $(2) its variables, $(3) its own checks, $(4) a configuration other
+# than the frozen one
+signoff_grade = signoff run $(or $(4),$(FROZEN_CONFIG)) $(SIGNOFF_FLAGS) $(2) --out $(BUILD)/signoff/$(1); \
 	failed=$$?; \
 	for entry in $(3); do \
 	  name=$${entry%%|*}; \
@@ -113,15 +138,39 @@ signoff: final
 signoff-1g2: final
 	$(call signoff_grade,goethite_eye-1g2,-D grade=-1g2 -D core_period_ps=$(PERIOD_1G2_PS),$(OWN_CHECKS_1G2))
 
+# Release 3.1 sign-off: the metal-only ECO's database, with the frozen floorplan's rules and the masks
+# compared with release 3.0's GDS
+ECO31_FLOW = $(ECO31_DIR)/flow
+ECO31_CONFIG = signoff/goethite_eye_eco31.toml
+ECO31_RULES = openroad -python -no_splash -exit signoff/floorplan_rules.py --odb $(ECO31_FLOW)/results/6_final.odb \
+  --floorplan $(BUILD)/flow/results/2_1_floorplan.odb
+MASKS = "mask_compare|$(KLAYOUT_PYTHON) signoff/mask_compare.py --before $(BUILD)/flow/results/6_final.gds \
+  --after $(ECO31_FLOW)/results/6_final.gds --allow M1,V1,M2,V2,M3,V3,M4 --report $(ECO31_DIR)/mask_compare.md"
+OWN_CHECKS_ECO31 = $(call own_checks,goethite_eye-eco31,$(PERIOD_PS),$(BUILD)/signoff/clock_trunk-eco31/clock_trunk.md,$(BUILD)/idle_power-eco31,$(ECO31_FLOW),eco/design31.json,$(ECO31_RULES),$(ECO31_DIR)/src/tb/reset_x_tb.sv,$(POWER_LIMITS)) $(MASKS)
+OWN_CHECKS_ECO31_1G2 = $(call own_checks,goethite_eye-eco31-1g2,$(PERIOD_1G2_PS),$(BUILD)/signoff/clock_trunk-eco31-1g2/clock_trunk.md,$(BUILD)/idle_power-eco31-1g2,$(ECO31_FLOW),eco/design31.json,$(ECO31_RULES),$(ECO31_DIR)/src/tb/reset_x_tb.sv,) $(MASKS)
+signoff-eco31: eco31
+	$(call signoff_grade,goethite_eye-eco31,-D core_period_ps=$(PERIOD_PS),$(OWN_CHECKS_ECO31),$(ECO31_CONFIG))
+
+signoff-eco31-1g2: eco31
+	$(call signoff_grade,goethite_eye-eco31-1g2,-D grade=-1g2 -D core_period_ps=$(PERIOD_1G2_PS),$(OWN_CHECKS_ECO31_1G2),$(ECO31_CONFIG))
+
 # Hand-off views of both grades from the final database
 # Each grade's clock report reads the parasitics of that grade's sign-off, so run both first.
 views: final
 	$(FLOW) views VIEWS_DIR=$(CURDIR)/$(BUILD)/views PERIOD_PS=$(PERIOD_PS) PERIOD_1G2_PS=$(PERIOD_1G2_PS)
 
+# Release 3.1's views from the metal-only ECO's database, with the parasitics of its sign-off runs
+views-eco31: eco31
+	$(MAKE) --no-print-directory -C flow views BUILD_DIR=$(CURDIR)/$(ECO31_FLOW) NUM_CORES=$(NUM_CORES) \
+	  VIEWS_DIR=$(CURDIR)/$(BUILD)/views-eco31 PERIOD_PS=$(PERIOD_PS) PERIOD_1G2_PS=$(PERIOD_1G2_PS) \
+	  CLOCK_SPEF=$(CURDIR)/$(BUILD)/signoff/goethite_eye-eco31/parasitics/CORNER.spef \
+	  CLOCK_SPEF_1G2=$(CURDIR)/$(BUILD)/signoff/goethite_eye-eco31-1g2/parasitics/CORNER.spef
+
 # The views against an earlier release's: size, pins, constraints and timing arcs
 VIEWS_BEFORE ?= $(BUILD)/views-before
+VIEWS_AFTER ?= $(BUILD)/views
 views-compare:
-	$(PYTHON) eco/compare_views.py --old $(VIEWS_BEFORE) --new $(BUILD)/views --report $(BUILD)/views/goethite_eye_compare.md
+	$(PYTHON) eco/compare_views.py --old $(VIEWS_BEFORE) --new $(VIEWS_AFTER) --report $(VIEWS_AFTER)/goethite_eye_compare.md
 
 doc:
 	$(PYTHON) -m docutils --halt=1 doc/specification.rst $(BUILD)/doc/specification.html

@@ -310,8 +310,8 @@ The delay from a COMMAND write to the edge at which the command takes effect
 is a few cycles and is not part of the interface. To line a model up with a
 run, you can use either of these:
 
-* Align on the stop. ``trig_stop`` marks exactly the record captured at the
-  same edge, and ``STOP_INDEX`` gives that record's index counted from the
+* Align on the stop. ``trig_stop``, in a run that does not ignore it, marks
+  exactly the record captured at the same edge, and ``STOP_INDEX`` gives that record's index counted from the
   first record captured after the START (index 0), so the START edge follows.
   A STOP command marks the record captured at the edge where it takes effect,
   and ``STOP_INDEX`` identifies it.
@@ -325,9 +325,13 @@ Registers
 
 The registers are 32 bits wide at byte addresses on ``cfg_clk``. An access
 whose address bits [1:0] are not 00 answers SLVERR and a read of it returns 0.
-A write to such an address still acts on the register of its word address
-(bits [7:2]), as in every release so far, so software must use word-aligned
-addresses. Bits not listed read 0 and ignore writes.
+From release 3.1 (revision 0x03) such a write changes nothing. It writes no
+register or setting, issues no command, sets no command-refused event and
+clears no ``EVENTS`` bit. In earlier releases the write still acts on the
+register of its word address (bits [7:2]). A write to 0x27 then sets
+``STOP_ON_FULL``, a write to 0x05 issues a command and a write to 0x0D clears
+``EVENTS`` bits. Software that also runs on those releases must use
+word-aligned addresses. Bits not listed read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -350,13 +354,14 @@ addresses. Bits not listed read 0 and ignore writes.
      - [15:8]
      - RO
      - ``TIME_BINS``
-     - 0x10 at 16 bins, so ``ID`` reads 0x4745_1002 (0x4745_0C02 at 12)
+     - 0x10 at 16 bins, so ``ID`` reads 0x4745_1003 (0x4745_0C03 at 12)
    * -
      -
      - [7:0]
      - RO
-     - 0x02
-     - Revision: 0x02 from release 2.2, 0x01 in earlier releases
+     - 0x03
+     - Revision: 0x03 from release 3.1, 0x02 in release 2.2 and 3.0, 0x01 in
+       earlier releases
    * - 0x04
      - ``COMMAND``
      - [0]
@@ -471,6 +476,13 @@ addresses. Bits not listed read 0 and ignore writes.
      - 0 (cfg)
      - ``STOP_ON_FULL``: stop on the first counted write of 0xFFF0 or more
        (see Stop on full)
+   * -
+     -
+     - [1]
+     - RW
+     - 0 (cfg)
+     - ``IGNORE_TRIG``: ``trig_stop`` makes no stop (see Ignoring the
+       trigger). From release 3.1. Reads 0 in earlier releases
 
 In the reset column, (cfg) means the value after ``cfg_rst_n`` and (core) the
 value after ``core_rst_n``. ``STATUS[4]`` has no meaning after a core reset
@@ -574,12 +586,12 @@ The states behave as follows.
 * acquiring counts records by the rule in Record input. A START from frozen
   goes on accumulating onto the planes and ``UI_COUNT``, and ``STOP_INDEX``
   counts from the new START.
-* A STOP while acquiring, ``trig_stop`` sampled high while acquiring, a
-  ``cfg_rst_n`` while acquiring, or a full eye counter with ``STOP_ON_FULL``
-  (see Stop on full) marks the record captured at the edge where it takes
-  effect. The state is stopping until every counted record before the
-  mark is written, then frozen, with ``STOP_INDEX`` latched and the stop-done
-  event set.
+* A STOP while acquiring, ``trig_stop`` sampled high while acquiring in a run
+  that does not ignore it (see Ignoring the trigger), a ``cfg_rst_n`` while
+  acquiring, or a full eye counter with ``STOP_ON_FULL`` (see Stop on full)
+  marks the record captured at the edge where it takes effect. The state is
+  stopping until every counted record before the mark is written, then
+  frozen, with ``STOP_INDEX`` latched and the stop-done event set.
 * draining sends one frame (see Readout frame), then returns to the state it
   came from, idle or frozen, and sets the drain-done event. The drain ends
   when its last beat is in the FIFO, which can be well before the beat is
@@ -589,7 +601,8 @@ The states behave as follows.
 while acquiring. If it stays high, only the first edge makes a stop, because
 the state has left acquiring at the next one. A ``trig_stop`` that is
 already high when a START takes effect marks record 0, so ``STOP_INDEX``
-reads 0 and nothing is counted.
+reads 0 and nothing is counted. A run that ignores the trigger makes neither
+stop.
 
 Stop on full
 ------------
@@ -627,6 +640,33 @@ records valid after a START from a cleared state, the crossing record is the
 The writes of a CLEAR and the reads of a drain are not counted records and
 never make a stop. With ``STOP_ON_FULL`` = 0 the block counts on to saturation
 and sets ``EVENTS[1]``, as in earlier releases.
+
+Ignoring the trigger
+--------------------
+
+From release 3.1, ``CONTROL[1]`` (``IGNORE_TRIG``) lets a run go on whatever
+``trig_stop`` does. The core takes the bit when a START takes effect and keeps
+it for the whole run, as it does ``STOP_ON_FULL``, so a write while acquiring
+applies from the next START. A write of the bit needs ``wstrb[0]``. The bit is
+not one of the settings that ``STATUS[4]`` compares. CLEAR and ``core_rst_n``
+leave it unchanged, and ``cfg_rst_n`` clears it.
+
+While the run's copy is 1, ``trig_stop`` makes no stop, also when it is high
+as the START takes effect. The run still stops on these, each marking the
+record captured at the edge where it takes effect:
+
+* a STOP,
+* the stop on full, when the run took ``STOP_ON_FULL`` as 1,
+* a ``cfg_rst_n``.
+
+With ``STOP_ON_FULL`` taken as 0 as well, only a STOP or a cfg reset ends the
+run, and the counters can saturate. With the run's copy 0, ``trig_stop`` acts
+exactly as in release 3.0, including the mark on record 0 when it is already
+high at the START.
+
+In release 3.0 and earlier ``CONTROL[1]`` reads 0 and ignores writes, and
+``trig_stop`` always stops a run. The revision in ``ID`` tells the releases
+apart.
 
 
 Readout frame
@@ -732,6 +772,9 @@ Where requests meet
        must accept either
    * - ``trig_stop`` while not acquiring
      - Ignored
+   * - ``trig_stop`` while acquiring, or high when the START takes effect, in
+       a run that took ``IGNORE_TRIG`` as 1
+     - No stop and no event. A STOP at the same edge makes its own stop
    * - A crossing record whose stop takes effect at the same edge as a STOP,
        a ``trig_stop`` or a ``cfg_rst_n``
      - One stop, marking the record captured at that edge. ``EVENTS[7]`` is
@@ -743,10 +786,10 @@ Where requests meet
    * - Records that cross in several banks at once, or several crossings in
        a row
      - One stop, from the first crossing record, and one ``EVENTS[7]``
-   * - ``STOP_ON_FULL`` written while acquiring
+   * - ``STOP_ON_FULL`` or ``IGNORE_TRIG`` written while acquiring
      - No effect on the run. The next START takes the new value
-   * - ``STOP_ON_FULL`` written while a START is held in clearing, or shortly
-       after a START write
+   * - ``STOP_ON_FULL`` or ``IGNORE_TRIG`` written while a START is held in
+       clearing, or shortly after a START write
      - The run takes the value that ``CONTROL`` holds when the START takes
        effect, which for a held START can be a value written after it
    * - A read and a write of one register accepted in the same cycle
@@ -838,7 +881,8 @@ Core reset alone
      - Readies low for two more cycles. ``STATUS`` reads idle with cleared 0
        and held 0, ``STOP_INDEX`` and ``UI_COUNT`` read 0. ``EVENTS``,
        ``IRQ_ENABLE``, the settings, ``CONTROL`` and ``cfg_irq`` are
-       unchanged. The next START takes ``STOP_ON_FULL`` again
+       unchanged. The next START takes ``STOP_ON_FULL`` and ``IGNORE_TRIG``
+       again
    * - Commands
      - A command written shortly before or during the reset may or may not run
        before it. Its effect on the state is wiped, but it may have set an
@@ -872,8 +916,8 @@ Cfg reset alone
      - During the reset
      - After the reset
    * - Record input, ``trig_stop``
-     - An acquisition stops as if STOP had been written. Records before the
-       mark are counted as usual
+     - An acquisition stops as if STOP had been written, also one that
+       ignores ``trig_stop``. Records before the mark are counted as usual
      - The state is frozen if it was acquiring, with ``STOP_INDEX`` giving the
        marked record
    * - AXI4-Lite

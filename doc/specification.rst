@@ -193,8 +193,9 @@ Record n is counted when all of the following hold:
 The stop-marked record s is not counted itself. Its two later neighbours, s+1
 and s+2, need only be valid and may be captured at or after the stop. The last
 record that can be counted is therefore s-1, which needs records s and s+1 to
-be valid. A host STOP, or ``trig_stop`` sampled high while acquiring, marks the
-record captured at that same edge. ``STOP_INDEX`` reads s, counted from the
+be valid. A host STOP, or ``trig_stop`` sampled high while acquiring in a run
+that does not ignore it (see Ignoring the trigger), marks the record captured
+at that same edge. ``STOP_INDEX`` reads s, counted from the
 first record captured after the START, which has index 0.
 
 Worked example of a stop
@@ -459,6 +460,37 @@ START. A crossing whose flag reaches the stop logic in stopping finds the
 state no longer open and makes no second stop and no event.
 
 
+Ignoring the trigger
+====================
+
+Release 3.1 adds ``CONTROL[1]`` (``IGNORE_TRIG``), with which a run goes on
+whatever ``trig_stop`` does. It is one of the two changes that release 3.1
+makes as a metal-only ECO on release 3.0 (see Functional ECO). The
+Goethite-EYE interface, section Ignoring the trigger, gives the register and
+the stops that remain.
+
+``csr`` holds the bit in ``ignore_trig``, on ``settings_clk`` beside
+``stop_on_full``. A ``CONTROL`` write with ``write_lanes[0]`` (see Register
+writes) loads the two from ``wdata[1]`` and ``wdata[0]``, a cfg reset clears
+both, and ``CONTROL`` reads them back in bits [1:0]. ``goethite_eye`` wires ``ignore_trig`` to
+``readout``, which loads it into ``ignore_trig_run`` on ``start_accept``,
+beside ``stop_on_full_run``. A core reset clears the run's copy. Only the
+trigger's term of the stop is masked:
+
+   stop_now = open_q & ((trig_q & ~ignore_trig_run) | stop_host | cfg_rst | full_q)
+
+``trig_q`` still registers ``trig_stop`` at every edge, and the host stop, the
+cfg reset and the full flag reach ``stop_now`` as in release 3.0. The run's
+copy loads at the edge where the START takes effect, and ``open_q`` can rise
+at the next edge at the earliest, so the copy is in place for record 0 and a
+``trig_stop`` that is high at the START makes no stop. A write while acquiring
+changes ``ignore_trig`` alone, so the run keeps its copy until the next START.
+Like ``STOP_ON_FULL``, the bit is not a setting that ``STATUS[4]`` compares,
+because it does not change what a counted record adds. ``ignore_trig`` reaches
+the core domain as ``stop_on_full`` does, as a ``cfg_clk`` register output
+timed in one core period (see Clocks and resets).
+
+
 Command and control
 ===================
 
@@ -492,8 +524,8 @@ table by state is in the Goethite-EYE interface, section Commands.
    * - acquiring
      - Records are counted
      - Front, the banks whose bins meet the window, mean
-     - On STOP, ``trig_stop``, a cfg reset or, with ``STOP_ON_FULL``, a full
-       counter
+     - On STOP, ``trig_stop`` unless the run ignores it, a cfg reset or,
+       with ``STOP_ON_FULL``, a full counter
    * - stopping
      - The pipeline empties up to the stop mark
      - As acquiring, each region closing after the mark has passed it
@@ -522,7 +554,27 @@ only fresh records, because the count bits of the stale stages are clear. A
 START after a stop goes on accumulating onto the planes.
 
 ``trig_stop`` is registered on the ungated control branch and acts only while
-acquiring. A STOP and ``trig_stop`` in the same cycle make one stop.
+acquiring, and from release 3.1 only while the run's copy of ``IGNORE_TRIG``
+is 0 (see Ignoring the trigger). A STOP and ``trig_stop`` in the same cycle
+make one stop.
+
+Register writes
+---------------
+
+``csr`` decodes a write by its word address, bits [7:2]. The response comes
+from ``write_mapped``, which is true for an aligned address (bits [1:0] = 00)
+up to ``CONTROL``, and every other write answers SLVERR. Up to release 3.0
+the write decodes (the command word, the ``EVENTS`` clear and the settings
+registers) read ``write_strobe`` alone, so a misaligned write answered SLVERR
+and still acted on the register of its word address.
+
+From release 3.1 every write decode reads ``write_lanes`` instead, which is
+``write_strobe`` forced to 0 when address bits [1:0] are not 00. Such a write
+then changes no register, issues no command and clears no ``EVENTS`` bit. It
+sets no command-refused event either, because ``command_error`` is qualified
+by ``command_write``. The response and the read path are unchanged. The
+revision in ``ID`` is 0x03 from release 3.1, after 0x02 in release 2.2 and 3.0.
+Both changes are made by the release 3.1 ECO (see Functional ECO).
 
 
 Readout frame
@@ -619,7 +671,8 @@ one domain alone does the following.
    * - ``core_rst_n``
      - The pipeline, command state, hold slot, acquisition state,
        ``UI_COUNT``, ``STOP_INDEX``, the bank flags of stop on full and the
-       run's copy of ``STOP_ON_FULL`` are cleared. The cleared flag goes to 0,
+       run's copies of ``STOP_ON_FULL`` and, from release 3.1,
+       ``IGNORE_TRIG`` are cleared. The cleared flag goes to 0,
        so START is refused until a CLEAR has run. Macro contents are kept.
        A record in the commit registers at the first reset edge is written
        whole, and records that reach edge 6 at or after it are dropped, in
@@ -627,7 +680,8 @@ one domain alone does the following.
        stream side are not reset
    * - ``cfg_rst_n``
      - The registers return to their defaults (``EVENTS``, ``IRQ_ENABLE``,
-       ``CONTROL`` and the settings). An acquisition stops as if the host had stopped it. A
+       ``CONTROL`` and the settings). An acquisition stops as if the host had
+       stopped it, also one that ignores ``trig_stop``. A
        held command is dropped and the slot emptied. No other command is
        generated
    * - ``rd_rst_n``
@@ -1062,6 +1116,10 @@ its figures serve as the examples below. Release 3.0 holds release 2.2's
 function in the RTL and is a layout of its own, so a later ECO starts from
 release 3.0's database. Release 2.2 is rebuilt from commit b6b879e and
 release 2.1 from commit 90c9186.
+
+Release 3.1 takes the other route. Its two changes (see Register writes and
+Ignoring the trigger) are made on release 3.0's database as a metal-only ECO
+with the spare cells, and ``make eco31`` applies it.
 
 Running an ECO
 --------------

@@ -25,7 +25,10 @@ ifeq ($(wildcard $(PATCH_FILE)),)
 $(error eco: there is no patch $(PATCH_FILE))
 endif
 
-.PHONY: src synth edit route timing final FORCE
+.PHONY: src synth edit route timing final spare metal FORCE
+
+# ECO_KIND=metal maps the change onto the spare cells and changes the metal layers alone
+ECO_KIND ?= cells
 
 # Patched copy of the RTL, the benches and the unit tests
 # Every file that the patch names must lie in rtl/, tb/ or tests/, because only those are copied.
@@ -135,8 +138,45 @@ $(RESULTS)/5_6_slew.odb: $(RESULTS)/5_6_eco.odb
 
 timing: $(RESULTS)/5_6_slew.odb
 
+# Metal-only ECO: the change mapped onto free spare cells near its pins
+# Every net that it changes must have been routed on M1 to M$(METAL_TOP) alone, so that rerouting
+# it leaves the upper masks as they are.
+METAL_TOP = 4
+$(RESULTS)/5_5_spare.odb: $(RESULTS)/1_2_yosys.v $(FROZEN)/6_final.odb
+	mkdir -p $(WORK) $(BUILD_DIR)/logs $(BUILD_DIR)/reports
+	openroad -python -no_splash -exit $(PROJECT_ROOT)/eco/spare_eco.py \
+	  --input $(FROZEN)/6_final.odb --frozen-netlist $(FROZEN)/6_final.v \
+	  --patched-netlist $(RESULTS)/1_2_yosys.v --output $(RESULTS)/5_5_spare.odb.part \
+	  --nets $(WORK)/changed_nets.txt --report $(BUILD_DIR)/reports/5_5_spare.json --work $(WORK) \
+	  --top-metal $(METAL_TOP) > $(BUILD_DIR)/logs/5_5_spare.log 2>&1 || { tail -n 20 $(BUILD_DIR)/logs/5_5_spare.log; exit 1; }
+	@grep "^spare_eco: \|^spare_patch: " $(BUILD_DIR)/logs/5_5_spare.log
+	cp $(FROZEN_DIR)/reports/scan_chains.json $(BUILD_DIR)/reports/scan_chains.json
+	mv $(RESULTS)/5_5_spare.odb.part $@
+
+spare: $(RESULTS)/5_5_spare.odb
+
+# Route the changed nets with every other net's wiring held
+METAL_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef fakeregfile_64x64.lef)
+$(RESULTS)/5_5_metal.odb: $(RESULTS)/5_5_spare.odb
+	METAL_INPUT=$(RESULTS)/5_5_spare.odb METAL_NETS=$(WORK)/changed_nets.txt METAL_OUTPUT=$@ \
+	  METAL_REPORT=$(BUILD_DIR)/reports/5_5_metal_nets.tsv METAL_WORK=$(WORK)/metal METAL_LEFS="$(METAL_LEFS)" \
+	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) $(PROJECT_ROOT)/eco/metal_route.tcl \
+	  > $(BUILD_DIR)/logs/5_5_metal.log 2>&1 || { tail -n 20 $(BUILD_DIR)/logs/5_5_metal.log; exit 1; }
+	@grep "^metal_route: " $(BUILD_DIR)/logs/5_5_metal.log
+	test -f $@
+	cp $@ $(RESULTS)/5_route.odb
+	cp $(FROZEN)/6_final.sdc $(RESULTS)/5_route.sdc
+	mkdir -p $(BUILD_DIR)/logs
+
+metal: $(RESULTS)/5_5_metal.odb
+
 # Final report, netlist, parasitics and GDS of the ECO's database
+ifeq ($(ECO_KIND),metal)
+$(RESULTS)/6_final.odb: $(RESULTS)/5_5_metal.odb
+else
 $(RESULTS)/6_final.odb: $(RESULTS)/5_6_slew.odb
+endif
 	$(FLOW) orfs-do-finish
 	$(FLOW) orfs-do-gds
 	test -f $(RESULTS)/6_final.gds

@@ -164,3 +164,135 @@ equal function reports no change, a pair with one gate changed reports that
 register, a change that only an equal 64-bit compare exposes is found by the
 proof, and a netlist with an unlisted macro is refused. It does not cover
 ``eco/functional_eco.py`` or the Tcl stages, which need a routed database.
+
+Metal-only route
+================
+
+A metal-only ECO reconnects placed spare cells (``spare_*``) and leaves every
+base layer as it is. The netlist edit is made beforehand and gives an edited
+database, with the old wires of the changed nets still in it, and a text file
+that lists the changed nets one a line. ``eco/metal_route.tcl`` routes those
+nets again on M1 to M4 and keeps the wiring of every other net exactly, so
+that M5 to M7 and V4 to V6 do not change. Run it with
+
+.. code-block:: sh
+
+   METAL_INPUT=edited.odb METAL_NETS=changed_nets.txt \
+   METAL_OUTPUT=results/6_final.odb METAL_REPORT=reports/metal_route.tsv \
+   METAL_LEFS="$LEF/asap7_tech_1x_201209.lef $LEF/asap7sc7p5t_28_L_1x_220121a.lef ..." \
+   openroad -exit -no_init -threads 4 eco/metal_route.tcl
+
+.. list-table:: Settings of ``eco/metal_route.tcl``
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Variable
+     - Meaning
+   * - ``METAL_INPUT``
+     - The edited database
+   * - ``METAL_NETS``
+     - The changed nets: new nets, nets that gained or lost pins, and the tie
+       nets whose pins changed
+   * - ``METAL_OUTPUT``
+     - The routed database. The DEF is written beside it unless
+       ``METAL_OUTPUT_DEF`` names another path
+   * - ``METAL_REPORT``
+     - A TSV with each changed net's driver, loads, routed length in um and
+       layers, and a last line with the counts
+   * - ``METAL_LEFS``
+     - The technology LEF, the L, R and SL cell LEFs and the
+       ``fakeregfile_128x64`` and ``fakeregfile_64x64`` LEFs
+   * - ``METAL_WORK``
+     - Scratch folder for the DEFs and the router's reports, by default
+       ``<output>_work``
+
+The route runs in a scratch design read from a DEF of the edited database. In
+it, every net that is not listed becomes a special net whose segments, patches
+and vias are special boxes of exactly their shapes, so that neither router can
+move them. The listed nets lose their wires and are routed by ``global_route``
+and ``detailed_route`` within ``set_routing_layers`` M2 to M4 (the detailed
+router may still reach pins on M1). Their new wires are then copied into the
+edited database itself, which keeps every attribute that a DEF would lose,
+such as dont_touch. The changed nets' old guides are removed, and each copy is
+compared with its route shape by shape.
+
+The stage fails, and names the cause, when
+
+* a listed net is not in the edited database, or its old wire reaches above
+  M4, since the upper masks would then change,
+* the router reports a violation (``metal_route_drc.rpt`` in the work
+  folder) or writes no report, or ``check_antennas`` finds a violation,
+* a changed net with two or more pins is left without a wire,
+* ``eco/metal_compare.tcl`` finds a difference between the edited and the
+  routed database outside the changed nets. It compares every instance
+  (master, location, orientation, status, dont_touch), every net's pins,
+  flags and rule, the special wiring, the die, rows, rules, blockages,
+  regions and pins, the wiring of each held net shape by shape, and every
+  shape above M4. It also fails on a changed net wired above M4.
+
+The comparison runs alone with ``METAL_COMPARE_INPUT``,
+``METAL_COMPARE_OUTPUT`` and ``METAL_NETS`` set. ``eco/metal_edit_test.tcl``
+makes a test edit on a copy of a released database (``EDIT_INPUT``,
+``EDIT_OUTPUT``, ``EDIT_NETS``): the NAND2 of the spare group
+``spare_grid20`` takes two nets driven within 10 um, drives the group's INVx1
+and one load taken from a nearby net, and six nets are listed.
+
+On release 3.0's database (54,004 cells) the test edit routed with no
+violation in about 70 s at 4 threads and 3.0 GB, of which the comparison
+takes about 30 s. The result streams with the flow's ``do-gds``. Note that the
+listed nets must be complete: a net whose pins changed but that is left out
+keeps its old wire, and only a connectivity check finds it.
+
+
+Slack moves of a metal-only ECO
+===============================
+
+A metal-only ECO connects spare cells and reroutes some nets on M1 to M4,
+and every other wire is held. You compare its sign-off run with the released
+one by
+
+.. code-block:: sh
+
+   eco/slack_moves.py --before <released out> --after <ECO out> \
+       --changed-nets changed_nets.txt --spares eco_report.json \
+       --threshold-ps 1 --work <build folder> --report slack_moves.md
+
+Both folders are ``signoff`` out folders. The worst slack of each endpoint
+is read from ``timing/MODE/CORNER/sta.tsv``, setup at SS and hold at FF, in
+both modes. An endpoint has moved when its slack changed by more than the
+threshold. A moved endpoint is touched when it is a pin of a used spare, or
+when its worst path before or after passes a changed net or a used spare.
+For an untouched endpoint the report gives the likely cause:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Cause
+     - Found when
+   * - leaf load
+     - its launch or capture clock path passes a changed net or the clock leaf
+       of a new register
+   * - coupling
+     - a net of its worst data path has wire within 0.1 um of a changed
+       net's wire, on the same or an adjacent layer, in either layout
+   * - unexplained
+     - neither
+
+``sta.tsv`` holds the endpoint, its slack and its startpoint, but no path
+nets, so the paths are taken from an OpenSTA session per run, mode and corner
+(``eco/endpoint_slack.tcl``, one thread each, four at a time). A session
+reads the run's libraries, database and SPEF as named in its ``sta.tcl``, and
+the run's ``effective.sdc``, because the SDC files that ``sta.tcl`` sources
+lie under the build's own clone and may be gone. Its slack must agree with
+``sta.tsv`` within 0.1 ps at 99% of the endpoints, or the comparison stops.
+The same sessions write the ten worst setup and hold paths through the used
+spares at SS and FF. The wires are read by ``eco/wire_neighbours.py`` from
+each run's ``layout/final.odb``.
+
+The sessions take about a minute for both runs, and their dumps are kept in
+the ``--work`` folder and reused while the runs' ``sta.tsv`` files are older.
+Without a changed-net list or spare report no session is run, and every move
+is unexplained. ``--report`` is written with a TSV beside it that lists every
+moved endpoint. The exit code is 0 when the runs could be compared and 2 when
+an input is missing or unreadable or a session fails.

@@ -73,10 +73,11 @@ class Record:
 class GoethiteEye:
     def __init__(self, time_bins=16, revision=2):
         assert time_bins % 4 == 0 and 12 <= time_bins <= 16
-        assert revision in (1, 2)
+        assert revision in (1, 2, 3)
         self.time_bins = time_bins
         self.revision = revision
         self.event_mask = 0xFF if revision >= 2 else 0x7F
+        self.control_mask = 3 if revision >= 3 else 1
         self.mean_rams = mean_rams(time_bins)
         self.eye = [[0] * 512 for _ in range(time_bins)]
         self.sums = [[0] * time_bins for _ in range(64)]
@@ -101,6 +102,7 @@ class GoethiteEye:
         self.next_count = 3
         self.full_mark = None
         self.run_stop_on_full = 0
+        self.run_ignore_trig = 0
         self.return_state = IDLE
         self.snapshot = None
         if getattr(self, "frame_open", False):
@@ -138,11 +140,16 @@ class GoethiteEye:
         return self.snapshot is None or self.snapshot != self.settings()
 
     def decode(self, address):
-        # Answer SLVERR on address bits [1:0] but still write the word, as every release has done
         return address & ~3, 2 if address & 3 else 0
 
     def write(self, address, data, strobe=0xF):
         address, response = self.decode(address)
+
+        # Drop a misaligned write from revision 3 on
+        # Up to revision 2 it answers SLVERR and still acts on the register of its word address.
+        if response and self.revision >= 3:
+            return response
+
         mask = 0
         for i in range(4):
             if (strobe >> i) & 1:
@@ -164,7 +171,7 @@ class GoethiteEye:
             self.window = ((self.window & ~mask) | (data & mask)) & 0x0F0F
             return response
         if address == ADDRESS_CONTROL and self.revision >= 2:
-            self.control = ((self.control & ~mask) | (data & mask)) & 1
+            self.control = ((self.control & ~mask) | (data & mask)) & self.control_mask
             return response
         if address in (ADDRESS_ID, ADDRESS_STATUS, ADDRESS_STOP_INDEX, ADDRESS_UI_COUNT):
             return response
@@ -239,7 +246,8 @@ class GoethiteEye:
                 self.mark = None
                 self.next_count = 3
                 self.full_mark = None
-                self.run_stop_on_full = self.control
+                self.run_stop_on_full = self.control & 1
+                self.run_ignore_trig = (self.control >> 1) & 1
                 return "run"
         if bits == STOP and state == ACQUIRING:
             self.stop_now()
@@ -292,7 +300,8 @@ class GoethiteEye:
         records = self.records
         if self.state == ACQUIRING:
             records.append(record)
-            if record.trig or len(records) - 1 == self.full_mark:
+            trig = record.trig and not self.run_ignore_trig
+            if trig or len(records) - 1 == self.full_mark:
                 self.stop_now(len(records) - 1)
         elif self.state == STOPPING and len(records) < self.mark + 2:
             records.append(record)
@@ -405,10 +414,13 @@ def run_case(model, records, binning=0x0800, window=0x0F00):
     return model.drain()
 
 
-def constant_run(model, stop_at=None, clear=True, control_later=None):
+def constant_run(model, stop_at=None, clear=True, control_later=None, triggers=(), host_stop=None):
     # Hit bin 10 of plane 0 in every bank until a stop, reusing one record so that a 65k run stays quick
     record = Record([40] * model.time_bins, 0)
     trigger = Record([40] * model.time_bins, 0, trig=1)
+    pulses = set(triggers)
+    if stop_at is not None:
+        pulses.add(stop_at)
     if clear:
         assert model.command(CLEAR) == "run"
         model.finish()
@@ -416,7 +428,9 @@ def constant_run(model, stop_at=None, clear=True, control_later=None):
     index = 0
     while model.state == ACQUIRING or (model.state == STOPPING and len(model.records) < model.mark + 2):
         assert index < 70000, "no stop within 70000 records"
-        model.feed(trigger if index == stop_at else record)
+        if index == host_stop and model.state == ACQUIRING:
+            model.command(STOP)
+        model.feed(trigger if index in pulses else record)
         index += 1
         if index == 1 and control_later is not None:
             model.write(ADDRESS_CONTROL, control_later)
@@ -702,6 +716,112 @@ def selftest(time_bins=16):
     stop_index, ui_count, events = constant_run(model, stop_at=65545)
     check(stop_index == 65545 and ui_count == 65542, "no stop at the crossing")
     check(events & EVENT_SATURATED and not events & ~0x7F, "saturates with no EVENTS[7]")
+
+    print("selftest: revision 3, CONTROL register")
+    model = GoethiteEye(time_bins, revision=3)
+    check(model.read(ADDRESS_ID) == ((0x4745 << 16) | (time_bins << 8) | 0x03, 0), "ID revision 0x03")
+    check(model.read(ADDRESS_CONTROL) == (0, 0), "CONTROL resets to 0")
+    check(model.write(ADDRESS_CONTROL, 0xFFFFFFFF) == 0 and model.read(ADDRESS_CONTROL) == (3, 0), "CONTROL keeps bits 1 and 0")
+    model.write(ADDRESS_CONTROL, 0, strobe=0xE)
+    check(model.read(ADDRESS_CONTROL)[0] == 3, "IGNORE_TRIG write needs wstrb[0]")
+    model.write(ADDRESS_CONTROL, 2)
+    model.command(CLEAR)
+    model.finish()
+    check(model.read(ADDRESS_CONTROL)[0] == 2, "CLEAR keeps IGNORE_TRIG")
+    model.write(ADDRESS_CONTROL, 0)
+    check(not model.read(ADDRESS_STATUS)[0] & 0x10, "IGNORE_TRIG is not a compared setting")
+    model.write(ADDRESS_CONTROL, 2)
+    model.core_reset()
+    check(model.read(ADDRESS_CONTROL)[0] == 2, "core reset keeps IGNORE_TRIG")
+    model.cfg_reset()
+    check(model.read(ADDRESS_CONTROL)[0] == 0, "cfg reset clears IGNORE_TRIG")
+
+    print("selftest: revision 3, misaligned writes")
+    model = GoethiteEye(time_bins, revision=3)
+    model.command(START)
+    model.command(CLEAR)
+    model.finish()
+    model.write(ADDRESS_IRQ_ENABLE, 0x5A)
+    model.write(ADDRESS_BINNING, 0x1234)
+    model.write(ADDRESS_WINDOW, 0x0C02)
+    model.write(ADDRESS_CONTROL, 1)
+
+    # Compare every register and the command state
+    def snapshot():
+        return [model.read(a) for a in range(0, ADDRESS_CONTROL + 4, 4)] + [model.state, model.held, model.irq()]
+
+    before = snapshot()
+    names = ["ID", "COMMAND", "STATUS", "EVENTS", "IRQ_ENABLE", "BINNING", "WINDOW", "STOP_INDEX", "UI_COUNT", "CONTROL"]
+    for word, name in enumerate(names):
+        responses = []
+        for offset in (1, 2, 3):
+            for data in (0xFFFFFFFF, 0, CLEAR, START, STOP, DRAIN):
+                responses.append(model.write(4 * word + offset, data))
+        check(all(r == 2 for r in responses) and snapshot() == before, "misaligned writes to %s answer SLVERR and change nothing" % name)
+    check(model.write(0x27, 0) == 2 and model.read(ADDRESS_CONTROL)[0] == 1, "write to 0x27 leaves STOP_ON_FULL")
+    check(model.read(ADDRESS_CONTROL + 1) == (0, 2), "misaligned read answers SLVERR with 0")
+
+    print("selftest: revision 3, IGNORE_TRIG")
+    model = GoethiteEye(time_bins, revision=3)
+    model.write(ADDRESS_CONTROL, 2)
+    stop_index, ui_count, events = constant_run(model, triggers=(20, 21, 40), host_stop=60)
+    check(stop_index == 60 and ui_count == 57, "trig_stop pulses make no stop, STOP marks record 60")
+    stop_index, ui_count, events = constant_run(model, triggers=range(10), host_stop=30)
+    check(stop_index == 30 and ui_count == 27, "trig_stop high at START makes no stop")
+    model.write(ADDRESS_CONTROL, 0)
+    stop_index, ui_count, events = constant_run(model, triggers=range(10), host_stop=30)
+    check(stop_index == 0 and ui_count == 0, "with IGNORE_TRIG 0, trig_stop high at START marks record 0")
+    stop_index, ui_count, events = constant_run(model, triggers=(20,), host_stop=40)
+    check(stop_index == 20 and ui_count == 17, "with IGNORE_TRIG 0, trig_stop stops as in revision 2")
+
+    model.write(ADDRESS_CONTROL, 2)
+    stop_index, ui_count, events = constant_run(model, triggers=range(0, 70000, 10), host_stop=65545)
+    check(stop_index == 65545 and ui_count == 65542, "IGNORE_TRIG alone makes no stop at the crossing")
+    check(events & EVENT_SATURATED and not events & EVENT_STOPPED_ON_FULL, "saturated set, stopped-on-full clear")
+
+    model.write(ADDRESS_CONTROL, 3)
+    model.write(ADDRESS_EVENTS, 0xFF)
+    stop_index, ui_count, events = constant_run(model, triggers=range(0, 70000, 10))
+    check(stop_index == 65530 and ui_count == 65527, "stop on full still marks record 65530")
+    check(events & EVENT_STOPPED_ON_FULL and not events & EVENT_SATURATED, "stopped-on-full set, no saturation")
+
+    print("selftest: revision 3, IGNORE_TRIG taken at START")
+    model.write(ADDRESS_CONTROL, 0)
+    stop_index, ui_count, events = constant_run(model, triggers=(20,), host_stop=40, control_later=2)
+    check(stop_index == 20, "write of 1 while acquiring leaves trig_stop acting")
+    check(model.read(ADDRESS_CONTROL) == (2, 0), "CONTROL reads the new value")
+    stop_index, ui_count, events = constant_run(model, triggers=(20,), host_stop=40, control_later=0)
+    check(stop_index == 40, "write of 0 while acquiring still ignores trig_stop")
+
+    # Hold a START in clearing, then set IGNORE_TRIG before it runs
+    trigger = Record([40] * time_bins, 0, trig=1)
+    model.command(CLEAR)
+    model.command(START)
+    model.write(ADDRESS_CONTROL, 2)
+    model.finish()
+    for _ in range(20):
+        model.feed(trigger)
+    model.command(STOP)
+    for _ in range(2):
+        model.feed(trigger)
+    model.finish()
+    check(model.stop_index == 20, "held START takes IGNORE_TRIG when it runs")
+
+    print("selftest: revision 3, cfg reset")
+    model.write(ADDRESS_CONTROL, 2)
+    model.command(CLEAR)
+    model.finish()
+    model.command(START)
+    for _ in range(15):
+        model.feed(trigger)
+    model.cfg_reset()
+    for _ in range(2):
+        model.feed(trigger)
+    model.finish()
+    check(model.stop_index == 15 and model.state == FROZEN, "cfg reset stops a run that ignores trig_stop")
+    check(model.read(ADDRESS_CONTROL)[0] == 0, "cfg reset clears IGNORE_TRIG")
+    stop_index, ui_count, events = constant_run(model, triggers=(20,), host_stop=40)
+    check(stop_index == 20, "the next run stops on trig_stop")
     print("selftest: pass")
 
 

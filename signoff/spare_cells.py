@@ -310,8 +310,28 @@ def evaluate(data, points):
     return results
 
 
+def free_reach(data, points):
+    """Groups that still hold a free cell of every kind, and how far the farthest point lies from one."""
+    groups = groups_of(data)
+    used = {name for name, spare in data["spares"].items() if in_use(data, spare)}
+    complete = []
+    for group, names in sorted(groups.items()):
+        free = {base_master(data["spares"][n]["master"]) for n in names if n not in used}
+        if all(kind in free for kind in MIX):
+            complete.append(group)
+    partial = sorted(set(groups) - set(complete))
+    print(f"info  {len(complete)} of {len(groups)} groups hold a free cell of every kind"
+          + (f"; used cells leave {', '.join(partial)} short" if partial else ""))
+    if points and complete:
+        centres_full = [group_centre(data, groups[g]) for g in complete]
+        far = max(min(math.hypot(px - gx, py - gy) for gx, gy in centres_full) for px, py in points)
+        print(f"info  every standard-cell point lies within {far:.2f} um of such a group")
+
+
 def report(data, points):
     results = evaluate(data, points)
+    if groups_of(data):
+        free_reach(data, points)
     for met, text in results:
         print(("ok    " if met else "FAIL  ") + text)
     return [text for met, text in results if not met]
