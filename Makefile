@@ -69,7 +69,7 @@ eco: final
 # Release 3.1: the metal-only ECO of eco/release-3.1.patch on release 3.0's final database
 ECO31_DIR = $(BUILD)/eco31
 ECO31 = $(MAKE) --no-print-directory -f eco/Makefile ECO_DIR=$(CURDIR)/$(ECO31_DIR) FROZEN_DIR=$(CURDIR)/$(BUILD)/flow \
-  NUM_CORES=$(NUM_CORES) ECO_PATCH=$(CURDIR)/eco/release-3.1.patch ECO_KIND=metal
+  NUM_CORES=$(NUM_CORES) ECO_PATCH=$(CURDIR)/eco/release-3.1.patch ECO_KIND=metal ECO_PADS=$(CURDIR)/eco/release-3.1.pads
 eco31-src:
 	$(ECO31) src
 

@@ -1237,6 +1237,86 @@ the ECO's build folder, its design description and the copy's reset bench.
      - +8.9 ps
      - +5.7 ps
 
+Metal-only ECO
+--------------
+
+A metal-only ECO keeps every cell of the released layout where it is, fill
+included, and makes the change with free spare cells and new wiring on M1 to
+M4. Every layer below M1 and every layer from V4 up stays as released, so the
+base masks and the upper metal masks can be reused. Release 3.1 is made this
+way on release 3.0's database:
+
+.. code-block:: sh
+
+   make eco31
+
+``make eco31`` brings the released database up to date (``make final``),
+copies ``rtl/``, ``tb/`` and ``tests/`` to ``build/eco31/src`` and applies
+``eco/release-3.1.patch`` there, and runs these stages of ``eco/Makefile`` with
+``ECO_KIND=metal`` in ``build/eco31/flow``.
+
+1. Synthesize the patched copy with the released flow's settings.
+2. Find the patch (``eco/spare_patch.py``, called by ``eco/spare_eco.py``).
+   Both the released final netlist and the new synthesis are simulated over
+   the same random values at every register output, port and memory output,
+   with ``scan_en`` and ``test_mode`` held at 0. An endpoint whose value
+   differs is wrong. For each net near the wrong endpoints, the script finds
+   what the net's loads must read for the endpoints to come right, as a care
+   set and a value, by forcing the loads to 0 and to 1. It then looks for
+   the cheapest source of that value: an existing net or its complement, a
+   function of two or three nearby nets, a function of up to eight nets chosen
+   one at a time, or, for a new register, the new netlist's own cone. Each fix
+   moves the loads to the new source, and the fix that puts the most endpoints
+   right for the fewest gates, with the shallowest sources, is taken first.
+   Only nets routed on M1 to M4 alone may change, since the changed nets are
+   routed again. A new register stands on a spare flip-flop whose clock comes
+   from a leaf of the register's own clock and gate, and whose synchronous
+   reset is part of its D function.
+3. Map the new functions onto the spare mix with ABC, given a Liberty file of
+   the mix's LVT cells only. A function's unseen minterms are free, and the
+   script minimizes each table before mapping.
+4. Prove the patched netlist equal to the new one at every endpoint, with ABC
+   (``dprove``) and ``scan_en`` and ``test_mode`` tied to 0. When the proof
+   finds a difference, the patterns that show it join the simulation and the
+   patch is searched again, at most six times.
+5. Place each mapped gate on the nearest free spare that can stand for it,
+   within 20 um of the mean of its cluster's pins. A spare of another kind can
+   stand for a gate with its unused inputs on the group's tie of their
+   non-controlling level (see Ties), for example a ``NAND2x1`` with one input
+   high as an inverter, or an ``AND4x1`` with two inputs high as an AND2. The
+   pins listed in ``eco/release-3.1.pads`` take spare buffers in front of them
+   to mend hold. The script stops with a message naming the gate and the
+   nearest spare when no spare within reach can hold a gate.
+6. Rewire the database and list the changed nets: the new nets, the nets that
+   gained or lost pins, and the tie nets whose pins changed. The rewired
+   database is read back, spare kinds and tie levels included, and proved
+   equal to the new netlist again. A tie cell takes at most 8 inputs.
+7. Route the changed nets on M2 to M4 (``eco/metal_route.tcl``) with every
+   other net's wiring held exactly, as special wiring in a session read from
+   DEF. The new wires are copied into the edited database and compared shape
+   by shape, and every other net, instance and shape above M4 is compared
+   with the input. The detailed router does not apply the convex corner
+   spacing of M2 and M3 (0.02 um) against special wiring, and it places its
+   pin access vias before it sees the held wires, so the stage measures those
+   corners itself against every other net. Each corner closer than the rule
+   becomes an obstruction, and the route runs again from a fresh session, at
+   most four times.
+8. Write the final report, netlist, parasitics and GDS as the released flow
+   does.
+
+The ECO's sign-off configuration is ``signoff/goethite_eye_eco31.toml``. Its
+``[frozen]`` section starts from release 3.0's final database, keeps the
+ports, pins, pin order, outline and base layers, and holds V4 to M9.
+``[[goal]]`` entries allow no cell added, removed, moved or resized, and at
+most 100 rerouted nets. ``equiv`` compares the final netlist with the patched
+synthesis and ``rtl`` with the patched RTL, and the bench runs the patched
+copy's testbench, with nine planted faults in the new logic
+(``eco/faults``). Beside the released layout's own checks, ``make
+signoff-eco31`` compares the GDS with release 3.0's layer by layer
+(``signoff/mask_compare.py``) and fails when a layer other than M1 to M4 and
+V1 to V3 differs.
+
+
 Floorplan
 =========
 

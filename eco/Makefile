@@ -27,8 +27,10 @@ endif
 
 .PHONY: src synth edit route timing final spare metal FORCE
 
-# ECO_KIND=metal maps the change onto the spare cells and changes the metal layers alone
+# ECO_KIND=metal maps the change onto the spare cells and changes the metal layers alone, and
+# ECO_PADS lists pins that take spare buffers for hold
 ECO_KIND ?= cells
+ECO_PADS ?=
 
 # Patched copy of the RTL, the benches and the unit tests
 # Every file that the patch names must lie in rtl/, tb/ or tests/, because only those are copied.
@@ -148,7 +150,7 @@ $(RESULTS)/5_5_spare.odb: $(RESULTS)/1_2_yosys.v $(FROZEN)/6_final.odb
 	  --input $(FROZEN)/6_final.odb --frozen-netlist $(FROZEN)/6_final.v \
 	  --patched-netlist $(RESULTS)/1_2_yosys.v --output $(RESULTS)/5_5_spare.odb.part \
 	  --nets $(WORK)/changed_nets.txt --report $(BUILD_DIR)/reports/5_5_spare.json --work $(WORK) \
-	  --top-metal $(METAL_TOP) > $(BUILD_DIR)/logs/5_5_spare.log 2>&1 || { tail -n 20 $(BUILD_DIR)/logs/5_5_spare.log; exit 1; }
+	  --top-metal $(METAL_TOP) $(if $(ECO_PADS),--pads $(ECO_PADS)) > $(BUILD_DIR)/logs/5_5_spare.log 2>&1 || { tail -n 20 $(BUILD_DIR)/logs/5_5_spare.log; exit 1; }
 	@grep "^spare_eco: \|^spare_patch: " $(BUILD_DIR)/logs/5_5_spare.log
 	cp $(FROZEN_DIR)/reports/scan_chains.json $(BUILD_DIR)/reports/scan_chains.json
 	mv $(RESULTS)/5_5_spare.odb.part $@
@@ -159,11 +161,19 @@ spare: $(RESULTS)/5_5_spare.odb
 METAL_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
   asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef fakeregfile_64x64.lef)
 $(RESULTS)/5_5_metal.odb: $(RESULTS)/5_5_spare.odb
-	METAL_INPUT=$(RESULTS)/5_5_spare.odb METAL_NETS=$(WORK)/changed_nets.txt METAL_OUTPUT=$@ \
-	  METAL_REPORT=$(BUILD_DIR)/reports/5_5_metal_nets.tsv METAL_WORK=$(WORK)/metal METAL_LEFS="$(METAL_LEFS)" \
-	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) $(PROJECT_ROOT)/eco/metal_route.tcl \
-	  > $(BUILD_DIR)/logs/5_5_metal.log 2>&1 || { tail -n 20 $(BUILD_DIR)/logs/5_5_metal.log; exit 1; }
-	@grep "^metal_route: " $(BUILD_DIR)/logs/5_5_metal.log
+	rm -f $(WORK)/metal_obstructions.txt $@
+	@for attempt in 1 2 3 4; do \
+	  echo "eco: metal route, attempt $$attempt"; \
+	  METAL_INPUT=$(RESULTS)/5_5_spare.odb METAL_NETS=$(WORK)/changed_nets.txt METAL_OUTPUT=$@ \
+	    METAL_REPORT=$(BUILD_DIR)/reports/5_5_metal_nets.tsv METAL_WORK=$(WORK)/metal METAL_LEFS="$(METAL_LEFS)" \
+	    METAL_OBSTRUCTIONS=$(WORK)/metal_obstructions.txt \
+	    openroad -exit -no_init -no_splash -threads $(NUM_CORES) $(PROJECT_ROOT)/eco/metal_route.tcl \
+	    > $(BUILD_DIR)/logs/5_5_metal_$$attempt.log 2>&1; \
+	  status=$$?; \
+	  grep "^metal_route: " $(BUILD_DIR)/logs/5_5_metal_$$attempt.log; \
+	  if [ $$status -eq 0 ]; then cp $(BUILD_DIR)/logs/5_5_metal_$$attempt.log $(BUILD_DIR)/logs/5_5_metal.log; break; fi; \
+	  if [ $$status -ne 3 ]; then tail -n 20 $(BUILD_DIR)/logs/5_5_metal_$$attempt.log; exit 1; fi; \
+	done
 	test -f $@
 	cp $@ $(RESULTS)/5_route.odb
 	cp $(FROZEN)/6_final.sdc $(RESULTS)/5_route.sdc

@@ -69,9 +69,13 @@ read_def $work/edited.def
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
-# Hold every other net as special wiring
-# Each held net's segments, patches and vias become special boxes of the same shape,
-# so that neither router can move them, and the net's own wire is removed.
+# Hold every other net
+# METAL_HOLD=pinless keeps each held net's wire as it is and takes its pins off it, so that
+# the router treats the wire as another net's and leaves it alone.
+set hold_mode special
+if {[info exists ::env(METAL_HOLD)]} {
+  set hold_mode $::env(METAL_HOLD)
+}
 set held 0
 set boxes 0
 foreach net [$block getNets] {
@@ -84,6 +88,13 @@ foreach net [$block getNets] {
     continue
   }
   if {[$net isSpecial]} {
+    continue
+  }
+  if {$hold_mode eq "pinless" && [llength [$net getBTerms]] == 0} {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+    }
+    incr held
     continue
   }
   set wire [$net getWire]
@@ -110,6 +121,21 @@ foreach net [$block getNets] {
 }
 puts "metal_route: $held nets held as $boxes special boxes"
 
+# Block the corners of earlier attempts
+if {[info exists ::env(METAL_OBSTRUCTIONS)] && [file exists $::env(METAL_OBSTRUCTIONS)]} {
+  foreach line [read_lines $::env(METAL_OBSTRUCTIONS)] {
+    lassign $line layer x1 y1 x2 y2
+    odb::dbObstruction_create $block [$tech findLayer $layer] $x1 $y1 $x2 $y2
+  }
+  puts "metal_route: [llength [read_lines $::env(METAL_OBSTRUCTIONS)]] obstructions from earlier attempts"
+}
+
+# Route the changed nets, splice them and check their corners
+# The detailed router leaves the convex corner spacing of M2 and M3 unchecked against the
+# held special wiring, and it places pin access vias before it looks at the held wires.
+# Each corner that the check finds becomes an obstruction on its layer, and the stage exits
+# with code 3 so that the caller runs it again from a fresh scratch design, whose pin access
+# then sees the obstruction.
 # Route the changed nets on M2 to M4
 # The detailed router reads these limits too: its own -bottom_routing_layer and
 # -top_routing_layer stop with DRT-0509 in this release.
@@ -150,6 +176,29 @@ foreach name [dict keys $changed] {
     error "metal_route: the copy of $name differs from its route"
   }
 }
+
+set corners [corner_violations $edited $changed 0.02 {M2 M3}]
+puts "metal_route: [llength $corners] corner spacing violations and shorts against the changed nets"
+foreach corner $corners {
+  lassign $corner name other layer x y gap
+  puts [format "metal_route:   %s and %s on %s at (%.3f, %.3f) um, %.4f um apart" $name $other $layer \
+    [expr {double($x) / [$edited getDbUnitsPerMicron]}] [expr {double($y) / [$edited getDbUnitsPerMicron]}] $gap]
+}
+if {[llength $corners] > 0} {
+  if {![info exists ::env(METAL_OBSTRUCTIONS)]} {
+    error "metal_route: [llength $corners] corner spacing violations or shorts against the changed nets"
+  }
+  set out [open $::env(METAL_OBSTRUCTIONS) a]
+  set half [expr {int(0.02 * [$block getDbUnitsPerMicron])}]
+  foreach corner $corners {
+    lassign $corner name other layer x y gap
+    puts $out "$layer [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]"
+  }
+  close $out
+  puts "metal_route: obstructions added to $::env(METAL_OBSTRUCTIONS) for the next route"
+  exit 3
+}
+
 odb::write_db $edited_db $::env(METAL_OUTPUT)
 odb::write_def $edited $output_def
 puts "metal_route: $::env(METAL_OUTPUT) and $output_def written"

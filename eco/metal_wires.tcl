@@ -243,3 +243,128 @@ proc copy_wire {source target} {
 proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
+
+# Rectangles of a net's wire on the given layers, via pads included
+proc layer_rects {net layers} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set tech [[[$net getBlock] getDataBase] getTech]
+  set block [$net getBlock]
+  set rects {}
+  foreach shape [wire_shapes $wire] {
+    if {[lindex $shape 0] eq "via"} {
+      lassign $shape kind via_name bottom top x y
+      set via [$tech findVia $via_name]
+      if {$via eq "NULL"} {
+        set via [$block findVia $via_name]
+      }
+      foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getName] ni $layers} {
+          continue
+        }
+        lappend rects [list [$layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+          [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+      }
+    } elseif {[lindex $shape 1] in $layers} {
+      lappend rects [lrange $shape 1 5]
+    }
+  }
+  return $rects
+}
+
+# True when a corner of one of a net's rectangles lies on another of its rectangles
+# Such a corner is not a convex corner of the net's merged shape.
+proc corner_covered {grid cell layer name px py x1 y1 x2 y2} {
+  set key "$layer,[expr {int(floor($px / $cell))}],[expr {int(floor($py / $cell))}]"
+  if {![dict exists $grid $key]} {
+    return 0
+  }
+  foreach other [dict get $grid $key] {
+    lassign $other other_name bx1 by1 bx2 by2
+    if {$other_name ne $name || ($bx1 == $x1 && $by1 == $y1 && $bx2 == $x2 && $by2 == $y2)} {
+      continue
+    }
+    if {$px >= $bx1 && $px <= $bx2 && $py >= $by1 && $py <= $by2} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Convex corners of changed nets closer than the corner spacing to another net's corner
+# The LEF rule wants 0.02 um between convex corners on M2 and M3. Two rectangles face
+# corner to corner when they overlap in neither direction, and then their gap is the
+# diagonal between the nearest corners. A corner that lies on another rectangle of its own
+# net is not convex and is left out.
+proc corner_violations {block changed spacing_um layers} {
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr {$spacing_um * $dbu}]
+  set cell [expr {2 * $dbu}]
+  set grid [dict create]
+  set mine [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    foreach rect [layer_rects $net $layers] {
+      lassign $rect layer x1 y1 x2 y2
+      for {set gx [expr {int(floor($x1 / $cell))}]} {$gx <= int(floor($x2 / $cell))} {incr gx} {
+        for {set gy [expr {int(floor($y1 / $cell))}]} {$gy <= int(floor($y2 / $cell))} {incr gy} {
+          dict lappend grid "$layer,$gx,$gy" [list $name $x1 $y1 $x2 $y2]
+        }
+      }
+      if {[dict exists $changed $name]} {
+        dict lappend mine $name $rect
+      }
+    }
+  }
+  set found {}
+  dict for {name rects} $mine {
+    foreach rect $rects {
+      lassign $rect layer ax1 ay1 ax2 ay2
+      set seen {}
+      for {set gx [expr {int(floor(($ax1 - $limit) / $cell))}]} {$gx <= int(floor(($ax2 + $limit) / $cell))} {incr gx} {
+        for {set gy [expr {int(floor(($ay1 - $limit) / $cell))}]} {$gy <= int(floor(($ay2 + $limit) / $cell))} {incr gy} {
+          if {![dict exists $grid "$layer,$gx,$gy"]} {
+            continue
+          }
+          foreach other [dict get $grid "$layer,$gx,$gy"] {
+            lassign $other other_name bx1 by1 bx2 by2
+            if {$other_name eq $name} {
+              continue
+            }
+            set dx [expr {max($bx1 - $ax2, $ax1 - $bx2)}]
+            set dy [expr {max($by1 - $ay2, $ay1 - $by2)}]
+            if {$dx < 0 && $dy < 0} {
+              lappend found [list $name $other_name $layer [expr {max($ax1, $bx1)}] [expr {max($ay1, $by1)}] 0.0 \
+                [expr {max($ax1, $bx1)}] [expr {max($ay1, $by1)}] short]
+              continue
+            }
+            if {$dx <= 0 || $dy <= 0 || $dx * $dx + $dy * $dy >= $limit * $limit} {
+              continue
+            }
+            set key "$other_name $bx1 $by1 $bx2 $by2"
+            if {$key in $seen} {
+              continue
+            }
+            lappend seen $key
+            set cx [expr {$bx2 < $ax1 ? $bx2 : $bx1}]
+            set cy [expr {$by2 < $ay1 ? $by2 : $by1}]
+            set ox [expr {$bx2 < $ax1 ? $ax1 : $ax2}]
+            set oy [expr {$by2 < $ay1 ? $ay1 : $ay2}]
+            if {[corner_covered $grid $cell $layer $other_name $cx $cy $bx1 $by1 $bx2 $by2]
+                || [corner_covered $grid $cell $layer $name $ox $oy $ax1 $ay1 $ax2 $ay2]} {
+              continue
+            }
+            lappend found [list $name $other_name $layer $ox $oy [expr {sqrt($dx * $dx + $dy * $dy) / $dbu}] $cx $cy]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}

@@ -168,7 +168,7 @@ index 9c01e6a..1b040d9 100644
    end
  
 diff --git a/tb/goethite_eye_tb.sv b/tb/goethite_eye_tb.sv
-index 8cf9f71..297b215 100644
+index 8cf9f71..c845c8d 100644
 --- a/tb/goethite_eye_tb.sv
 +++ b/tb/goethite_eye_tb.sv
 @@ -22,7 +22,7 @@ module goethite_eye_tb;
@@ -235,7 +235,7 @@ index 8cf9f71..297b215 100644
      write_register(ADDRESS_CONTROL, 32'h0);
      write_register(ADDRESS_CONTROL, 32'h1);
      read_meets_write(ADDRESS_CONTROL, 32'h0, 32'hFFFF_FFFF, 32'h1, 32'h0, "CONTROL");
-@@ -3271,29 +3273,525 @@ module goethite_eye_tb;
+@@ -3271,29 +3273,540 @@ module goethite_eye_tb;
      core_wait(8);
    endtask
  
@@ -449,6 +449,8 @@ index 8cf9f71..297b215 100644
 +    int accept;
 +    int mark;
 +    int first;
++    int clear_edge;
++    int acquiring_edge;
 +    stimulus_mode = MODE_RANDOM;
 +    sample_style = 0;
 +    valid_percent = 100;
@@ -510,7 +512,6 @@ index 8cf9f71..297b215 100644
 +    end_gap();
 +    drain_and_compare("IGNORE_TRIG runs");
 +
-+    // The START is held for the whole clear, so index 0 comes at least 128 cycles after it is taken
 +    note("release31: IGNORE_TRIG written while a START is held in clearing, the run takes the new value");
 +    clear_events();
 +    invalid_from = core_edge;
@@ -519,6 +520,7 @@ index 8cf9f71..297b215 100644
 +    trig_until = 32'h7FFF_FFFF;
 +    trig_step = 5;
 +    command_quick(CLEAR);
++    clear_edge = accept_edge;
 +    command_quick(START);
 +    start_edge = accept_edge;
 +    full_taken = 0;
@@ -527,20 +529,33 @@ index 8cf9f71..297b215 100644
 +    write_register(ADDRESS_CONTROL, 32'h2);
 +    scoreboard_clear();
 +    wait_state(ACQUIRING, 200, "held START");
++    acquiring_edge = core_edge;
 +    @(posedge cfg_clk);
 +    #2;
 +    valid_start = core_edge + 6;
 +    invalid_until = valid_start;
-+    accept = valid_start + 40;
++    accept = valid_start + 60;
++
++    // Check that the trig_stop pulses make no stop before the host STOP
++    while (core_edge < valid_start + 10) core_wait(1);
++    expect_register(ADDRESS_STATUS, 32'h7, ACQUIRING, "held START, still acquiring through the pulses");
++    expect_register(ADDRESS_EVENTS, 32'h11, 32'h0, "held START, no stop and no refusal yet");
 +    command_at(STOP, accept, "held START");
 +    wait_state(FROZEN, 100, "held START");
 +    end_gap();
++
++    // Bound index 0 by the clear and by the STATUS read that showed acquiring
++    // The command delay is not part of the interface, and the gap between the CLEAR and START writes follows the
++    // random AXI handshakes, so index 0 is judged against the CLEAR write rather than the START write.
 +    read_register(ADDRESS_STOP_INDEX, stop_index);
 +    read_register(ADDRESS_UI_COUNT, ui_count);
 +    mark = valid_start + 3 + int'(ui_count);
 +    first = mark - int'(stop_index);
 +    if (mark != accept + planned_stop_latency) fail($sformatf("held START: UI_COUNT puts the mark at edge %0d, the STOP at %0d", mark, accept + planned_stop_latency));
-+    if (first <= start_edge + 128 || first > start_edge + 200) fail($sformatf("held START: STOP_INDEX %0d puts index 0 at edge %0d, START taken at edge %0d", stop_index, first, start_edge));
++    if (first <= clear_edge + 128 || first > acquiring_edge) begin
++      fail($sformatf("held START: STOP_INDEX %0d puts index 0 at edge %0d, CLEAR written at edge %0d, acquiring read at edge %0d", stop_index, first, clear_edge, acquiring_edge));
++    end
++    note($sformatf("held START: index 0 at edge %0d, %0d cycles after the CLEAR write and %0d after the START write", first, first - clear_edge, first - start_edge));
 +    score(first, mark);
 +    check_ui_count("held START");
 +    expect_register(ADDRESS_EVENTS, 32'hFF, 32'h50, "held START, clear done and stop done");
@@ -781,7 +796,7 @@ index 8cf9f71..297b215 100644
      end
    endtask
  
-@@ -3375,6 +3873,12 @@ module goethite_eye_tb;
+@@ -3375,6 +3888,12 @@ module goethite_eye_tb;
      test_done = 1;
    end
  
@@ -794,7 +809,7 @@ index 8cf9f71..297b215 100644
    initial begin
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      void'($value$plusargs("seed=%d", seed));
-@@ -3397,6 +3901,7 @@ module goethite_eye_tb;
+@@ -3397,6 +3916,7 @@ module goethite_eye_tb;
        "stream": test_number = 7;
        "random": test_number = 8;
        "reset_timing": test_number = 9;

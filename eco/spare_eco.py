@@ -129,6 +129,7 @@ def main():
     parser.add_argument("--keep-ports", default="scan_out*", help="output ports that only the layout drives")
     parser.add_argument("--reach-um", type=float, default=20.0, help="farthest a spare may stand from its pins")
     parser.add_argument("--top-metal", type=int, default=4, help="highest metal that a changed net may use")
+    parser.add_argument("--pads", help="pins to pad with spare buffers for hold, a pin and a count a line")
     parser.add_argument("--plan", help="a proved patch plan of an earlier run, to skip the search")
     parser.add_argument("--attempts", type=int, default=6, help="patches tried, each on the patterns that showed the last wrong")
     args = parser.parse_args()
@@ -230,32 +231,47 @@ def main():
         output = [n for p, n in gate["pins"].items() if p in ("Y", "H", "L")][0]
         places = anchor_places(signals, readers.get(output, []))
         targets[gate["name"]] = places
-    register_targets = {}
-    for register in registers:
-        places = anchor_places([], [])
-        for gate in planned:
-            if register["qn"] in gate["pins"].values() or gate["pins"].get("Y") == register["d_net"]:
-                places.extend(targets[gate["name"]])
-        register_targets[register["name"]] = places
 
-    # Spread the anchors of connected gates so that a chain stays together
+    # Give the gates of one connected cluster one target
+    # The target is the mean of the cluster's outside pins, with the pins that it drives counted
+    # twice, so that a chain sits together near its loads instead of spreading along its wires.
     def centroid(places):
         if not places:
             return None
         return (sum(p[0] for p in places) / len(places), sum(p[1] for p in places) / len(places))
 
-    by_output = {g["pins"].get("Y"): g for g in planned}
-    for _ in range(3):
+    parent = {g["name"]: g["name"] for g in planned}
+
+    def root(name):
+        while parent[name] != name:
+            parent[name] = parent[parent[name]]
+            name = parent[name]
+        return name
+
+    by_output = {g["pins"].get("Y"): g["name"] for g in planned if "Y" in g["pins"]}
+    for gate in planned:
+        for pin, net in gate["pins"].items():
+            if pin != "Y" and net in by_output:
+                parent[root(gate["name"])] = root(by_output[net])
+    clusters = defaultdict(list)
+    for gate in planned:
+        clusters[root(gate["name"])].append(gate)
+    for members in clusters.values():
+        places = []
+        for gate in members:
+            places.extend(targets[gate["name"]])
+            output = gate["pins"].get("Y")
+            places.extend(anchor_places([], readers.get(output, [])))
+        want = centroid(places)
+        for gate in members:
+            targets[gate["name"]] = [want] if want else []
+    register_targets = {}
+    for register in registers:
+        places = []
         for gate in planned:
-            places = list(targets[gate["name"]])
-            for pin, net in gate["pins"].items():
-                if pin != "Y" and net in by_output and centroid(targets[by_output[net]["name"]]):
-                    places.append(centroid(targets[by_output[net]["name"]]))
-            for other in planned:
-                if gate["pins"].get("Y") in [n for p, n in other["pins"].items() if p != "Y"] and \
-                        centroid(targets[other["name"]]):
-                    places.append(centroid(targets[other["name"]]))
-            targets[gate["name"]] = places
+            if register["qn"] in gate["pins"].values() or gate["pins"].get("Y") == register["d_net"]:
+                places.extend(targets[gate["name"]])
+        register_targets[register["name"]] = places
 
     inventory = defaultdict(list)
     spare_insts = {}
@@ -301,6 +317,51 @@ def main():
             raise SystemExit(f"spare_eco: no clock leaf of {register['name']} within M1 to M{args.top_metal}")
         leaves.sort()
         register_assignment[register["name"]] = (group_name, inst, leaves[0][1], want, leaves[0][0])
+
+    # Pad the listed pins with spare buffers to mend hold
+    # A pad list names a pin (a new register by its name in the new netlist, or a cell of the
+    # layout) and the buffers to put in front of it. The buffers stand near the pin.
+    pads = []
+    if args.pads:
+        for line in open(args.pads):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            if len(words) != 2 or "/" not in words[0] or not words[1].isdigit():
+                raise SystemExit(f"spare_eco: cannot read the pad line '{line.strip()}' in {args.pads}")
+            name, pin = words[0].rsplit("/", 1)
+            pads.append((name, pin, int(words[1])))
+    by_name = {r["name"]: r for r in registers}
+    for index, (name, pin, count) in enumerate(pads):
+        if name in by_name and pin == "D":
+            source = by_name[name]["d_net"]
+            place = layout.centre(register_assignment[name][1])
+        elif name in layout.insts and layout.insts[name].findITerm(pin) is not None:
+            iterm = layout.insts[name].findITerm(pin)
+            source = moves.get((name, pin), plain(iterm.getNet().getName()) if iterm.getNet() else None)
+            place = layout.centre(layout.insts[name])
+        else:
+            raise SystemExit(f"spare_eco: the pad list names {name}/{pin}, which is neither a new register's D "
+                             "nor a pin of the layout")
+        if source is None:
+            raise SystemExit(f"spare_eco: {name}/{pin} reads no net to pad")
+        chain = []
+        for step in range(count):
+            output = f"eco_spare_pad{index}_{step}"
+            chain.append({"name": f"eco_pad{index}_{step}", "master": "BUFx2_ASAP7_75t_L",
+                          "pins": {"A": source, "Y": output}})
+            source = output
+        chosen = spare_patch.assign_spares(chain, {g["name"]: place for g in chain}, inventory, args.reach_um)
+        for gate_name, (spare, group_name, spare_kind, pin_map, ties, _) in chosen.items():
+            inst = spare_insts[spare]
+            groups[group_name]["cells"][spare_kind].remove(inst)
+            assignment[gate_name] = (group_name, inst, spare_kind, pin_map, ties, place)
+        planned.extend(chain)
+        if name in by_name:
+            by_name[name]["d_net"] = source
+        else:
+            moves[(name, pin)] = source
+        print(f"spare_eco: {count} spare buffers in front of {name}/{pin}", flush=True)
 
     # Prove the patch as it will stand, with the chosen clock leaves
     clocks = {name: value[2] for name, value in register_assignment.items()}
@@ -348,6 +409,9 @@ def main():
             if not nets:
                 raise SystemExit(f"spare_eco: group {group_name} has no tie-{'high' if level else 'low'} net")
             tie = min(nets, key=lambda n: (len(n.getITerms()), n.getName()))
+            if len(tie.getITerms()) - 1 >= 8:
+                raise SystemExit(f"spare_eco: every tie-{'high' if level else 'low'} net of group {group_name} "
+                                 "already drives 8 inputs, the tie cells' limit")
             tie.setDoNotTouch(False)
             connect(inst.findITerm(pin), tie)
         inst.setDoNotTouch(True)
@@ -370,6 +434,34 @@ def main():
         connect(layout.insts[name].findITerm(pin), net_for(signal))
     for name in retouch:
         layout.nets[name].setDoNotTouch(True)
+
+    # Prove the rewired database itself, spare kinds and tie levels included
+    # The cells are read back from the database, each new register under its name in the new
+    # netlist, so that a wrong stand-in or tie level fails here and not at sign-off.
+    renamed = {plain(value[1].getName()): name for name, value in register_assignment.items()}
+    cells = {}
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.getType() in ("CORE_WELLTAP", "ENDCAP", "CORE_SPACER") or \
+                master.getName().startswith(("FILLER", "DECAP", "TAPCELL")):
+            continue
+        pins = {}
+        for iterm in inst.getITerms():
+            if iterm.getSigType() in ("POWER", "GROUND") or iterm.getNet() is None:
+                continue
+            pins[iterm.getMTerm().getName()] = plain(iterm.getNet().getName())
+        if not pins:
+            continue
+        name = plain(inst.getName())
+        cells[renamed.get(name, name)] = (master.getName(), pins)
+    for bterm in block.getBTerms():
+        net = bterm.getNet()
+        if net is not None and plain(net.getName()) != bterm.getName():
+            raise SystemExit(f"spare_eco: port {bterm.getName()} sits on net {net.getName()}, which the proof can not read")
+    wrong, _ = spare_patch.verify(old, new, cells, keep_ports, held, os.path.join(args.work, "proof_layout"))
+    if wrong:
+        raise SystemExit(f"spare_eco: the rewired database differs from the new netlist at {len(wrong)} endpoints, "
+                         f"such as {wrong[:4]}")
 
     # Check every changed net before writing anything
     for name in sorted(changed):

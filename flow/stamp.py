@@ -25,7 +25,7 @@ STAGES = [
 ECO_STAGES = [
     ("synth", "1_", ["design.json", "eco/*.patch", "rtl/*.sv", "flow/config.mk", "flow/Makefile",
                      "flow/goethite_eye_flow.sdc", "constraints/func.sdc"]),
-    ("edit", "5_5_", ["FROZEN/stamps/*.sha", "eco/*.py", "eco/*.tcl", "eco/Makefile", "flow/layer_rc.tcl"]),
+    ("edit", "5_5_", ["FROZEN/stamps/*.sha", "eco/*.py", "eco/*.tcl", "eco/*.pads", "eco/Makefile", "flow/layer_rc.tcl"]),
     ("eco", "5_6_", ["flow/eco.tcl"]),
     ("final", "6_", ["flow/final*.tcl"]),
 ]

@@ -104,7 +104,7 @@ reason = "no writable register is wider than 16 bits, so the upper half of a wri
 [frozen]
 start = "$frozen/results/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
-layers = ["V4", "M5", "V5", "M6", "V6", "M7"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "release 3.1 is a metal-only revision of release 3.0, whose base masks are fixed; the change uses spare cells and rewires nets on M1 to M4 and vias V1 to V3 alone"
 
 # Planted faults in the release 3.1 logic, each of which the bench must catch
@@ -143,6 +143,10 @@ fails = "bench"
 
 [[fault]]
 patch = "eco/faults/ignore_full_stop.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/held_ignore_trig.patch"
 fails = "bench"
 
 # The ECO's own targets: nothing on the base layers moves, and a small set of nets changes
