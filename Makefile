@@ -10,7 +10,7 @@ FLOW = $(MAKE) --no-print-directory -C flow BUILD_DIR=$(CURDIR)/$(BUILD)/flow NU
 STAMP = $(PYTHON) flow/stamp.py
 
 .PHONY: test bench unit model formal guard reset-x doc ci-flow synth floorplan place cts grt route final \
-  eco eco-selftest eco31 eco31-src eco31-bench mask-selftest signoff signoff-1g2 signoff-eco31 signoff-eco31-1g2 views views-eco31 views-compare clean
+  eco eco-selftest eco31 eco31-src eco31-bench mask-selftest signoff signoff-1g2 signoff-eco31 signoff-eco31-1g2 views views-eco31 eco31-reports views-compare clean
 
 # Checks run on every landing
 test: bench unit model formal guard reset-x eco-selftest mask-selftest eco31-bench ci-flow
@@ -101,21 +101,21 @@ PERIOD_1G2_PS = 833
 
 # Own checks of one grade: $(1) its sign-off run, $(2) its core period, $(3) the clock report, $(4) the power folder,
 # $(5) the flow's build folder, $(6) the design description, $(7) the floorplan rules, $(8) the reset bench,
-# $(9) the power limits
+# $(9) the power limits, $(10) a tag for the output folders, so that both grades can run at once
 own_checks = \
   "clock_trunk|$(PYTHON) signoff/clock_trunk.py --odb $(5)/results/6_final.odb --core-period-ps $(2) --spef $(BUILD)/signoff/$(1)/parasitics/CORNER.spef --report $(3)" \
-  "scan_shift|$(PYTHON) signoff/scan_shift.py --flow $(5) --odb $(5)/results/6_final.odb --out $(5)/../scan_shift" \
-  "slvt_share|$(PYTHON) signoff/slvt_share.py --odb $(5)/results/6_final.odb --out $(5)/../slvt_share" \
+  "scan_shift|$(PYTHON) signoff/scan_shift.py --flow $(5) --odb $(5)/results/6_final.odb --out $(5)/../scan_shift$(10)" \
+  "slvt_share|$(PYTHON) signoff/slvt_share.py --odb $(5)/results/6_final.odb --out $(5)/../slvt_share$(10)" \
   "idle_power|$(PYTHON) signoff/idle_power.py --flow $(5) --design $(6) --core-period-ps $(2) --spef $(BUILD)/signoff/$(1)/parasitics/SS.spef --out $(4) $(9)" \
   "power_breakdown|$(PYTHON) signoff/power_breakdown.py --odb $(5)/results/6_final.odb --spef $(BUILD)/signoff/$(1)/parasitics/SS.spef --activity $(4) --core-period-ps $(2) --out $(4)/breakdown" \
-  "reset_x|$(PYTHON) signoff/reset_x.py --self-check --design $(6) --bench $(8) --out $(5)/../reset_x" \
+  "reset_x|$(PYTHON) signoff/reset_x.py --self-check --design $(6) --bench $(8) --out $(5)/../reset_x$(10)" \
   "spare_cells|openroad -python -no_splash -exit signoff/spare_cells.py --odb $(5)/results/6_final.odb" \
   "floorplan_rules|$(7)"
 RULES = $(MAKE) --no-print-directory -C flow check check-bad BUILD_DIR=$(CURDIR)/$(BUILD)/flow
 # Standard-cell power at 889 ps, 10% and 20% below release 2.2's 24.21 and 2.58 mW (run r17)
 POWER_LIMITS = --full-limit-mw 21.79 --idle-limit-mw 2.06
 OWN_CHECKS = $(call own_checks,goethite_eye,$(PERIOD_PS),$(BUILD)/signoff/clock_trunk.md,$(BUILD)/idle_power,$(BUILD)/flow,design.json,$(RULES),tb/reset_x_tb.sv,$(POWER_LIMITS))
-OWN_CHECKS_1G2 = $(call own_checks,goethite_eye-1g2,$(PERIOD_1G2_PS),$(BUILD)/signoff/clock_trunk-1g2/clock_trunk.md,$(BUILD)/idle_power-1g2,$(BUILD)/flow,design.json,$(RULES),tb/reset_x_tb.sv,)
+OWN_CHECKS_1G2 = $(call own_checks,goethite_eye-1g2,$(PERIOD_1G2_PS),$(BUILD)/signoff/clock_trunk-1g2/clock_trunk.md,$(BUILD)/idle_power-1g2,$(BUILD)/flow,design.json,$(RULES),tb/reset_x_tb.sv,,-1g2)
 
 # Sign-off of one grade: $(1) the run, $(2) its variables, $(3) its own checks, $(4) a configuration other
 # than the frozen one
@@ -144,10 +144,12 @@ ECO31_FLOW = $(ECO31_DIR)/flow
 ECO31_CONFIG = signoff/goethite_eye_eco31.toml
 ECO31_RULES = openroad -python -no_splash -exit signoff/floorplan_rules.py --odb $(ECO31_FLOW)/results/6_final.odb \
   --floorplan $(BUILD)/flow/results/2_1_floorplan.odb
-MASKS = "mask_compare|$(KLAYOUT_PYTHON) signoff/mask_compare.py --before $(BUILD)/flow/results/6_final.gds \
-  --after $(ECO31_FLOW)/results/6_final.gds --allow M1,V1,M2,V2,M3,V3,M4 --report $(ECO31_DIR)/mask_compare.md"
+masks = "mask_compare|$(KLAYOUT_PYTHON) signoff/mask_compare.py --before $(BUILD)/flow/results/6_final.gds \
+  --after $(ECO31_FLOW)/results/6_final.gds --allow M1,V1,M2,V2,M3,V3,M4 --report $(ECO31_DIR)/mask_compare$(1).md"
+MASKS = $(call masks,)
+MASKS_1G2 = $(call masks,-1g2)
 OWN_CHECKS_ECO31 = $(call own_checks,goethite_eye-eco31,$(PERIOD_PS),$(BUILD)/signoff/clock_trunk-eco31/clock_trunk.md,$(BUILD)/idle_power-eco31,$(ECO31_FLOW),eco/design31.json,$(ECO31_RULES),$(ECO31_DIR)/src/tb/reset_x_tb.sv,$(POWER_LIMITS)) $(MASKS)
-OWN_CHECKS_ECO31_1G2 = $(call own_checks,goethite_eye-eco31-1g2,$(PERIOD_1G2_PS),$(BUILD)/signoff/clock_trunk-eco31-1g2/clock_trunk.md,$(BUILD)/idle_power-eco31-1g2,$(ECO31_FLOW),eco/design31.json,$(ECO31_RULES),$(ECO31_DIR)/src/tb/reset_x_tb.sv,) $(MASKS)
+OWN_CHECKS_ECO31_1G2 = $(call own_checks,goethite_eye-eco31-1g2,$(PERIOD_1G2_PS),$(BUILD)/signoff/clock_trunk-eco31-1g2/clock_trunk.md,$(BUILD)/idle_power-eco31-1g2,$(ECO31_FLOW),eco/design31.json,$(ECO31_RULES),$(ECO31_DIR)/src/tb/reset_x_tb.sv,,-1g2) $(MASKS_1G2)
 signoff-eco31: eco31
 	$(call signoff_grade,goethite_eye-eco31,-D core_period_ps=$(PERIOD_PS),$(OWN_CHECKS_ECO31),$(ECO31_CONFIG))
 
@@ -158,6 +160,24 @@ signoff-eco31-1g2: eco31
 # Each grade's clock report reads the parasitics of that grade's sign-off, so run both first.
 views: final
 	$(FLOW) views VIEWS_DIR=$(CURDIR)/$(BUILD)/views PERIOD_PS=$(PERIOD_PS) PERIOD_1G2_PS=$(PERIOD_1G2_PS)
+
+# Release 3.1's reports against release 3.0 at both grades: the clock leaves that gained a sink and
+# the endpoints whose slack moved, from the sign-off runs of both databases
+ECO31_REPORTS = $(ECO31_DIR)/reports
+eco31-reports:
+	mkdir -p $(ECO31_REPORTS)
+	$(PYTHON) eco/leaf_report.py --netlist $(ECO31_FLOW)/results/6_final.v --spares $(ECO31_FLOW)/reports/5_5_spare.json \
+	  --before $(BUILD)/signoff --after $(BUILD)/signoff/clock_trunk-eco31 --before-signoff $(BUILD)/signoff/goethite_eye \
+	  --after-signoff $(BUILD)/signoff/goethite_eye-eco31 --report $(ECO31_REPORTS)/leaves.md
+	$(PYTHON) eco/leaf_report.py --netlist $(ECO31_FLOW)/results/6_final.v --spares $(ECO31_FLOW)/reports/5_5_spare.json \
+	  --before $(BUILD)/signoff/clock_trunk-1g2 --after $(BUILD)/signoff/clock_trunk-eco31-1g2 \
+	  --before-signoff $(BUILD)/signoff/goethite_eye-1g2 --after-signoff $(BUILD)/signoff/goethite_eye-eco31-1g2 \
+	  --report $(ECO31_REPORTS)/leaves-1g2.md
+	for grade in "" -1g2; do \
+	  $(PYTHON) eco/slack_moves.py --before $(BUILD)/signoff/goethite_eye$$grade --after $(BUILD)/signoff/goethite_eye-eco31$$grade \
+	    --changed-nets $(ECO31_FLOW)/objects/function/changed_nets.txt --spares $(ECO31_FLOW)/reports/5_5_spare.json \
+	    --threshold-ps 1 --report $(ECO31_REPORTS)/slack_moves$$grade.md --work $(ECO31_REPORTS)/slack_moves$$grade || exit 1; \
+	done
 
 # Release 3.1's views from the metal-only ECO's database, with the parasitics of its sign-off runs
 views-eco31: eco31

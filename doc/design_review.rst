@@ -18,7 +18,10 @@ change of release 2.2, worked from the requirements, the specification and the c
 case by case through the pipeline table, and from the ECO's own testbench. Rows 62 to 72 come
 from a review of release 3.0's new layout (spares, memory clock schedule, smaller clock leaves and
 power recovery), worked from the requirements, the specification and the list of changes with
-the release candidate's figures (run r18d), and were then checked on the release run r18. Bench runs are named
+the release candidate's figures (run r18d), and were then checked on the release run r18. Rows 73 to 83
+come from release 3.1's metal-only ECO: rows 75 and 76 from the first trial's sign-off, the rest from a
+review worked from the requirements, the specification, the interface and the list of changes alone.
+Bench runs are named
 as ``test=NAME``. The fixes are part of the Goethite-EYE specification and the Goethite-EYE
 interface.
 
@@ -683,3 +686,90 @@ interface.
        metal-only fix, at 1.35% of the instances and an estimated 7 uW of
        leakage
      - ``spare_cells`` on the final database
+   * - 73
+     - Release 3.1's ``[frozen]`` start and the mask comparison both read release
+       3.0's database as ``make final`` rebuilds it, so a rebuild that differed
+       from the taped-out 3.0 would move the reference with the ECO
+     - serious
+     - The mask comparison checks its reference GDS against a committed digest
+       of release 3.0's GDS (run r18) before it compares the layers, and the
+       release run's ``make signoff`` figures are compared with r18's
+     - ``mask_compare`` with the digest, and its self-check of a reference
+       with a moved instance or an extra M5 shape
+   * - 74
+     - The patch was proved before the gates were put on spares of other
+       kinds, so a wrong stand-in or tie level (an ``AO22x1`` as an AND2 with
+       its B pair high) would reach sign-off unseen
+     - serious
+     - The rewired database is read back, spare kinds and tie levels
+       included, and proved equal to the new netlist before it is written
+     - ``spare_patch.py --self-check``: every gate on its stand-in proves
+       equal, and one flipped tie fails
+   * - 75
+     - The detailed router does not check the convex corner spacing of M2 and
+       M3 against the held wiring, and its pin access vias ignore it
+     - serious
+     - Found on the first trial route (7 corners at 18.2 to 19.7 nm). The route
+       stage measures the corners and routes again around an obstruction at
+       each one, from a fresh session
+     - ``metal_route.tcl`` corner check, and ``routing`` and ``drc`` of the
+       release run
+   * - 76
+     - The cfg_clk to core_clk path from ``ignore_trig`` to
+       ``ignore_trig_run`` runs through two spare gates and missed hold at FF
+       by 4.6 ps, with no cell that can be resized
+     - serious
+     - Two spare buffers in front of ``ignore_trig_run``'s D
+       (``eco/release-3.1.pads``), which keeps over 300 ps of setup there
+     - ``slack`` of the release run at FF, func and shift
+   * - 77
+     - A new spare sink on a clock leaf adds load that can not be resized and
+       moves every sink of that leaf, with 7.7 ps of skew left
+     - minor
+     - The leaf is one whose wires lie on M1 to M4, nearest the spare. Skew,
+       insertion and hold are measured again at both corners
+     - ``clock_trunk`` of the release run, and the leaves in the run record
+   * - 78
+     - A tie cell could take a ninth input when a group lends several
+       stand-ins
+     - minor
+     - The mapping takes the group's tie of that level with the fewest loads
+       and stops at 8
+     - ``spare_cells`` on the ECO's final database
+   * - 79
+     - The corner check covers M2 and M3, whose rule the router broke; M1 and
+       M4 have corner rules too
+     - minor
+     - The router's own checks hold M1 and M4 against the held wiring in every
+       trial so far, and sign-off's ``routing`` and ``drc`` judge every layer
+     - ``routing`` and ``drc`` of the release run
+   * - 80
+     - The reset check simulates the patched RTL, not the ECO's netlist, so a
+       mapped D function that leaves X at the first reset edge would pass it
+     - minor
+     - ``equiv`` proves the final netlist equal to the patched synthesis, and
+       ``gatesim`` runs the bench on the final netlist from all-ones,
+       all-zeros and random states. An X-propagating simulation of the final
+       netlist was not run
+     - ``gatesim`` of the release run
+   * - 81
+     - The unscanned new registers also hide part of the existing logic from
+       test, for example the ``trig_q`` term into ``stop_now``
+     - minor
+     - Stated in the integration notes. Holding both resets low in the last
+       shift cycle sets both new registers to 0
+     - None
+   * - 82
+     - Cases the documents define that ``test=release31`` does not run: STOP
+       and ``trig_stop`` in one cycle with the bit set, aligned ``CONTROL``
+       writes with ``wstrb`` 0x0 or 0x2, a ``trig_stop`` pulse at the first open
+       edge with the bit set
+     - minor
+     - None; listed as open in the README
+     - None
+   * - 83
+     - A new net has no slew repair in a metal-only flow
+     - minor
+     - Every new net is short (at most about 35 um) and ``electrical`` judges
+       slew at sign-off
+     - ``electrical`` of the release run
