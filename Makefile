@@ -145,7 +145,8 @@ ECO31_CONFIG = signoff/goethite_eye_eco31.toml
 ECO31_RULES = openroad -python -no_splash -exit signoff/floorplan_rules.py --odb $(ECO31_FLOW)/results/6_final.odb \
   --floorplan $(BUILD)/flow/results/2_1_floorplan.odb
 masks = "mask_compare|$(KLAYOUT_PYTHON) signoff/mask_compare.py --before $(BUILD)/flow/results/6_final.gds \
-  --after $(ECO31_FLOW)/results/6_final.gds --allow M1,V1,M2,V2,M3,V3,M4 --report $(ECO31_DIR)/mask_compare$(1).md"
+  --after $(ECO31_FLOW)/results/6_final.gds --reference-digest signoff/release-3.0.masks \
+  --allow M1,V1,M2,V2,M3,V3,M4 --report $(ECO31_DIR)/mask_compare$(1).md"
 MASKS = $(call masks,)
 MASKS_1G2 = $(call masks,-1g2)
 OWN_CHECKS_ECO31 = $(call own_checks,goethite_eye-eco31,$(PERIOD_PS),$(BUILD)/signoff/clock_trunk-eco31/clock_trunk.md,$(BUILD)/idle_power-eco31,$(ECO31_FLOW),eco/design31.json,$(ECO31_RULES),$(ECO31_DIR)/src/tb/reset_x_tb.sv,$(POWER_LIMITS)) $(MASKS)
