@@ -167,6 +167,8 @@ views: final
 ECO31_REPORTS = $(ECO31_DIR)/reports
 eco31-reports:
 	mkdir -p $(ECO31_REPORTS)
+	$(PYTHON) eco/spare_report.py --spares $(ECO31_FLOW)/reports/5_5_spare.json \
+	  --nets $(ECO31_FLOW)/reports/5_5_metal_nets.tsv --report $(ECO31_REPORTS)/spares.md
 	$(PYTHON) eco/leaf_report.py --netlist $(ECO31_FLOW)/results/6_final.v --spares $(ECO31_FLOW)/reports/5_5_spare.json \
 	  --before $(BUILD)/signoff --after $(BUILD)/signoff/clock_trunk-eco31 --before-signoff $(BUILD)/signoff/goethite_eye \
 	  --after-signoff $(BUILD)/signoff/goethite_eye-eco31 --report $(ECO31_REPORTS)/leaves.md

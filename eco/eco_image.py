@@ -6,13 +6,14 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-COLOURS = {"logic": 0xd8d8d8, "macro": 0x707070, "gate": 0xd02020, "register": 0x2040d0}
+COLOURS = {"logic": 0xd8d8d8, "macro": 0x707070, "net": 0x10a010, "gate": 0xd02020, "register": 0x2040d0}
 MARK_UM = 1.2
 
 
 def main():
     table, report, image = sys.argv[1], sys.argv[2], sys.argv[3]
     width = int(sys.argv[4]) if len(sys.argv) > 4 else 1000
+    nets = sys.argv[5] if len(sys.argv) > 5 else None
     with open(report) as handle:
         plan = json.load(handle)
     registers = {name.replace("\\", "") for name in plan["added_registers"]}
@@ -43,6 +44,14 @@ def main():
                 kind = "logic"
             cell.shapes(layers[kind]).insert(shape)
             counts[kind] += 1
+
+    # Draw each changed net as lines from its driver to its loads
+    if nets:
+        for line in open(nets):
+            name, *points = line.rstrip("\n").split("\t")
+            x1, y1, x2, y2 = map(int, points)
+            cell.shapes(layers["net"]).insert(db.Path([db.Point(x1, y1), db.Point(x2, y2)], 600))
+            counts["net"] += 1
     print("eco_image: " + ", ".join(f"{kind} {count}" for kind, count in counts.items()))
     if counts["gate"] + counts["register"] != len(added):
         raise SystemExit(f"eco_image: {len(added)} new cells listed, {counts['gate'] + counts['register']} found")
