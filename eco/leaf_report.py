@@ -27,7 +27,7 @@ def arrivals(path):
             continue
         for item in words[5].split():
             clock, early, late = item.rsplit(":", 2)
-            found[words[1]] = (float(early), float(late))
+            found[words[1].replace("\\", "")] = (float(early), float(late))
     if not found:
         fail(f"{path} lists no sink")
     return found
@@ -46,7 +46,8 @@ def hold_slacks(path):
         if words[0] != "slack" or words[1] != "min" or words[2] != "hold":
             continue
         slack = float(words[4]) * 1000.0
-        found[words[5]] = min(slack, found.get(words[5], slack))
+        pin = words[5].replace("\\", "")
+        found[pin] = min(slack, found.get(pin, slack))
     if not ended:
         fail(f"{path} has no end line, so its run did not finish")
     return found
