@@ -9,8 +9,9 @@ clock spine against it. The ports and their behaviour are described in the
 Goethite-EYE interface, and the derivation of the budgets below is in the
 Goethite-EYE specification.
 
-Release 3.0 is a new layout of release 2.2's function, on the same outline and
-pins (see Release 3.0 below). Release 2.2 was release 2.1's layout with the
+Release 3.1 is release 3.0 with two register changes made on the metal layers
+alone (see Release 3.1 below). Release 3.0 is a new layout of release 2.2's
+function, on the same outline and pins (see Release 3.0 below). Release 2.2 was release 2.1's layout with the
 stop-on-full change made as a functional ECO (see Release 2.2). Every section
 after those two gives release 2.1's figures, from run r16, unless it names r17
 or r18.
@@ -31,6 +32,36 @@ and latency); every figure here is r15's but the ``bank1`` region's arrivals, wh
 0.3 to 0.4 ps earlier, and the slacks and clock means that they enter, which
 moved by at most 0.9 ps. The sign-off results are given in the Targets and results
 section of the Goethite-EYE README.
+
+
+Release 3.1
+===========
+
+Release 3.1 is release 3.0's layout (run r18) with a metal-only ECO (run r19).
+Software sees three changes, all in the Goethite-EYE interface:
+
+* ``ID`` reads 0x4745_1003, revision 0x03.
+* A write whose address bits [1:0] are not 00 answers SLVERR, as before, and
+  now changes nothing. Release 3.0 and earlier acted on the word address, so
+  software that also drives earlier releases must keep using aligned
+  addresses.
+* ``CONTROL[1]`` (``IGNORE_TRIG``), reset 0 by ``cfg_rst_n``, is taken at
+  START like ``STOP_ON_FULL``. While the run's copy is 1, ``trig_stop`` stops
+  nothing. A host STOP, the stop on full and a cfg reset still stop the run.
+
+For the chip nothing changes but the metal masks M1 to M4 and the vias V1 to
+V3. Every cell, fill and tap stays where release 3.0 put it, the base layers
+and V4 to M9 are release 3.0's, and the outline, the pins with their layers,
+shapes and order, the clocks, the port budgets, the resets and the scan ports
+are unchanged. The abstract (LEF) is release 3.0's in size and pins. The
+release's masks to order are M1, V1, M2, V2, M3, V3 and M4.
+
+Release 3.1's views were not yet written when these notes were.
+
+The two new registers are spare flip-flops that join no scan chain. ATPG
+therefore cannot set or observe them, and the ``trig_q`` term of the stop
+logic, which they gate, loses test coverage with them. Holding both resets
+low in the last shift cycle sets both registers to 0.
 
 
 Release 3.0

@@ -2014,6 +2014,9 @@ and memory area over the core, taps and fill left out.
    * - r18 (release 3.0, with the spare cells)
      - 56.01%
      - 58.88%, and 61.72% after routing
+   * - r19 (release 3.1, the metal-only ECO on r18)
+     - 56.01%
+     - r18's placement, unchanged
 
 In the final database of r18 the 728 spares are 1.35% of 54,028 placed
 instances, taps and fill left out, and every point of the standard-cell area
@@ -2022,6 +2025,10 @@ ahead of its earliest driving register at SS and 1.8 to 18.1 ps at FF, and no
 memory input carries a hold delay cell, where 702 of 3,440 did in release 2.2.
 The standard cells draw 20.53 mW on the workload at 889 ps and 1.43 mW idle,
 and 0.87% of them are SLVT (run record r18).
+
+Release 3.1 (run record r19) keeps every cell of r18 in place and uses 19 of
+the spares in 5 groups, which leaves 709, 1.31% of the placed instances. 50
+nets were rerouted on M1 to M4, and only those masks and V1 to V3 changed.
 
 A change to the RTL needs a reason from a report, a review or a failing test,
 named with the change.

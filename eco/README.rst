@@ -157,13 +157,57 @@ compares the released views with those in ``build/views``.
 Self-test
 =========
 
-``make eco-selftest`` runs ``eco/netlist_diff.py --self-check`` in a few
-seconds and needs no flow database. It compares planted netlist pairs built
+``make eco-selftest`` runs ``eco/netlist_diff.py --self-check`` and
+``eco/spare_patch.py --self-check`` in a few seconds and needs no flow
+database. The second finds, maps and proves a planted change (a gated term and
+a new register), proves every gate on a stand-in spare with its tie levels,
+and must refuse a flipped tie, a patch with one wrong gate and spares beyond
+reach. It compares planted netlist pairs built
 from ASAP7 cells and a register-file macro. The test passes when a pair of
 equal function reports no change, a pair with one gate changed reports that
 register, a change that only an equal 64-bit compare exposes is found by the
 proof, and a netlist with an unlisted macro is refused. It does not cover
 ``eco/functional_eco.py`` or the Tcl stages, which need a routed database.
+
+Metal-only ECO
+==============
+
+With ``ECO_KIND=metal`` the stages after synthesis change: the patch is mapped
+onto the free spare cells of the frozen database and only the metal layers M1
+to M4 and the vias V1 to V3 change. ``make eco31`` runs it for release 3.1
+with ``eco/release-3.1.patch`` and the pad list ``eco/release-3.1.pads`` in
+``build/eco31``. The Goethite-EYE specification, section Metal-only ECO,
+describes the method.
+
+.. list-table:: Stages with ``ECO_KIND=metal``
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Result
+     - Step
+   * - ``5_5_spare.odb``
+     - The patch found, mapped onto the spare mix, placed on spares, proved,
+       and the database rewired (``eco/spare_eco.py`` with
+       ``eco/spare_patch.py``); ``reports/5_5_spare.json`` lists the fixes,
+       the spares used and the free cells left in each group
+   * - ``5_5_metal.odb``
+     - The changed nets routed with every other net held
+       (``eco/metal_route.tcl``), at most four attempts, each with the
+       corners of the one before as obstructions;
+       ``reports/5_5_metal_nets.tsv`` lists each changed net's ends, length
+       and layers
+   * - ``6_final.odb``, ``6_final.gds``
+     - The final report, netlist, parasitics and GDS
+
+``ECO_PADS`` names a pad list: each line gives a pin, a new register's D by its
+name in the new netlist or a pin of the layout, and a number of spare buffers
+to put in front of it for hold. ``make eco31-reports`` writes the spares and
+nets report (``eco/spare_report.py``), the clock leaves that gained a sink
+(``eco/leaf_report.py``) and the endpoints whose slack moved
+(``eco/slack_moves.py``) to ``build/eco31/reports``. ``eco/eco_flight_lines.py``
+and ``eco/eco_image.py`` draw the used spares and the changed nets over the
+layout.
+
 
 Metal-only route
 ================

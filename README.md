@@ -9,7 +9,10 @@ a stop, which the block can also take by itself before any eye counter saturates
 hardened flat in ASAP7 as one level, `goethite_eye`, with 24 SRAM macros. One layout serves two speed grades:
 1.125 GHz (core_clk 889 ps), the specification's, and 1.2 GHz (833 ps). Release 3.0 is a new layout of
 release 2.2's function on the same outline and pins, with spare cells for a metal-only fix, memories clocked
-ahead of their drivers, and the standard cells' power recovered.
+ahead of their drivers, and the standard cells' power recovered. Release 3.1 is release 3.0 with two register
+changes made on the metal layers alone, with its spare cells: a misaligned write changes nothing, and
+`CONTROL[1]` (`IGNORE_TRIG`) lets a run ignore `trig_stop`. HEAD rebuilds release 3.0 (`make signoff`), and
+`make eco31` builds release 3.1 from it.
 
 ![Routed layout](runs/images/r18_routed.png)
 
@@ -49,7 +52,31 @@ the macros' typical-only views and are estimates.
 | Bench | every run passes, mutants caught | 12 runs pass, `gatesim` 24 of 24, mutants 100%, 4 planted faults caught | the same | `signoff` |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks), `--release` PASS (30), every own check passes | SIGNOFF PASS (29 checks), `--release` PASS (30), every own check passes | `signoff`, r18 |
 
+### Release 3.1
+
+Figures come from the release candidate r19b (`runs/r19_release_3_1.rst`), the metal-only ECO of release
+3.1 on release 3.0's database (run r18), signed off with `make signoff-eco31` and `make signoff-eco31-1g2`.
+Every release 3.0 target above holds for release 3.1 too; the table gives the ECO's own targets and the
+figures that moved.
+
+| Target | Limit | 1.125 GHz (889 ps) | 1.2 GHz (833 ps) | Source |
+|---|---|---|---|---|
+| Base layers | no cell added, removed, moved or resized, fill kept, V4 to M9 unchanged | 0, 0, 0, 0; `frozen` 15 of 15 | the same | `signoff` (`frozen`, goals) |
+| Masks | only M1 to M4 and V1 to V3 change, reference equal to release 3.0's digest | M1, V1, M2, V2, M3, V3 and M4 changed, every other layer and every placement equal | the same | `mask_compare` |
+| Nets rerouted | at most 100, the nets that the fix changes | 50, the 50 of the fix's changed-net list | the same | `signoff` (goals) |
+| Spares | at least 1% left, reach of the complete groups reported | 709 free (1.31%), 19 used in 5 groups; 52 of 56 groups still hold every kind, farthest point 34.5 um from one | the same | `spare_cells` |
+| Setup at SS | +66.0 and +25.1 ps (goals) | +81.3 ps | +35.7 ps | `signoff` |
+| Hold at FF | +8.9 ps (goal) | +11.0 ps, func and shift | the same | `signoff` |
+| core_clk skew and insertion | 80 ps, 350 ps | 72.3 ps, 253.2 to 325.5 ps at SS; 53.8 ps at FF | the same | `clock_trunk` |
+| Standard-cell power (SS) | 21.79 mW full, 2.06 mW idle, 15% | 20.54 mW, 1.43 mW, 6.98% | 21.90 mW, 1.51 mW, 6.88% | `idle_power` |
+| Sign-off | SIGNOFF PASS | not yet run to the end (r19 running) | the same | `signoff`, r19 |
+
 ## Status
+
+Release 3.1 (the metal-only ECO) is not yet signed off: its release run r19 was still running when this
+README was written. Its release candidate r19b passed every check of `signoff` at both grades but
+`faults`, which could not copy the project on a full disk and then passed 10 of 10 alone, and `record`,
+which had no row yet; every own check passed at both grades.
 
 Release 3.0 is signed off at both grades (run r18, recorded in `runs/signoff.csv` under `goethite_eye` and
 `goethite_eye-1g2`), and `signoff/pending` is empty. Its RTL is release 2.2's, identical in content to the
@@ -88,14 +115,33 @@ Limitations and open points:
   drain of that state may finish after the reset and set its event.
 - The bench runs without delays, so the FIFO crossing is tested for every order of core_clk and rd_clk edges
   but not for metastability or pointer skew.
-- An access with address bits [1:0] other than 00 answers SLVERR, but a write there still acts on the register
-  of its word address (design review row 53). Software must use aligned addresses.
+- In release 3.0 and earlier, an access with address bits [1:0] other than 00 answers SLVERR, but a write there
+  still acts on the register of its word address (design review row 53). Release 3.1 ignores such a write.
+- Release 3.1's new registers are spare flip-flops outside the scan chains, so ATPG neither sets nor observes
+  them, and the `trig_q` term of the stop logic loses coverage with them (design review row 81).
+- `test=release31` leaves out a STOP and a `trig_stop` in one cycle with `IGNORE_TRIG` set, aligned `CONTROL`
+  writes with `wstrb` 0x0 or 0x2, and a `trig_stop` pulse at the first open edge with the bit set (row 82).
+  The reset check simulates the patched RTL, not the ECO's netlist (row 80).
+- The metal route checks the convex corner spacing of M2 and M3 against the held wiring itself, because the
+  router does not; M1 and M4 rest on the router and on sign-off's `routing` and `drc` (row 79).
+- After release 3.1, four spare groups in the south-west corner (csr2, grid1, grid2, stop2) lack some kinds,
+  so a point there lies up to 34.5 um from a group that still holds every kind; a cell of a missing kind is
+  still within 20 um in a neighbouring group.
 - The timing models carry no derate and no early clock-to-output, as the integration notes say.
 - The clear sequence keeps the bank and mean regions clocked one edge beyond the last commit write. Transport
   registers on edges 8 and 9 would need a longer clear (`tests/guard` catches a held write) and would add two
   records to the stop-on-full bound (the specification's Stop on full).
 
 ## Release notes
+
+Release 3.1 is the layout of run r19: release 3.0 (run r18) with a metal-only ECO. Software sees `ID`
+0x4745_1003, writes at a misaligned address that change nothing (they still answer SLVERR), and
+`CONTROL[1]` (`IGNORE_TRIG`), which a run takes at START and which then keeps `trig_stop` from stopping it;
+a host STOP, the stop on full and a cfg reset still stop it. The chip sees release 3.0's outline, pins, pin
+order, clocks, budgets and abstract; only the masks M1 to M4 and V1 to V3 change (integration notes,
+Release 3.1). 19 spare cells in 5 groups carry the change, with 50 nets rerouted on M1 to M4 and every
+other wire held. Setup at SS is +81.3 ps at 1.125 GHz and +35.7 ps at 1.2 GHz (release 3.0: +81.3 and
++40.1), hold at FF +11.0 ps, and power is release 3.0's within 0.01 mW.
 
 Release 3.0 is the layout of run r18 (flow inputs of commit aaa3a50): release 2.2's function, laid out again
 from synthesis. Software sees release 2.2's block (`ID` 0x4745_1002). The chip sees the same outline, pins, pin
@@ -138,7 +184,7 @@ Yosys, Verilator, Icarus Verilog, SymbiYosys with Yices, KLayout, Python 3.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI checks: lock, design, bench, mutants and coverage in `signoff`, the unit benches, the mutant survivor proofs, the commit stage guard, the reset check, the ECO's netlist comparison on planted pairs, the flow through global placement, `signoff run --early` on the placed database, the floorplan rules and the spare cell rules with their planted faults |
+| `make test` | the CI checks: lock, design, bench, mutants and coverage in `signoff`, the unit benches, the mutant survivor proofs, the commit stage guard, the reset check, the ECO's self-tests, the mask comparison's self-test, release 3.1's bench, the flow through global placement, `signoff run --early` on the placed database, the floorplan rules and the spare cell rules with their planted faults |
 | `make bench` | lock, design, bench, mutants and coverage only |
 | `make formal` | the proofs that the lost-reset mutants of the forward selects and commit count bits, and the commit address load, change no port, with their failing cases (SymbiYosys) |
 | `make guard` | the commit stage guard bound into every bench run, then a planted CLEAR that must fail it |
@@ -148,12 +194,20 @@ Yosys, Verilator, Icarus Verilog, SymbiYosys with Yices, KLayout, Python 3.
 | `make views` | the hand-off views of both grades (GDS, LEF, netlist, SPEF and shift SDC once; functional SDC, Liberty at SS and FF and clock report for each grade); needs the parasitics of both sign-offs |
 | `make views-compare` | the views against an earlier release's in `VIEWS_BEFORE` (`eco/compare_views.py`) |
 | `make eco ECO_PATCH=...` | a functional ECO of the final database with a patch against `rtl/`, `tb/` and `tests/` (`eco/README.rst`) |
-| `make eco-selftest` | the ECO's netlist comparison on planted netlist pairs |
+| `make eco-selftest` | the ECO's netlist comparison on planted netlist pairs and the spare mapping on a planted change, with a broken patch, a flipped tie and spares out of reach |
+| `make eco31` | release 3.1: the metal-only ECO of `eco/release-3.1.patch` on the final database, in `build/eco31` |
+| `make signoff-eco31`, `make signoff-eco31-1g2` | release 3.1's sign-off (`signoff/goethite_eye_eco31.toml`) at each grade, with the own checks and the mask comparison against release 3.0 |
+| `make eco31-bench` | release 3.1's bench on the patched copy, and its reset check |
+| `make eco31-reports` | after both grades' sign-offs of release 3.0 and 3.1: the spares used and nets rerouted, the clock leaves with new sinks, and the endpoints whose slack moved |
+| `make views-eco31` | release 3.1's views from the ECO's database, in `build/views-eco31` |
+| `make mask-selftest` | the mask comparison on planted GDS files |
 
 The project's own checks in `make signoff` are `clock_trunk` (insertion, skew, memory clock rule, gate enables,
 trunk layers), `scan_shift`, `slvt_share`, `idle_power` (with the full and idle limits at 889 ps),
 `power_breakdown` (a report by class, threshold voltage and region, which fails when its classes do not add up
 to the total), `reset_x`, `spare_cells` on the final database and the floorplan rules with their bad cases.
+`make signoff-eco31` adds `mask_compare`, which checks release 3.0's GDS against its committed digest
+(`signoff/release-3.0.masks`) and fails when the ECO changes any layer but M1 to M4 and V1 to V3.
 Two reports for the run records are run by hand with `openroad`: `flow/slack_histogram.tcl` (endpoints per
 slack bin) and `flow/memory_timing.tcl` (setup and hold at the memory pins), each configured by its
 environment variables.
@@ -185,6 +239,6 @@ line rebuilds every stage.
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | the Tcl flow on ORFS, with Python reports |
 | `signoff/` | the sign-off configuration (`goethite_eye.toml`), the grades' limits, the locked limits, the pending list and the project's own checks |
-| `eco/` | the functional ECO scripts and their Makefile, and the view comparison |
+| `eco/` | the ECO scripts and their Makefile (functional and metal-only), release 3.1's patch, pad list, design description and planted faults, and the view comparison |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | the run table and a record of each run that decided something |
