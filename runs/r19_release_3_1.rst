@@ -123,4 +123,107 @@ again from synthesis), ``make signoff-1g2`` on that database, ``make eco31``,
 eco31-reports``, ``make views-eco31`` and ``make views-compare`` against
 release 3.0's views.
 
-The release run was still running when this record was written.
+The rebuilt release 3.0 was identical to r18: the final DEF and netlist have
+the same MD5 sums, ``signoff`` gave SIGNOFF PASS with the same figures, and
+every own check passed (20.53 mW and 1.43 mW at 889 ps). The ECO repeated
+r19b exactly, with the same final DEF, so r19b's figures below are r19's.
+
+``signoff`` gave SIGNOFF PASS with 30 checks at both grades, ``frozen``
+among them, and recorded the figures under ``goethite_eye-eco31`` and
+``goethite_eye-eco31-1g2``. Every own check passed at both grades:
+``clock_trunk``, ``scan_shift`` (16 chains through 7,711 flip-flops, the
+spares outside), ``slvt_share`` (0.87%), ``idle_power``, ``power_breakdown``,
+``reset_x`` on the patched bench, ``spare_cells``, the floorplan rules and
+``mask_compare``, whose reference matched release 3.0's digest in all 239
+entries. RELEASE_PLACEHOLDER
+
+.. code-block:: text
+
+   SIGNOFF PASS goethite_eye-eco31: 30 passed; not applicable: antenna, rebuilt, levels, record
+   SIGNOFF PASS goethite_eye-eco31-1g2: 30 passed; not applicable: antenna, rebuilt, levels, record
+   mask_compare: reference digest: 0 of 239 entries differ
+   mask_compare: PASS: 0 failures in 314.8 s, peak memory 1931 MB
+   idle_power: PASS idle_power_pct 6.98 (idle 1.4340 mW, full 20.5357 mW, limit 15, core_clk at 889 ps)
+   ok    spare cells 709 are 1.31% of 54028 placed instances without taps and fill (at least 1%, ties and
+         19 spares in use left out)
+   info  52 of 56 groups hold a free cell of every kind; used cells leave csr2, grid1, grid2, stop2 short
+   info  every standard-cell point lies within 34.46 um of such a group
+
+.. list-table:: Release 3.1 (r19) against release 3.0 (r18)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - r18
+     - r19
+   * - Setup at SS, 889 and 833 ps
+     - +81.3 and +40.1 ps
+     - +81.3 and +35.7 ps
+   * - ``s_axil_rdata[0]`` setup at SS, 833 ps
+     - +63.4 ps
+     - +37.6 ps
+   * - Hold at FF, func and shift
+     - +11.0 ps
+     - +11.0 ps
+   * - Hold at FF into ``ignore_trig_run`` (cfg_clk to core_clk)
+     - none
+     - +21.0 ps, with two spare buffers
+   * - core_clk insertion and skew at SS, skew at FF
+     - 253.2 to 325.5 ps, 72.3 ps, 53.8 ps
+     - the same, over 7,508 pins in place of 7,507
+   * - Standard cells on the workload at SS, 889 ps (full, idle)
+     - 20.53 and 1.43 mW
+     - 20.54 and 1.43 mW (6.98%)
+   * - The same at 833 ps
+     - 21.89 and 1.50 mW
+     - 21.90 and 1.51 mW
+   * - Clock tree power (``power_breakdown``, 889 ps)
+     - 6.16 mW
+     - 6.16 mW
+   * - IR drop at 889 and 833 ps
+     - 2.04 and 2.15%
+     - 2.04 and 2.15%
+   * - Spares free
+     - 728 (1.35%)
+     - 709 (1.31%); 52 of 56 groups still hold every kind
+   * - Cells added, removed, moved, resized; nets rerouted
+     - 
+     - 0, 0, 0, 0; 50
+
+Only M1, V1, M2, V2, M3, V3 and M4 differ from release 3.0's GDS (for
+example M2 763,078 to 763,311 shapes); every other layer, every top-cell
+placement and every library cell are equal, and release 3.0's GDS matched its
+committed digest. ``[frozen]`` passed 15 of 15 items at both grades.
+
+Two leaves gained a sink. On the settings clock leaf
+``clknet_2_2__leaf_u_csr.settings_clk`` (13 sinks) the other sinks arrive 0.6
+to 1.6 ps later at SS (301.5 to 301.8 ps before, 302.1 to 303.4 after) and the
+new flip-flop at 303.6 ps; on the control leaf ``clknet_leaf_1`` of
+``clock_control_net7752`` (16 sinks) 2.1 to 2.2 ps later (317.9 to 318.5,
+then 320.0 to 320.7) and the new one at 321.1 ps. The spread on each leaf is
+1.6 and 1.1 ps, and the worst hold on their registers at FF fell from 29.6 to
+27.8 ps and from 20.0 to 19.7 ps. The report is
+``runs/reports/r19_leaves.md``.
+
+At 889 ps, 574 endpoints moved by more than 1 ps at SS setup and 101 at FF
+hold in func (161 and 40 in shift). 399 and 6 of them lie on a path through a
+rerouted net or a used spare. Of the untouched ones, 130 sit under the control
+leaf that gained a load, and 107 have a path net within 0.1 um of a rerouted
+net (coupling). The other 159, which the script leaves unexplained, are port
+paths: the lane inputs of both record fronts (setup +1.4 ps) and the AXI4-Lite
+outputs (hold -1.04 ps). The SDC refers each port budget to the clock pin of
+the register nearest its clock's mean arrival, and the new sinks moved those
+means by 0.2 ps and so changed the reference pin (``u_csr.write_data[1]`` to
+``[2]`` for cfg_clk). The largest untouched move was 4.5 ps of setup at
+``u_readout.event_pending[0]`` (coupling), with over 300 ps left. The 833 ps
+report is the same. Excerpts are in ``runs/reports/r19_slack_moves.md``.
+
+The worst new paths: ``s_axil_rdata[0]`` (read address to the read data
+register through a new AND2 and the existing decode) at +37.6 ps at 833 ps
+and +149.6 ps at 889 ps, SS; ``ignore_trig_run`` at +21.0 ps of hold at FF and
++358.6 ps of setup at 889 ps, SS. The stop logic with the new term keeps
++143.3 ps at 889 ps and +87.3 ps at 833 ps at SS (``stop_index[14]``).
+
+Not run: an X-propagating simulation of the ECO's netlist, an ATPG run, and a
+second trial of the route with the corner check extended to M1 and M4.
+

@@ -265,3 +265,31 @@ ideal.
      - 0 router, 0 deck markers
      - 54,004 placed cells by sign-off (728 spares)
      - 7,277
+
+   * - r19a_eco31_trial (release 3.1, first trial on r18's database)
+     - metal-only ECO to GDS; sign-off at 889 ps failed on 7 corner spacings at pin access vias (``routing``, ``drc``), hold -4.6 ps at FF (cfg_clk to core_clk into ``ignore_trig_run``) and the release31 bench under ``gatesim``; -32.6 ps setup at 833 ps into ``s_axil_rdata[0]``
+     - +79.4 at 889 ps, -32.6 at 833 ps (sign-off, SS)
+     - not measured
+     - -4.6 func FF
+     - 0
+     - 7 corner spacings (``routing``), 4 deck markers
+     - 54,004 placed cells, 18 spares used
+     - 7,277
+   * - r19b_eco31_candidate (release 3.1 candidate, the same database)
+     - metal-only ECO to GDS and sign-off at both grades; every check but ``faults`` (full disk, then 10 of 10 alone) and ``record``; every own check passes
+     - +81.3 at 889 ps, +35.7 at 833 ps (sign-off, SS)
+     - 0
+     - +11.0 func and shift FF
+     - 0
+     - 0 router, 0 deck markers
+     - 54,004 placed cells, 19 spares used, 50 nets rerouted
+     - 7,277
+   * - r19_release_3_1 (release 3.1)
+     - clean clone of 47314ef with an empty build folder: ``make signoff`` (release 3.0, equal to r18), ``make eco31``, ``make signoff-eco31`` and ``make signoff-eco31-1g2``; SIGNOFF PASS at 889 and 833 ps with ``frozen``, every own check passes; ``--release`` at both; views
+     - +81.3 at 889 ps, +35.7 at 833 ps (sign-off, SS)
+     - 0
+     - +11.0 func and shift FF
+     - 0
+     - 0 router, 0 deck markers
+     - 54,004 placed cells, 0 added, removed, moved or resized; 19 spares used, 50 nets rerouted
+     - 7,277

@@ -71,3 +71,39 @@ goethite_eye-eco-1g2,setup_slack_ns,0.025148
 goethite_eye-eco-1g2,synth_cells,48114
 goethite_eye-eco-1g2,timed_endpoints,37135
 goethite_eye-eco-1g2,wire_length_um,292288
+goethite_eye-eco31,bench_full_end_ns,1341.61
+goethite_eye-eco31,bench_full_start_ns,274.814
+goethite_eye-eco31,bench_idle_end_ns,2472.42
+goethite_eye-eco31,bench_idle_start_ns,1405.62
+goethite_eye-eco31,bench_ui_per_cycle,1
+goethite_eye-eco31,cell_area_um2,7277.17
+goethite_eye-eco31,core_area_um2,22290
+goethite_eye-eco31,die_area_um2,23676.9
+goethite_eye-eco31,excepted_endpoints,2656
+goethite_eye-eco31,exceptions,22
+goethite_eye-eco31,hold_slack_ns,0.011001
+goethite_eye-eco31,max_delays_ns,5.889
+goethite_eye-eco31,period_ns,0.889
+goethite_eye-eco31,power_mw,157.853
+goethite_eye-eco31,setup_slack_ns,0.081274
+goethite_eye-eco31,synth_cells,48059
+goethite_eye-eco31,timed_endpoints,37139
+goethite_eye-eco31,wire_length_um,284554
+goethite_eye-eco31-1g2,bench_full_end_ns,1341.61
+goethite_eye-eco31-1g2,bench_full_start_ns,274.814
+goethite_eye-eco31-1g2,bench_idle_end_ns,2472.42
+goethite_eye-eco31-1g2,bench_idle_start_ns,1405.62
+goethite_eye-eco31-1g2,bench_ui_per_cycle,1
+goethite_eye-eco31-1g2,cell_area_um2,7277.17
+goethite_eye-eco31-1g2,core_area_um2,22290
+goethite_eye-eco31-1g2,die_area_um2,23676.9
+goethite_eye-eco31-1g2,excepted_endpoints,2656
+goethite_eye-eco31-1g2,exceptions,22
+goethite_eye-eco31-1g2,hold_slack_ns,0.011001
+goethite_eye-eco31-1g2,max_delays_ns,5.833
+goethite_eye-eco31-1g2,period_ns,0.833
+goethite_eye-eco31-1g2,power_mw,165.795
+goethite_eye-eco31-1g2,setup_slack_ns,0.035741
+goethite_eye-eco31-1g2,synth_cells,48059
+goethite_eye-eco31-1g2,timed_endpoints,37139
+goethite_eye-eco31-1g2,wire_length_um,284554

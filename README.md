@@ -54,10 +54,11 @@ the macros' typical-only views and are estimates.
 
 ### Release 3.1
 
-Figures come from the release candidate r19b (`runs/r19_release_3_1.rst`), the metal-only ECO of release
-3.1 on release 3.0's database (run r18), signed off with `make signoff-eco31` and `make signoff-eco31-1g2`.
-Every release 3.0 target above holds for release 3.1 too; the table gives the ECO's own targets and the
-figures that moved.
+Figures come from run r19 (`runs/r19_release_3_1.rst`), the metal-only ECO of release 3.1 on release 3.0's
+database: on a clean clone of commit 47314ef with an empty build folder, `make signoff` rebuilt release 3.0
+(identical to r18), `make eco31` made the ECO, and `make signoff-eco31` and `make signoff-eco31-1g2` signed
+it off with `SIGNOFF_FLAGS=--record`, followed by `signoff run --release` at both grades. Every release 3.0
+target above holds for release 3.1 too; the table gives the ECO's own targets and the figures that moved.
 
 | Target | Limit | 1.125 GHz (889 ps) | 1.2 GHz (833 ps) | Source |
 |---|---|---|---|---|
@@ -69,14 +70,14 @@ figures that moved.
 | Hold at FF | +8.9 ps (goal) | +11.0 ps, func and shift | the same | `signoff` |
 | core_clk skew and insertion | 80 ps, 350 ps | 72.3 ps, 253.2 to 325.5 ps at SS; 53.8 ps at FF | the same | `clock_trunk` |
 | Standard-cell power (SS) | 21.79 mW full, 2.06 mW idle, 15% | 20.54 mW, 1.43 mW, 6.98% | 21.90 mW, 1.51 mW, 6.88% | `idle_power` |
-| Sign-off | SIGNOFF PASS | not yet run to the end (r19 running) | the same | `signoff`, r19 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks), RELEASE889 | SIGNOFF PASS (30 checks), RELEASE833 | `signoff`, r19 |
 
 ## Status
 
-Release 3.1 (the metal-only ECO) is not yet signed off: its release run r19 was still running when this
-README was written. Its release candidate r19b passed every check of `signoff` at both grades but
-`faults`, which could not copy the project on a full disk and then passed 10 of 10 alone, and `record`,
-which had no row yet; every own check passed at both grades.
+Release 3.1, the metal-only ECO on release 3.0, is signed off at both grades (run r19, recorded in
+`runs/signoff.csv` under `goethite_eye-eco31` and `goethite_eye-eco31-1g2`): SIGNOFF PASS with 30 checks,
+`[frozen]` among them, and every own check passes at both grades, the mask comparison against release 3.0's digest included. HEAD keeps release 3.0's RTL and bench, so `make signoff` rebuilds and
+signs off release 3.0, which r19 did first, bit for bit equal to r18. `make eco31` then builds release 3.1.
 
 Release 3.0 is signed off at both grades (run r18, recorded in `runs/signoff.csv` under `goethite_eye` and
 `goethite_eye-1g2`), and `signoff/pending` is empty. Its RTL is release 2.2's, identical in content to the
