@@ -89,6 +89,7 @@ def main():
     lines = ["# Hand-off views against the earlier release", "",
              f"Earlier release: {os.path.abspath(args.old)}", f"This release: {os.path.abspath(args.new)}", ""]
     failed = []
+    moved = {}
 
     # Compare the abstracts
     say("comparing the abstracts")
@@ -120,25 +121,47 @@ def main():
             failed.append(f"{name}: arcs differ: {sorted(set(old_arcs) ^ set(new_arcs))[:5]}")
         largest = (0.0, "")
         changed = 0
+        groups = moved.setdefault(name, {})
         for key in sorted(set(old_arcs) & set(new_arcs)):
             old_tables, new_tables = old_arcs[key], new_arcs[key]
             if [t for t, _ in old_tables] != [t for t, _ in new_tables]:
                 failed.append(f"{name}: tables of {key} differ")
                 continue
             delta = 0.0
+            signed = 0.0
             for (_, old_values), (_, new_values) in zip(old_tables, new_tables):
                 if len(old_values) != len(new_values):
                     failed.append(f"{name}: table sizes of {key} differ")
                     continue
-                delta = max([delta] + [abs(a - b) for a, b in zip(old_values, new_values)])
+                for a, b in zip(old_values, new_values):
+                    if abs(b - a) > delta:
+                        delta, signed = abs(b - a), b - a
             if delta > 0:
                 changed += 1
+                # Arcs of one bus, clock and type are listed together
+                group = groups.setdefault((re.sub(r"\[\d+\]$", "[*]", key[0]), key[1], key[2]), [])
+                group.append(signed)
             if delta > largest[0]:
                 largest = (delta, f"{key[0]} from {key[1]} ({key[2]})")
         lines.append(f"| {name} | {len(new_lib)} | {len(new_arcs)} | {changed} | {largest[0]:.2f} | {largest[1]} |")
         if args.limit_ps is not None and largest[0] > args.limit_ps:
             failed.append(f"{name}: {largest[1]} moved by {largest[0]:.2f} ps, over {args.limit_ps} ps")
     lines.append("")
+
+    # List the arcs that moved, by bus, clock and type: the largest change of each arc's tables,
+    # new less old, so a positive change is a later output or a larger setup or hold requirement
+    lines += ["## Arcs that moved", "",
+              "Each row counts the arcs of one bus, clock and type whose tables changed, with the smallest and",
+              "largest of their largest changes (new less old, ps).", ""]
+    for name, groups in moved.items():
+        lines += [f"### {name}", "", "| Pin | Related | Type | Arcs | Smallest (ps) | Largest (ps) |",
+                  "|---|---|---|---|---|---|"]
+        order = sorted(groups.items(), key=lambda item: -max(abs(v) for v in item[1]))
+        for (pin, related, kind), values in order:
+            low = min(values, key=abs)
+            high = max(values, key=abs)
+            lines.append(f"| {pin} | {related} | {kind} | {len(values)} | {low:+.2f} | {high:+.2f} |")
+        lines.append("")
 
     # Compare the constraints
     # The resolved budgets name the register whose clock arrival is nearest the mean as their
