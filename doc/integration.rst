@@ -56,7 +56,27 @@ shapes and order, the clocks, the port budgets, the resets and the scan ports
 are unchanged. The abstract (LEF) is release 3.0's in size and pins. The
 release's masks to order are M1, V1, M2, V2, M3, V3 and M4.
 
-Release 3.1's views were not yet written when these notes were.
+Release 3.1's views (run r19, ``runs/reports/r19_views.md``) keep release
+3.0's size, 215.46 x 109.89 um, and its 403 pins with the same direction,
+use, layer and shapes; the abstract matches the GDS. The constraints differ
+only in the reference pins of the port budgets (460 lines of the functional
+SDC, 64 of the shift SDC), which name the register nearest each clock's mean
+arrival. In the timing models 134 of 556 arcs moved at SS and 133 at FF, the
+same at both grades:
+
+* ``s_axil_araddr[*]`` setup at cfg_clk: +24.3 to +25.3 ps at SS, +11.6 to
+  +12.0 ps at FF, since the read address now also reaches the new read data
+  function of ``s_axil_rdata[0]``; hold up to -4.1 ps at SS. The port budget
+  is unchanged, and the block meets it with +147.7 ps at 889 ps and +35.7 ps
+  at 833 ps at SS (release 3.0: +174.5 and +62.5 ps).
+* ``s_axil_wdata[*]`` setup up to +3.4 ps and hold up to -3.5 ps at SS (the
+  write decode).
+* AXI4-Lite read data clock-to-output (``s_axil_rdata[*]``) +0.01 to +1.1 ps
+  at SS, read response (``s_axil_rresp``) +0.01 ps, write response
+  (``s_axil_bresp``, ``s_axil_bvalid``) +0.09 ps, the ready outputs up to
+  +0.6 ps, and ``cfg_clk``'s tree path +1.7 ps (the new settings clock sink).
+* Every other moved arc changed by less than 1.5 ps (``scan_in`` at cfg_clk
+  +1.4 ps), and no core_clk or rd_clk arc by more than 0.05 ps.
 
 The two new registers are spare flip-flops that join no scan chain. ATPG
 therefore cannot set or observe them, and the ``trig_q`` term of the stop

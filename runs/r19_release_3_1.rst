@@ -115,18 +115,27 @@ own checks passed at both grades (below).
 The release run
 ===============
 
-r19 ran on a clean clone of commit 47314ef with an empty build folder, and
+A first release run on a clean clone of commit 47314ef passed every step
+up to the ECO's recorded sign-offs and their own checks, and was cut off
+while ``--release`` and the views ran, when the machine was restarted; its
+build folder was lost with it. r19 is the release run repeated from the
+start on a clean clone of commit f2b9f27 (47314ef with the report scripts,
+the leaf report's fix and the documents) with an empty build folder, and it
 stayed on that commit: ``make signoff SIGNOFF_FLAGS=--record`` (release 3.0
-again from synthesis), ``make signoff-1g2`` on that database, ``make eco31``,
-``make signoff-eco31`` and ``make signoff-eco31-1g2`` with
-``SIGNOFF_FLAGS=--record``, ``signoff run --release`` at both grades, ``make
-eco31-reports``, ``make views-eco31`` and ``make views-compare`` against
-release 3.0's views.
+again from synthesis), ``make signoff-1g2`` on that database with
+``--record``, ``make eco31``, ``make signoff-eco31`` and ``make
+signoff-eco31-1g2`` with ``SIGNOFF_FLAGS=--record``, ``signoff run
+--release`` at both grades, ``make eco31-reports``, ``make views`` (release
+3.0), ``make views-eco31`` and ``make views-compare`` of the two. The steps,
+their exit codes and the verdicts are in ``runs/reports/r19_signoff.md``.
 
-The rebuilt release 3.0 was identical to r18: the final DEF and netlist have
-the same MD5 sums, ``signoff`` gave SIGNOFF PASS with the same figures, and
-every own check passed (20.53 mW and 1.43 mW at 889 ps). The ECO repeated
-r19b exactly, with the same final DEF, so r19b's figures below are r19's.
+The rebuilt release 3.0 was r18 again: its GDS matched the committed digest
+of r18's GDS in all 239 entries (every layer, placement and cell),
+``signoff`` gave SIGNOFF PASS with the same figures, the recorded rows of
+``runs/signoff.csv`` came out unchanged, and every own check passed (20.53
+mW and 1.43 mW at 889 ps). The ECO repeated r19b: the same 50 changed nets,
+the same spares, and the same figures and reports (the spare and leaf
+reports are equal line for line), so r19b's figures below are r19's.
 
 ``signoff`` gave SIGNOFF PASS with 30 checks at both grades, ``frozen``
 among them, and recorded the figures under ``goethite_eye-eco31`` and
@@ -135,12 +144,16 @@ among them, and recorded the figures under ``goethite_eye-eco31`` and
 spares outside), ``slvt_share`` (0.87%), ``idle_power``, ``power_breakdown``,
 ``reset_x`` on the patched bench, ``spare_cells``, the floorplan rules and
 ``mask_compare``, whose reference matched release 3.0's digest in all 239
-entries. RELEASE_PLACEHOLDER
+entries. ``signoff run --release`` then gave SIGNOFF PASS with 31 checks at
+both grades, ``faults`` (10 of 10 planted faults caught) and ``record`` (the run's 20 main
+figures within 2% of the recorded rows) among them.
 
 .. code-block:: text
 
    SIGNOFF PASS goethite_eye-eco31: 30 passed; not applicable: antenna, rebuilt, levels, record
    SIGNOFF PASS goethite_eye-eco31-1g2: 30 passed; not applicable: antenna, rebuilt, levels, record
+   SIGNOFF PASS goethite_eye-eco31: 31 passed; not applicable: antenna, rebuilt, levels     (--release)
+   SIGNOFF PASS goethite_eye-eco31-1g2: 31 passed; not applicable: antenna, rebuilt, levels (--release)
    mask_compare: reference digest: 0 of 239 entries differ
    mask_compare: PASS: 0 failures in 314.8 s, peak memory 1931 MB
    idle_power: PASS idle_power_pct 6.98 (idle 1.4340 mW, full 20.5357 mW, limit 15, core_clk at 889 ps)
@@ -223,6 +236,21 @@ register through a new AND2 and the existing decode) at +37.6 ps at 833 ps
 and +149.6 ps at 889 ps, SS; ``ignore_trig_run`` at +21.0 ps of hold at FF and
 +358.6 ps of setup at 889 ps, SS. The stop logic with the new term keeps
 +143.3 ps at 889 ps and +87.3 ps at 833 ps at SS (``stop_index[14]``).
+
+Release 3.1's views (``make views-eco31``) were compared with release 3.0's
+views of the same run (``make views``) by ``make views-compare``, which
+passed: the same size, the 403 pins with the same direction, use, layer and
+shapes, the constraints equal but for the reference pins of the port budgets
+(460 lines of the functional SDC, 64 of the shift SDC), and 134 of 556 arcs
+moved at SS (133 at FF), equal at both grades. The largest is the setup of
+``s_axil_araddr[*]`` at cfg_clk, +24.3 to +25.3 ps at SS, since the read
+address now also reaches the new read data function; ``s_axil_wdata[*]``
+moved by up to 3.5 ps, the read data outputs by up to +1.1 ps, the read
+response by +0.01 ps and the write response by +0.09 ps, and no core_clk or
+rd_clk arc by more than 0.05 ps. Each view's own checks passed (SDC readback
+within 0.1 ps, models within 3 ps of the flat block, the clock reports, the
+abstract against the GDS). ``runs/reports/r19_views.md`` lists every moved
+arc by bus, clock and type.
 
 Not run: an X-propagating simulation of the ECO's netlist, an ATPG run, and a
 second trial of the route with the corner check extended to M1 and M4.

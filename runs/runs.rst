@@ -285,7 +285,7 @@ ideal.
      - 54,004 placed cells, 19 spares used, 50 nets rerouted
      - 7,277
    * - r19_release_3_1 (release 3.1)
-     - clean clone of 47314ef with an empty build folder: ``make signoff`` (release 3.0, equal to r18), ``make eco31``, ``make signoff-eco31`` and ``make signoff-eco31-1g2``; SIGNOFF PASS at 889 and 833 ps with ``frozen``, every own check passes; ``--release`` at both; views
+     - clean clone of f2b9f27 with an empty build folder: ``make signoff`` (release 3.0, equal to r18), ``make eco31``, ``make signoff-eco31`` and ``make signoff-eco31-1g2``; SIGNOFF PASS at 889 and 833 ps with ``frozen``, every own check passes; ``--release`` at both; views
      - +81.3 at 889 ps, +35.7 at 833 ps (sign-off, SS)
      - 0
      - +11.0 func and shift FF

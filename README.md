@@ -55,9 +55,10 @@ the macros' typical-only views and are estimates.
 ### Release 3.1
 
 Figures come from run r19 (`runs/r19_release_3_1.rst`), the metal-only ECO of release 3.1 on release 3.0's
-database: on a clean clone of commit 47314ef with an empty build folder, `make signoff` rebuilt release 3.0
-(identical to r18), `make eco31` made the ECO, and `make signoff-eco31` and `make signoff-eco31-1g2` signed
-it off with `SIGNOFF_FLAGS=--record`, followed by `signoff run --release` at both grades. Every release 3.0
+database: on a clean clone of commit f2b9f27 with an empty build folder, `make signoff` rebuilt release 3.0
+(its GDS equal to r18's committed digest), `make eco31` made the ECO, and `make signoff-eco31` and `make
+signoff-eco31-1g2` signed it off with `SIGNOFF_FLAGS=--record`, followed by `signoff run --release` at both
+grades (verdicts in `runs/reports/r19_signoff.md`). Every release 3.0
 target above holds for release 3.1 too; the table gives the ECO's own targets and the figures that moved.
 
 | Target | Limit | 1.125 GHz (889 ps) | 1.2 GHz (833 ps) | Source |
@@ -70,14 +71,19 @@ target above holds for release 3.1 too; the table gives the ECO's own targets an
 | Hold at FF | +8.9 ps (goal) | +11.0 ps, func and shift | the same | `signoff` |
 | core_clk skew and insertion | 80 ps, 350 ps | 72.3 ps, 253.2 to 325.5 ps at SS; 53.8 ps at FF | the same | `clock_trunk` |
 | Standard-cell power (SS) | 21.79 mW full, 2.06 mW idle, 15% | 20.54 mW, 1.43 mW, 6.98% | 21.90 mW, 1.51 mW, 6.88% | `idle_power` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks), RELEASE889 | SIGNOFF PASS (30 checks), RELEASE833 | `signoff`, r19 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks), `--release` PASS (31), every own check passes | SIGNOFF PASS (30 checks), `--release` PASS (31), every own check passes | `signoff`, r19 |
 
 ## Status
 
 Release 3.1, the metal-only ECO on release 3.0, is signed off at both grades (run r19, recorded in
 `runs/signoff.csv` under `goethite_eye-eco31` and `goethite_eye-eco31-1g2`): SIGNOFF PASS with 30 checks,
-`[frozen]` among them, and every own check passes at both grades, the mask comparison against release 3.0's digest included. HEAD keeps release 3.0's RTL and bench, so `make signoff` rebuilds and
-signs off release 3.0, which r19 did first, bit for bit equal to r18. `make eco31` then builds release 3.1.
+`[frozen]` among them, `signoff run --release` PASS with 31 checks, and every own check passes at both
+grades, the mask comparison against release 3.0's digest included. Its views match release 3.0's in size,
+pins and pin shapes, and 134 of 556 timing arcs moved, the read address setup at cfg_clk most, by
++25.3 ps at SS (`runs/reports/r19_views.md`). HEAD keeps release 3.0's RTL and bench, so `make signoff` rebuilds and signs
+off release 3.0, which r19 did first: its GDS matched r18's committed digest in every layer, placement and
+cell, and its recorded figures equalled r18's. `make eco31` then builds release 3.1. Release 3.1's figures
+come from the release run on commit f2b9f27; `signoff/pending` is empty.
 
 Release 3.0 is signed off at both grades (run r18, recorded in `runs/signoff.csv` under `goethite_eye` and
 `goethite_eye-1g2`), and `signoff/pending` is empty. Its RTL is release 2.2's, identical in content to the
@@ -139,8 +145,8 @@ Release 3.1 is the layout of run r19: release 3.0 (run r18) with a metal-only EC
 0x4745_1003, writes at a misaligned address that change nothing (they still answer SLVERR), and
 `CONTROL[1]` (`IGNORE_TRIG`), which a run takes at START and which then keeps `trig_stop` from stopping it;
 a host STOP, the stop on full and a cfg reset still stop it. The chip sees release 3.0's outline, pins, pin
-order, clocks, budgets and abstract; only the masks M1 to M4 and V1 to V3 change (integration notes,
-Release 3.1). 19 spare cells in 5 groups carry the change, with 50 nets rerouted on M1 to M4 and every
+order, clocks, budgets and abstract; only the masks M1 to M4 and V1 to V3 change, and 134 of the timing
+models' 556 arcs moved, by +25.3 ps at most (the read address setup at SS; integration notes, Release 3.1). 19 spare cells in 5 groups carry the change, with 50 nets rerouted on M1 to M4 and every
 other wire held. Setup at SS is +81.3 ps at 1.125 GHz and +35.7 ps at 1.2 GHz (release 3.0: +81.3 and
 +40.1), hold at FF +11.0 ps, and power is release 3.0's within 0.01 mW.
 
