@@ -71,6 +71,7 @@ target above holds for release 3.1 too; the table gives the ECO's own targets an
 | Hold at FF | +8.9 ps (goal) | +11.0 ps, func and shift | the same | `signoff` |
 | core_clk skew and insertion | 80 ps, 350 ps | 72.3 ps, 253.2 to 325.5 ps at SS; 53.8 ps at FF | the same | `clock_trunk` |
 | Standard-cell power (SS) | 21.79 mW full, 2.06 mW idle, 15% | 20.54 mW, 1.43 mW, 6.98% | 21.90 mW, 1.51 mW, 6.88% | `idle_power` |
+| Views | release 3.0's size, pins and shapes; moved arcs listed | 215.46 x 109.89 um, 403 of 403 pins equal; 134 of 556 arcs moved at SS, largest +25.3 ps (`s_axil_araddr` setup) | the same | `views-compare` |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks), `--release` PASS (31), every own check passes | SIGNOFF PASS (30 checks), `--release` PASS (31), every own check passes | `signoff`, r19 |
 
 ## Status
