@@ -10,10 +10,11 @@ FLOW = $(MAKE) --no-print-directory -C flow BUILD_DIR=$(CURDIR)/$(BUILD)/flow NU
 STAMP = $(PYTHON) flow/stamp.py
 
 .PHONY: test bench unit model formal guard reset-x doc ci-flow synth floorplan place cts grt route final \
-  eco eco-selftest eco31 eco31-src eco31-bench mask-selftest signoff signoff-1g2 signoff-eco31 signoff-eco31-1g2 views views-eco31 eco31-reports views-compare clean
+  eco eco-selftest eco31 eco31-src eco31-bench mask-selftest signoff signoff-1g2 signoff-eco31 signoff-eco31-1g2 views views-eco31 eco31-reports views-compare clean \
+  eco32 eco32-src eco32-bench signoff-eco32 signoff-eco32-1g2 masks31 views-eco32
 
 # Checks run on every landing
-test: bench unit model formal guard reset-x eco-selftest mask-selftest eco31-bench ci-flow
+test: bench unit model formal guard reset-x eco-selftest mask-selftest eco32-bench ci-flow
 	@echo "make test: all checks passed"
 
 bench:
@@ -83,10 +84,35 @@ eco31-bench: eco31-src
 	$(PYTHON) signoff/reset_x.py --self-check --design eco/design31.json --bench $(ECO31_DIR)/src/tb/reset_x_tb.sv \
 	  --out $(ECO31_DIR)/reset_x
 
+ECO31_STAMP = $(ECO_STAMP) --patch eco/release-3.1.patch --pads eco/release-3.1.pads
 eco31: final
-	$(ECO_STAMP) refresh $(ECO31_DIR)/flow
+	$(ECO31_STAMP) refresh $(ECO31_DIR)/flow
 	$(ECO31) final
-	$(ECO_STAMP) record $(ECO31_DIR)/flow
+	$(ECO31_STAMP) record $(ECO31_DIR)/flow
+
+# Release 3.2: the metal-only ECO of eco/release-3.2.patch on release 3.1's final database
+# Release 3.1's registers stand on spare flip-flops there, and its spare report names them.
+ECO32_DIR = $(BUILD)/eco32
+ECO32_FLOW = $(ECO32_DIR)/flow
+ECO32_CONFIG = signoff/goethite_eye_eco32.toml
+ECO32_PADS = eco/release-3.2.pads
+ECO32 = $(MAKE) --no-print-directory -f eco/Makefile ECO_DIR=$(CURDIR)/$(ECO32_DIR) FROZEN_DIR=$(CURDIR)/$(ECO31_DIR)/flow \
+  NUM_CORES=$(NUM_CORES) ECO_PATCH=$(CURDIR)/eco/release-3.2.patch ECO_KIND=metal ECO_PADS=$(CURDIR)/$(ECO32_PADS) \
+  ECO_FROZEN_REGISTERS=$(CURDIR)/$(ECO31_DIR)/flow/reports/5_5_spare.json
+ECO32_STAMP = $(STAMP) --frozen $(ECO31_DIR)/flow --patch eco/release-3.2.patch --pads $(ECO32_PADS)
+eco32-src:
+	$(ECO32) src
+
+# Release 3.2's bench on the patched copy, and its reset check
+eco32-bench: eco32-src
+	signoff run $(ECO32_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/eco32-bench
+	$(PYTHON) signoff/reset_x.py --self-check --design eco/design32.json --bench $(ECO32_DIR)/src/tb/reset_x_tb.sv \
+	  --out $(ECO32_DIR)/reset_x
+
+eco32: eco31
+	$(ECO32_STAMP) refresh $(ECO32_FLOW)
+	$(ECO32) final
+	$(ECO32_STAMP) record $(ECO32_FLOW)
 
 # Netlist comparison and spare mapping of the ECO on planted netlists, with no flow database
 eco-selftest:
@@ -157,6 +183,25 @@ signoff-eco31: eco31
 signoff-eco31-1g2: eco31
 	$(call signoff_grade,goethite_eye-eco31-1g2,-D grade=-1g2 -D core_period_ps=$(PERIOD_1G2_PS),$(OWN_CHECKS_ECO31_1G2),$(ECO31_CONFIG))
 
+# Release 3.2 sign-off: the metal-only ECO on release 3.1's database, with the masks compared with
+# release 3.1's GDS
+ECO32_RULES = openroad -python -no_splash -exit signoff/floorplan_rules.py --odb $(ECO32_FLOW)/results/6_final.odb \
+  --floorplan $(BUILD)/flow/results/2_1_floorplan.odb
+masks32 = "mask_compare|$(KLAYOUT_PYTHON) signoff/mask_compare.py --before $(ECO31_FLOW)/results/6_final.gds \
+  --after $(ECO32_FLOW)/results/6_final.gds --reference-digest signoff/release-3.1.masks \
+  --allow M1,V1,M2,V2,M3,V3,M4 --report $(ECO32_DIR)/mask_compare$(1).md"
+OWN_CHECKS_ECO32 = $(call own_checks,goethite_eye-eco32,$(PERIOD_PS),$(BUILD)/signoff/clock_trunk-eco32/clock_trunk.md,$(BUILD)/idle_power-eco32,$(ECO32_FLOW),eco/design32.json,$(ECO32_RULES),$(ECO32_DIR)/src/tb/reset_x_tb.sv,$(POWER_LIMITS)) $(call masks32,)
+OWN_CHECKS_ECO32_1G2 = $(call own_checks,goethite_eye-eco32-1g2,$(PERIOD_1G2_PS),$(BUILD)/signoff/clock_trunk-eco32-1g2/clock_trunk.md,$(BUILD)/idle_power-eco32-1g2,$(ECO32_FLOW),eco/design32.json,$(ECO32_RULES),$(ECO32_DIR)/src/tb/reset_x_tb.sv,,-1g2) $(call masks32,-1g2)
+signoff-eco32: eco32
+	$(call signoff_grade,goethite_eye-eco32,-D core_period_ps=$(PERIOD_PS),$(OWN_CHECKS_ECO32),$(ECO32_CONFIG))
+
+signoff-eco32-1g2: eco32
+	$(call signoff_grade,goethite_eye-eco32-1g2,-D grade=-1g2 -D core_period_ps=$(PERIOD_1G2_PS),$(OWN_CHECKS_ECO32_1G2),$(ECO32_CONFIG))
+
+# Digest of release 3.1's masks, the reference of release 3.2's mask comparison
+masks31:
+	$(KLAYOUT_PYTHON) signoff/mask_compare.py --write-digest signoff/release-3.1.masks --before $(ECO31_FLOW)/results/6_final.gds
+
 # Hand-off views of both grades from the final database
 # Each grade's clock report reads the parasitics of that grade's sign-off, so run both first.
 views: final
@@ -188,6 +233,13 @@ views-eco31: eco31
 	  VIEWS_DIR=$(CURDIR)/$(BUILD)/views-eco31 PERIOD_PS=$(PERIOD_PS) PERIOD_1G2_PS=$(PERIOD_1G2_PS) \
 	  CLOCK_SPEF=$(CURDIR)/$(BUILD)/signoff/goethite_eye-eco31/parasitics/CORNER.spef \
 	  CLOCK_SPEF_1G2=$(CURDIR)/$(BUILD)/signoff/goethite_eye-eco31-1g2/parasitics/CORNER.spef
+
+# Release 3.2's views from the metal-only ECO's database, with the parasitics of its sign-off runs
+views-eco32: eco32
+	$(MAKE) --no-print-directory -C flow views BUILD_DIR=$(CURDIR)/$(ECO32_FLOW) NUM_CORES=$(NUM_CORES) \
+	  VIEWS_DIR=$(CURDIR)/$(BUILD)/views-eco32 PERIOD_PS=$(PERIOD_PS) PERIOD_1G2_PS=$(PERIOD_1G2_PS) \
+	  CLOCK_SPEF=$(CURDIR)/$(BUILD)/signoff/goethite_eye-eco32/parasitics/CORNER.spef \
+	  CLOCK_SPEF_1G2=$(CURDIR)/$(BUILD)/signoff/goethite_eye-eco32-1g2/parasitics/CORNER.spef
 
 # The views against an earlier release's: size, pins, constraints and timing arcs
 VIEWS_BEFORE ?= $(BUILD)/views-before

@@ -131,6 +131,7 @@ def main():
     parser.add_argument("--top-metal", type=int, default=4, help="highest metal that a changed net may use")
     parser.add_argument("--pads", help="pins to pad with spare buffers for hold, a pin and a count a line")
     parser.add_argument("--plan", help="a proved patch plan of an earlier run, to skip the search")
+    parser.add_argument("--frozen-registers", help="spare report of the metal-only ECO that made the frozen database")
     parser.add_argument("--attempts", type=int, default=6, help="patches tried, each on the patterns that showed the last wrong")
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
@@ -146,9 +147,30 @@ def main():
             macros[master.getName()] = {m.getName().split("[")[0] for m in master.getMTerms()
                                         if m.getIoType() == "OUTPUT"}
     functions = netlist_diff.read_functions(flow_home)
-    old = netlist_diff.Netlist(args.frozen_netlist, functions, macros)
+
+    # Name the registers of an earlier metal-only ECO as its new netlist did
+    # They stand on spare flip-flops, and the patched netlist knows them only by their register names.
+    alias = {}
+    frozen_netlist = args.frozen_netlist
+    if args.frozen_registers:
+        with open(args.frozen_registers) as handle:
+            alias = {r["name"]: r["spare"] for r in json.load(handle)["registers"]}
+        text = open(frozen_netlist).read()
+        for name, spare in alias.items():
+            text, count = re.subn(rf"(?m)^(\s*\S+\s+){re.escape(spare)}(\s*\()", lambda m: f"{m.group(1)}\\{name} {m.group(2)}", text)
+            if count != 1:
+                raise SystemExit(f"spare_eco: {spare}, the earlier register {name}, is found {count} times in {frozen_netlist}")
+            print(f"spare_eco: {spare} is read as {name}", flush=True)
+        frozen_netlist = os.path.join(args.work, "frozen_named.v")
+        with open(frozen_netlist, "w") as handle:
+            handle.write(text)
+
+    def inst_of(name):
+        return layout.insts.get(alias.get(name, name))
+
+    old = netlist_diff.Netlist(frozen_netlist, functions, macros)
     new = netlist_diff.Netlist(args.patched_netlist, functions, macros)
-    missing = [n for n in old.cells if n not in layout.insts]
+    missing = [n for n in old.cells if inst_of(n) is None]
     if missing:
         raise SystemExit(f"spare_eco: {len(missing)} cells of {args.frozen_netlist} are not in the layout, "
                          f"such as {missing[:3]}")
@@ -218,8 +240,8 @@ def main():
                 driver = [i for i in net.getITerms() if i.isOutputSignal()]
                 places.extend(layout.centre(i.getInst()) for i in driver)
         for name, _ in pins:
-            if name in layout.insts:
-                places.append(layout.centre(layout.insts[name]))
+            if inst_of(name) is not None:
+                places.append(layout.centre(inst_of(name)))
         return places
 
     readers = defaultdict(list)
@@ -336,10 +358,10 @@ def main():
         if name in by_name and pin == "D":
             source = by_name[name]["d_net"]
             place = layout.centre(register_assignment[name][1])
-        elif name in layout.insts and layout.insts[name].findITerm(pin) is not None:
-            iterm = layout.insts[name].findITerm(pin)
+        elif inst_of(name) is not None and inst_of(name).findITerm(pin) is not None:
+            iterm = inst_of(name).findITerm(pin)
             source = moves.get((name, pin), plain(iterm.getNet().getName()) if iterm.getNet() else None)
-            place = layout.centre(layout.insts[name])
+            place = layout.centre(inst_of(name))
         else:
             raise SystemExit(f"spare_eco: the pad list names {name}/{pin}, which is neither a new register's D "
                              "nor a pin of the layout")
@@ -431,7 +453,7 @@ def main():
                      "stands_for": register["name"], "clock_leaf": leaf,
                      "distance_um": round(distance(want, layout.centre(inst)), 2)})
     for (name, pin), signal in sorted(moves.items()):
-        connect(layout.insts[name].findITerm(pin), net_for(signal))
+        connect(inst_of(name).findITerm(pin), net_for(signal))
     for name in retouch:
         layout.nets[name].setDoNotTouch(True)
 
@@ -439,6 +461,7 @@ def main():
     # The cells are read back from the database, each new register under its name in the new
     # netlist, so that a wrong stand-in or tie level fails here and not at sign-off.
     renamed = {plain(value[1].getName()): name for name, value in register_assignment.items()}
+    renamed.update({spare: name for name, spare in alias.items()})
     cells = {}
     for inst in block.getInsts():
         master = inst.getMaster()

@@ -50,6 +50,8 @@ def main():
     parser.add_argument("build", help="the flow's build folder")
     parser.add_argument("--root", default=".", help="the project's root")
     parser.add_argument("--frozen", help="the frozen flow's build folder, for the stages of the ECO's build")
+    parser.add_argument("--patch", help="the ECO's own patch, in place of every patch in eco/")
+    parser.add_argument("--pads", help="the ECO's own pad list, in place of every pad list in eco/")
     arguments = parser.parse_args()
     root = pathlib.Path(arguments.root).resolve()
     build = pathlib.Path(arguments.build).resolve()
@@ -58,7 +60,12 @@ def main():
         frozen = arguments.frozen.rstrip("/")
         if os.path.isabs(frozen):
             frozen = os.path.relpath(frozen, root)
-        stages = [(name, prefix, [p.replace("FROZEN", frozen) for p in patterns])
+        # Hash only this ECO's patch and pad list, so that a later release's leaves it alone
+        own = {}
+        for key, value in (("eco/*.patch", arguments.patch), ("eco/*.pads", arguments.pads)):
+            if value is not None:
+                own[key] = [os.path.relpath(os.path.abspath(value), root)] if value else []
+        stages = [(name, prefix, [q.replace("FROZEN", frozen) for p in patterns for q in own.get(p, [p])])
                   for name, prefix, patterns in ECO_STAGES]
     stamps = build / "stamps"
     digest = ""

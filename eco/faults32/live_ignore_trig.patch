@@ -1,0 +1,13 @@
+deliberate test bug: the stop logic reads IGNORE_TRIG from CONTROL directly instead of the copy taken at START
+
+--- a/build/eco32/src/rtl/readout.sv
++++ b/build/eco32/src/rtl/readout.sv
+@@ -326,7 +326,7 @@
+   // Register the stop input and the open flag with the record
+   // A record is open when it is captured while acquiring and before the stop mark. A configuration reset
+   // stops the acquisition like a host STOP.
+-  assign stop_now = open_q & ((trig_q & ~ignore_trig_run) | stop_host | cfg_rst | full_q);
++  assign stop_now = open_q & ((trig_q & ~ignore_trig) | stop_host | cfg_rst | full_q);
+   assign open_record = open_q;
+   assign stop_record = stop_now;
+ 
