@@ -103,11 +103,15 @@ ECO32_STAMP = $(STAMP) --frozen $(ECO31_DIR)/flow --patch eco/release-3.2.patch 
 eco32-src:
 	$(ECO32) src
 
-# Release 3.2's bench on the patched copy, and its reset check
+# Release 3.2's bench on the patched copy, its reset check and the reset skew check with its planted bypass
 eco32-bench: eco32-src
 	signoff run $(ECO32_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/eco32-bench
 	$(PYTHON) signoff/reset_x.py --self-check --design eco/design32.json --bench $(ECO32_DIR)/src/tb/reset_x_tb.sv \
 	  --out $(ECO32_DIR)/reset_x
+	RTL_DIR=$(ECO32_DIR)/src/rtl DESIGN_JSON=eco/design32.json RESET_SKEW_BUILD=$(ECO32_DIR)/reset_skew \
+	  bash $(ECO32_DIR)/src/tests/reset_skew/run_reset_skew.sh
+	RTL_DIR=$(ECO32_DIR)/src/rtl DESIGN_JSON=eco/design32.json RESET_SKEW_BUILD=$(ECO32_DIR)/reset_skew \
+	  bash $(ECO32_DIR)/src/tests/reset_skew/run_reset_skew.sh --planted
 
 eco32: eco31
 	$(ECO32_STAMP) refresh $(ECO32_FLOW)
