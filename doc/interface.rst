@@ -306,15 +306,18 @@ to 99 are counted, ``UI_COUNT`` reads 97 and ``STOP_INDEX`` reads 100. The
 Goethite-EYE specification, section Counting rule, works this example through
 the pipeline.
 
-The delay from a COMMAND write to the edge at which the command takes effect
-is a few cycles and is not part of the interface. To line a model up with a
-run, you can use either of these:
+A COMMAND write is accepted at the ``cfg_clk`` edge of the later of its
+address and data handshakes. Counted in ``core_clk`` rising edges from that
+edge, a STOP marks the record captured at the third edge (the fourth when the
+STOP arrives in the first cycle of acquiring), and record 0 of a START is the
+record captured at the fifth. To line a model up with a run, you can also use
+either of these:
 
 * Align on the stop. ``trig_stop``, in a run that does not ignore it, marks
   exactly the record captured at the same edge, and ``STOP_INDEX`` gives that record's index counted from the
   first record captured after the START (index 0), so the START edge follows.
-  A STOP command marks the record captured at the edge where it takes effect,
-  and ``STOP_INDEX`` identifies it.
+  ``STOP_INDEX`` identifies the record that a STOP command marks in the same
+  way.
 * Keep ``rec_valid`` low from the START write until ``STATUS`` reads
   acquiring. Each record whose six-record window is valid is then captured
   after the START.
@@ -354,14 +357,14 @@ word-aligned addresses. Bits not listed read 0 and ignore writes.
      - [15:8]
      - RO
      - ``TIME_BINS``
-     - 0x10 at 16 bins, so ``ID`` reads 0x4745_1003 (0x4745_0C03 at 12)
+     - 0x10 at 16 bins, so ``ID`` reads 0x4745_1004 (0x4745_0C04 at 12)
    * -
      -
      - [7:0]
      - RO
-     - 0x03
-     - Revision: 0x03 from release 3.1, 0x02 in release 2.2 and 3.0, 0x01 in
-       earlier releases
+     - 0x04
+     - Revision: 0x04 from release 3.2, 0x03 in release 3.1, 0x02 in release
+       2.2 and 3.0, 0x01 in earlier releases
    * - 0x04
      - ``COMMAND``
      - [0]
@@ -513,6 +516,10 @@ Access rules
 * ``EVENTS`` bits are sticky. Writing 1 to a bit clears it.
 * ``cfg_irq`` is the OR of ``EVENTS`` and ``IRQ_ENABLE``, registered, so it
   follows a change of either by one ``cfg_clk`` cycle.
+* A write is seen by every read accepted after the edge at which its write
+  response is taken, and that includes its effect on ``STATUS[4]``.
+* The clear-done, stop-done and drain-done events are in ``EVENTS`` for every
+  read accepted after a ``STATUS`` read that shows the state following them.
 * The settings in use are those that the core took at the last CLEAR. Writing
   ``BINNING`` or ``WINDOW`` does not change a run in progress. It sets
   ``STATUS[4]`` if the new value differs from the snapshot, and writing the
@@ -523,10 +530,12 @@ Access rules
 Commands
 ========
 
-A command is issued by a ``COMMAND`` write and takes effect in the core domain
-a few cycles after the write is accepted. Commands take effect in the order of
-their writes, each once. The table gives the result of each command in each
-state.
+A command is issued by a ``COMMAND`` write. A command that is not held takes
+effect in the core domain within 5 ``core_clk`` cycles of the ``cfg_clk`` edge
+at which its write is accepted, or one cycle later when it reaches the core
+in the cycle in which a held command runs (see Record input for the records that a STOP
+and a START meet). Commands take effect in the order of their writes, each
+once. The table gives the result of each command in each state.
 
 .. list-table::
    :header-rows: 1
@@ -557,7 +566,7 @@ state.
      - refused
      - cancels a held START without an event, else refused
      - stopping
-     - ignored without an event
+     - cancels a held START without an event, else ignored without an event
      - refused
      - refused
    * - DRAIN
@@ -573,13 +582,18 @@ state.
 event and has no other effect.
 
 There is one hold slot, shown in ``STATUS[5]``. A command arriving in clearing
-or stopping with the slot full is refused, except for a STOP that cancels a
-held START. A held command runs when the transient state ends, judged by the
-same table in the new state (idle after clearing, frozen after stopping).
+or stopping with the slot full is refused, except for a STOP, which cancels a
+held START and is otherwise ignored in stopping. A held command runs when the
+transient state ends, judged by the same table in the new state (idle after
+clearing, frozen after stopping).
+
+In release 3.1 and earlier a STOP in stopping is ignored also when a START is
+held, and the START runs when stopping ends.
 
 The states behave as follows.
 
-* clearing lasts 128 ``core_clk`` cycles. It writes zero to all eye counters
+* clearing lasts 132 ``core_clk`` cycles, the 128 zero writes and the cycles
+  for the last one to land. It writes zero to all eye counters
   and mean rows, clears ``UI_COUNT`` and ``STOP_INDEX``, takes the
   settings as they are when clearing begins, then sets the cleared flag, goes
   to idle and sets the clear-done event.
@@ -749,7 +763,8 @@ Where requests meet
      - Only counted records change the planes
    * - Two commands written back to back while clearing or stopping
      - The first is held and runs when the state ends. The second is refused,
-       unless it is a STOP cancelling a held START
+       except for a STOP, which cancels a held START and is otherwise ignored
+       in stopping
    * - CLEAR then START written back to back
      - The START is held during clearing and starts acquisition after it
    * - CLEAR, START and STOP written back to back
@@ -822,10 +837,20 @@ would overlap.
 Resets
 ======
 
-Each reset is active low and asserted asynchronously. It is in effect from its
-assertion until its synchronizer releases it, two edges of its own clock after
-the port is released (at once in ``test_mode``). The minimum lengths are below,
-and the Goethite-EYE specification, section Clocks and resets, derives them.
+Each reset is active low and can be asserted at any time, without reference
+to a clock. The logic acts on it at the rising edges of its own clock. In the
+``cfg_clk`` and ``rd_clk`` domains that starts at the first edge after the
+assertion. The ``core_clk`` domain sees all three resets, each through a
+synchronizer that ends in a copy register. The copy register takes the
+assertion at the first ``core_clk`` edge, and the core logic acts on it from
+the second. An assertion that arrives too close before an edge for the copy
+register to take it is taken one edge later. A reset is in effect until its
+synchronizer releases it, two edges of its own clock after the port is
+released, or three edges in the ``core_clk`` domain. With ``test_mode`` = 1
+the synchronizers and copy registers are bypassed, so every domain acts from
+its first edge after the assertion until the port is released. The minimum
+lengths are below, and the Goethite-EYE specification, section Clocks and
+resets, derives them.
 
 .. list-table::
    :header-rows: 1
@@ -841,7 +866,7 @@ and the Goethite-EYE specification, section Clocks and resets, derives them.
      - 8 ``cfg_clk`` cycles (14.2 ns)
      - ``cfg_clk``, ``core_clk``
    * - ``rd_rst_n``
-     - 12 ``rd_clk`` cycles (15.0 ns)
+     - 13 ``rd_clk`` cycles (16.3 ns)
      - ``rd_clk``, ``core_clk``
 
 At power-up all three resets must be applied together, each for at least its
@@ -851,14 +876,18 @@ that domain's state as below and leaves the others as they were.
 AXI4-Lite readies
 -----------------
 
-``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low while
-``cfg_rst_n`` or ``core_rst_n`` is in effect, and for two ``cfg_clk`` cycles
-after the ``cfg_clk`` side sees both released. No handshake completes at any of
-the first three ``cfg_clk`` rising edges after the later of the two ports is
-released. With ``test_mode`` = 1 the reset synchronizers are bypassed, and the
-first handshake can complete at the third edge. An access presented in the first cycle after a reset ends waits for its ready and
-then completes normally. Do not start a transfer in the cycle in which you
-assert a reset.
+``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` go low at the
+first ``cfg_clk`` rising edge after ``cfg_rst_n`` or ``core_rst_n`` is
+asserted, not at the assertion itself. They stay low while either reset is in
+effect, and for two ``cfg_clk`` cycles after the ``cfg_clk`` side sees both
+released. A handshake at that first edge completes normally in a core reset
+and is dropped in a cfg reset (see the tables below). No handshake completes
+at any of the first four ``cfg_clk`` rising edges after the later of the two
+ports is released, and the first can complete at the fifth. With
+``test_mode`` = 1 the reset synchronizers are bypassed, and the first
+handshake can complete at the third edge. An access presented in the first
+cycle after a reset ends waits for its ready and then completes normally. Do
+not start a transfer in the cycle in which you assert a reset.
 
 Core reset alone
 ----------------
@@ -875,9 +904,10 @@ Core reset alone
      - State idle and not cleared, so nothing is counted until a CLEAR and a
        START
    * - AXI4-Lite
-     - Readies low. A transfer already accepted completes with its normal
-       response. Reads of ``STATUS``, ``STOP_INDEX`` and ``UI_COUNT`` may
-       return the old or the reset value
+     - Readies low from the first ``cfg_clk`` rising edge after the
+       assertion. A handshake at that edge, and a transfer already accepted,
+       complete with the normal response. Reads of ``STATUS``,
+       ``STOP_INDEX`` and ``UI_COUNT`` may return the old or the reset value
      - Readies low for two more cycles. ``STATUS`` reads idle with cleared 0
        and held 0, ``STOP_INDEX`` and ``UI_COUNT`` read 0. ``EVENTS``,
        ``IRQ_ENABLE``, the settings, ``CONTROL`` and ``cfg_irq`` are
@@ -898,9 +928,9 @@ A frame is open from its first beat until its beat with ``tlast`` is written
 into the FIFO. When a core reset ends with a frame open, the stream carries the
 first k beats of that frame, those written into the FIFO before the reset
 (1 <= k <= 1,279 at 16 bins), then one beat of all zeros with
-``m_axis_tlast`` = 1. The closing beat is written as soon as the FIFO has room,
-then the frame-aborted event is set. Until then ``STATUS[6]`` is 1 and DRAIN is
-refused. A core reset after the last beat of a frame is in the FIFO changes
+``m_axis_tlast`` = 1. The closing beat is issued as soon as the FIFO has room,
+which sets the frame-aborted event, and is written two cycles later. Until then
+``STATUS[6]`` is 1 and DRAIN is refused. A core reset after the last beat of a frame is in the FIFO changes
 nothing on the stream and sets no event, so a frame that already has its
 ``tlast`` is never followed by an extra beat. A core reset during clearing
 leaves the macros partly cleared, with cleared 0.
@@ -917,12 +947,15 @@ Cfg reset alone
      - After the reset
    * - Record input, ``trig_stop``
      - An acquisition stops as if STOP had been written, also one that
-       ignores ``trig_stop``. Records before the mark are counted as usual
+       ignores ``trig_stop``. The stop marks the record captured at the first
+       ``core_clk`` rising edge after the assertion. Records before the mark
+       are counted as usual
      - The state is frozen if it was acquiring, with ``STOP_INDEX`` giving the
        marked record
    * - AXI4-Lite
-     - Readies low. ``bvalid`` and ``rvalid`` are low, and a transfer in
-       flight is dropped without a response. ``cfg_irq`` is low
+     - The readies, ``bvalid``, ``rvalid`` and ``cfg_irq`` go low at the
+       first ``cfg_clk`` rising edge after the assertion. A handshake at that
+       edge and a transfer in flight are dropped without a response
      - Readies low for two more cycles. ``EVENTS``, ``IRQ_ENABLE``,
        ``BINNING``, ``WINDOW`` and ``CONTROL`` hold their reset values. ``STATUS``,
        ``STOP_INDEX`` and ``UI_COUNT`` keep the core's values
@@ -955,8 +988,11 @@ Stream reset alone
    * - Commands
      - A drain in progress is aborted and the state returns to idle or frozen
        without the drain-done event. The frame-aborted event is set, as it is
-       when the reset cancels a pending closing beat. ``STATUS[6]`` is 1, so
-       DRAIN is refused
+       when the reset cancels a pending closing beat. A frame whose last beat
+       is already in the FIFO is cut without the frame-aborted event, because
+       its drain-done event is already set. A stream reset while
+       ``core_rst_n`` is in effect sets no event, because the core records no
+       event during its own reset. ``STATUS[6]`` is 1, so DRAIN is refused
      - DRAIN is accepted again once the stream reset is released in the core
        domain
    * - Record input, AXI4-Lite
@@ -965,3 +1001,6 @@ Stream reset alone
 
 The receiver of the stream must share ``rd_rst_n`` and discard a partial frame
 that it holds.
+
+In release 3.1 and earlier ``STATUS[6]`` reads 0 while the stream side is in
+reset, and a stream reset that cancels a pending closing beat sets no event.

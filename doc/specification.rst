@@ -545,9 +545,12 @@ table by state is in the Goethite-EYE interface, section Commands.
 A command that arrives in clearing or stopping is held in a one-deep slot and
 runs when that state ends, judged again by the table in the new state. CLEAR
 then START, or STOP then DRAIN, therefore work when written back to back. A
-STOP that finds a START held cancels it. Any other command that finds the slot
-full is refused. In the other states, a command that the table does not
-allow is refused and sets the command-refused event.
+STOP that finds a START held, in clearing or in stopping, cancels it without an
+event (``cancel_held``). Any other command that finds the slot full is
+refused, except for a STOP in stopping, which is ignored without an event as
+it is with the slot empty, and the held command still runs when stopping ends.
+In the other states, a command that the table does not allow is refused and
+sets the command-refused event.
 
 When a region reopens, its pipeline runs with writes suppressed until it holds
 only fresh records, because the count bits of the stale stages are clear. A
@@ -572,9 +575,12 @@ From release 3.1 every write decode reads ``write_lanes`` instead, which is
 ``write_strobe`` forced to 0 when address bits [1:0] are not 00. Such a write
 then changes no register, issues no command and clears no ``EVENTS`` bit. It
 sets no command-refused event either, because ``command_error`` is qualified
-by ``command_write``. The response and the read path are unchanged. The
-revision in ``ID`` is 0x03 from release 3.1, after 0x02 in release 2.2 and 3.0.
-Both changes are made by the release 3.1 ECO (see Functional ECO).
+by ``command_write``. The response and the read path are unchanged. Both
+changes are made by the release 3.1 ECO (see Functional ECO).
+
+The revision in ``ID`` is 0x04 from release 3.2 (``ID`` reads 0x4745_1004 at
+16 bins and 0x4745_0C04 at 12), 0x03 in release 3.1 and 0x02 in release 2.2
+and 3.0.
 
 
 Readout frame
@@ -654,13 +660,38 @@ Resets
 
 Each domain has its own active-low reset (``core_rst_n``, ``cfg_rst_n``,
 ``rd_rst_n``). Each is asserted asynchronously and released through
-``reset_sync``, two flip-flops with asynchronous reset that are not scanned
-and are bypassed when ``test_mode`` = 1. The logic uses synchronous resets,
-because ASAP7 scan flip-flops have no reset pin. Synchronous resets need clock
-edges, so the regional enable registers reset to open, and the synchronized
-core reset and the stream reset as seen in the core domain are ORed in before
-the register. At power-up all three resets are applied together. A reset of
-one domain alone does the following.
+``reset_sync``, two flip-flops with asynchronous reset that are not scanned.
+The logic uses synchronous resets, because ASAP7 scan flip-flops have no reset
+pin. Synchronous resets need clock edges, so the regional enable registers
+reset to open, and the synchronized core reset and the stream reset as seen in
+the core domain are ORed in before the register.
+
+The three synchronizers in the ``core_clk`` domain (``u_core_reset``, and
+``u_cfg_reset_core`` and ``u_stream_reset_core`` for ``cfg_rst_n`` and
+``rd_rst_n`` as seen in the core domain) have a copy register after the two
+flip-flops (``reset_sync`` with ``COPY`` = 1). The readout, the banks and the
+mean unit act on the first edge at which they see a reset, and every core
+register must see it from the same edge. The second flip-flop's output falls
+at the port's assertion, between edges, and only the copy register takes it
+there. Every other core register reads the copy register's output, and static
+timing covers those paths like any other. The first reset edge is the
+``core_clk`` edge at which the copy register's output is first seen, the
+second edge after the assertion. The copy register delays both the assertion
+and the release in the core domain by one ``core_clk`` edge, and the core
+logic sees the reset up to the third edge after the port is released.
+
+The copy register samples a signal that changes between edges, which makes it
+the one place where the assertion can go metastable. It has almost a full core
+cycle to resolve before any consumer reads it. An assertion that falls inside
+its setup window can be taken one edge later, and the first reset edge then
+moves for every consumer alike. The ``cfg_clk`` synchronizers
+(``cfg_rst_n`` and ``core_rst_n`` as seen in ``cfg_clk``) and the ``rd_clk``
+one have no copy register, because there the reset acts only as a reset held
+over many cycles. With ``test_mode`` = 1 every synchronizer and copy register
+is bypassed and the port drives the reset directly.
+
+At power-up all three resets are applied together. A reset of one domain alone
+does the following.
 
 .. list-table::
    :header-rows: 1
@@ -687,7 +718,10 @@ one domain alone does the following.
    * - ``rd_rst_n``
      - The stream side resets and ``m_axis_tvalid`` is low. Both FIFO pointers
        reset, the write side through the stream reset as seen in the core
-       domain. A drain in progress is aborted and the frame-aborted event set
+       domain. A drain in progress, or a closing beat still to be written
+       after a core reset, is aborted and the frame-aborted event set.
+       ``STATUS`` shows the stream busy while the reset is in effect in the
+       core domain
 
 Drain abort by a core reset
 ---------------------------
@@ -697,11 +731,19 @@ a frame and cleared when the beat with ``tlast`` is written into the FIFO, and
 only the stream reset as seen in the core domain resets it. The beats already
 in the FIFO when a core reset arrives are kept and sent. When the core reset
 ends with a frame open, the write side writes one closing beat (all zeros,
-``tlast`` = 1) as soon as the FIFO has room, then clears the flag and sets the
-frame-aborted event. While the closing beat is pending, ``STATUS`` shows the
+``tlast`` = 1) as soon as the FIFO has room, sets the frame-aborted event as it
+issues the beat, and clears the flag when the beat is written. While the closing beat is pending, ``STATUS`` shows the
 stream busy, DRAIN is refused, and the readout gate stays open. A core reset
 after the last beat is in the FIFO adds nothing, so a frame that already has
 its ``tlast`` is never followed by an extra beat.
+
+``STATUS[6]`` is loaded from the frame-open flag ORed with the stream reset as
+seen in the core domain (``stream_busy``). A stream reset that finds the flag
+set outside draining, before the closing beat is issued, cancels the beat and
+sets the frame-aborted event (``closing_cancel``), as a stream reset during a
+drain does (``drain_abort``). A beat already issued has set the event, so the
+reset cuts it without a second one. A stream reset after a drain has written its last beat
+sets no event, because the drain-done event is already set.
 
 Because the core reset leaves the FIFO alone, no late pointer reset is needed,
 and a new drain after the closing beat cannot lose beats to one.
@@ -711,9 +753,18 @@ Minimum reset lengths
 
 Each minimum covers the reset's synchronizer, the enable register, the ICG
 latch and the deepest pipeline that the reset must clear, in the slowest clock
-involved. The synchronizer asserts at once and only delays the release, but
-its two edges are counted in, so that the length also holds in ``test_mode``,
-where it is bypassed.
+involved. The two synchronizer flip-flops take the assertion at once and only
+delay the release, but their two edges are counted in, so that the length also
+holds in ``test_mode``, where they are bypassed.
+
+The copy register of a ``core_clk`` synchronizer moves the assertion and the
+release in the core domain one edge later alike. A step that starts and ends
+in the core domain therefore keeps its length, and the ``core_rst_n`` table
+and the core domain's step of the ``cfg_rst_n`` table do not change. The core
+part of ``rd_rst_n`` must end before the ``rd_clk`` side leaves reset, and that
+side's synchronizer has no copy register. The core part therefore starts one
+core edge later against an unchanged end, and its table gains the copy
+register's edge.
 
 A core reset must also be seen by the ``cfg_clk`` side, which holds the
 AXI4-Lite readies low and copies toggles while the core is in reset.
@@ -777,22 +828,27 @@ before the read side leaves reset.
      - 2 rd
    * - Into the core domain, 2-flop synchronizer and one cycle of phase
      - 3 core
+   * - Copy register
+     - 1 core
    * - Readout enable register and ICG latch
      - 2 core
    * - Drain pipeline, sequencer read to FIFO write
      - 4 core
-   * - Core part, 9 core = 8.0 ns
-     - 7 rd
+   * - Core part, 10 core = 8.9 ns (7.1 rd)
+     - 8 rd
    * - Write pointer back to the read side, 2-flop synchronizer and one cycle
        of phase
      - 3 rd
    * - Minimum
-     - 12 rd = 15.0 ns
+     - 13 rd = 16.3 ns
 
 Each reset needs the clocks that its table names running during the reset.
-AXI4-Lite accepts nothing while ``cfg_rst_n`` or the core domain's reset is in
-effect, and for two ``cfg_clk`` cycles after, so that both toggle copies have
-settled before the first access.
+The AXI4-Lite readies fall at the first ``cfg_clk`` edge after ``cfg_rst_n``
+or ``core_rst_n`` is asserted and stay low until two ``cfg_clk`` cycles after
+the ``cfg_clk`` side sees both released, so that both toggle copies have
+settled before the first access. A handshake at that first edge completes in a
+core reset, which only restarts ``access_hold`` and ``access_enable``, and is
+dropped in a cfg reset, which clears the channel registers at the same edge.
 
 
 Clock structure and budgets

@@ -73,7 +73,7 @@ class Record:
 class GoethiteEye:
     def __init__(self, time_bins=16, revision=2):
         assert time_bins % 4 == 0 and 12 <= time_bins <= 16
-        assert revision in (1, 2, 3)
+        assert revision in (1, 2, 3, 4)
         self.time_bins = time_bins
         self.revision = revision
         self.event_mask = 0xFF if revision >= 2 else 0x7F
@@ -219,11 +219,14 @@ class GoethiteEye:
             self.events |= EVENT_REFUSED
             return "refused"
         if self.state in (CLEARING, STOPPING):
-            if bits == STOP and self.state == STOPPING:
-                return "ignored"
-            if bits == STOP and self.held == START:
+            # Cancel a held START, in stopping only from revision 4
+            # Up to revision 3 a STOP in stopping is ignored, and a held START runs when stopping ends.
+            cancel = self.state == CLEARING or self.revision >= 4
+            if bits == STOP and self.held == START and cancel:
                 self.held = None
                 return "cancelled"
+            if bits == STOP and self.state == STOPPING:
+                return "ignored"
             if bits == STOP:
                 self.events |= EVENT_REFUSED
                 return "refused"
@@ -822,6 +825,74 @@ def selftest(time_bins=16):
     check(model.read(ADDRESS_CONTROL)[0] == 0, "cfg reset clears IGNORE_TRIG")
     stop_index, ui_count, events = constant_run(model, triggers=(20,), host_stop=40)
     check(stop_index == 20, "the next run stops on trig_stop")
+
+    print("selftest: revision 4, registers")
+    model = GoethiteEye(time_bins, revision=4)
+    check(model.read(ADDRESS_ID) == ((0x4745 << 16) | (time_bins << 8) | 0x04, 0), "ID revision 0x04")
+    check(model.write(ADDRESS_CONTROL, 0xFFFFFFFF) == 0 and model.read(ADDRESS_CONTROL) == (3, 0), "CONTROL keeps bits 1 and 0")
+    check(model.write(ADDRESS_CONTROL + 1, 0) == 2 and model.read(ADDRESS_CONTROL)[0] == 3, "misaligned write changes nothing")
+
+    # Start a run and leave it in stopping
+    steady = Record([40] * time_bins, 0)
+
+    def enter_stopping(model):
+        model.write(ADDRESS_EVENTS, 0xFF)
+        assert model.command(START) == "run", STATE_NAMES[model.state]
+        for _ in range(5):
+            model.feed(steady)
+        model.command(STOP)
+        assert model.state == STOPPING
+
+    print("selftest: revision 4, STOP in stopping")
+    model = GoethiteEye(time_bins, revision=4)
+    model.command(CLEAR)
+    model.finish()
+    enter_stopping(model)
+    check(model.command(START) == "held", "START held in stopping")
+    check(model.command(STOP) == "cancelled" and model.held is None, "STOP cancels the held START")
+    model.finish()
+    check(model.state == FROZEN and model.held is None, "block ends frozen")
+    check(model.events == EVENT_STOP_DONE, "stop done only, no command-refused event")
+
+    enter_stopping(model)
+    check(model.command(STOP) == "ignored" and model.events == 0, "STOP with nothing held is ignored without an event")
+    model.finish()
+    check(model.state == FROZEN, "nothing runs after stopping")
+
+    enter_stopping(model)
+    model.command(DRAIN)
+    check(model.command(STOP) == "ignored" and model.held == DRAIN, "STOP with DRAIN held is ignored and DRAIN stays held")
+    model.finish()
+    check(model.state == DRAINING, "held DRAIN runs when stopping ends")
+    model.finish()
+    check(model.state == FROZEN and not model.events & EVENT_REFUSED, "drain returns to frozen without a refused event")
+
+    enter_stopping(model)
+    model.command(CLEAR)
+    check(model.command(STOP) == "ignored" and model.held == CLEAR, "STOP with CLEAR held is ignored and CLEAR stays held")
+    model.finish()
+    check(model.state == CLEARING and not model.events & EVENT_REFUSED, "held CLEAR runs when stopping ends")
+    model.finish()
+
+    print("selftest: revision 4, STOP in clearing")
+    model.command(CLEAR)
+    model.command(START)
+    check(model.command(STOP) == "cancelled" and model.held is None, "STOP cancels a START held in clearing")
+    model.command(CLEAR)
+    check(model.command(STOP) == "refused" and model.held == CLEAR, "STOP with CLEAR held in clearing is refused")
+    model.finish()
+    model.finish()
+    check(model.state == IDLE and model.events & EVENT_REFUSED, "held CLEAR runs, refused event set")
+
+    print("selftest: revision 3, STOP in stopping")
+    model = GoethiteEye(time_bins, revision=3)
+    model.command(CLEAR)
+    model.finish()
+    enter_stopping(model)
+    model.command(START)
+    check(model.command(STOP) == "ignored" and model.held == START, "STOP leaves the held START")
+    model.finish()
+    check(model.state == ACQUIRING and model.events == EVENT_STOP_DONE, "held START runs when stopping ends")
     print("selftest: pass")
 
 
