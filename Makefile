@@ -84,7 +84,7 @@ eco31-bench: eco31-src
 	$(PYTHON) signoff/reset_x.py --self-check --design eco/design31.json --bench $(ECO31_DIR)/src/tb/reset_x_tb.sv \
 	  --out $(ECO31_DIR)/reset_x
 
-ECO31_STAMP = $(ECO_STAMP) --patch eco/release-3.1.patch --pads eco/release-3.1.pads
+ECO31_STAMP = $(ECO_STAMP) --patch eco/release-3.1.patch --pads eco/release-3.1.pads --merged ""
 eco31: final
 	$(ECO31_STAMP) refresh $(ECO31_DIR)/flow
 	$(ECO31) final
@@ -98,8 +98,9 @@ ECO32_CONFIG = signoff/goethite_eye_eco32.toml
 ECO32_PADS = eco/release-3.2.pads
 ECO32 = $(MAKE) --no-print-directory -f eco/Makefile ECO_DIR=$(CURDIR)/$(ECO32_DIR) FROZEN_DIR=$(CURDIR)/$(ECO31_DIR)/flow \
   NUM_CORES=$(NUM_CORES) ECO_PATCH=$(CURDIR)/eco/release-3.2.patch ECO_KIND=metal ECO_PADS=$(CURDIR)/$(ECO32_PADS) \
-  ECO_FROZEN_REGISTERS=$(CURDIR)/$(ECO31_DIR)/flow/reports/5_5_spare.json
-ECO32_STAMP = $(STAMP) --frozen $(ECO31_DIR)/flow --patch eco/release-3.2.patch --pads $(ECO32_PADS)
+  ECO_FROZEN_REGISTERS=$(CURDIR)/$(ECO31_DIR)/flow/reports/5_5_spare.json ECO_MERGED=$(CURDIR)/eco/release-3.2.merged
+ECO32_STAMP = $(STAMP) --frozen $(ECO31_DIR)/flow --patch eco/release-3.2.patch --pads $(ECO32_PADS) \
+  --merged eco/release-3.2.merged
 eco32-src:
 	$(ECO32) src
 

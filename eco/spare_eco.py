@@ -132,6 +132,8 @@ def main():
     parser.add_argument("--pads", help="pins to pad with spare buffers for hold, a pin and a count a line")
     parser.add_argument("--plan", help="a proved patch plan of an earlier run, to skip the search")
     parser.add_argument("--frozen-registers", help="spare report of the metal-only ECO that made the frozen database")
+    parser.add_argument("--merged", help="registers that the new synthesis keeps under another name of a merged group, "
+                        "a new name and the final netlist's name a line")
     parser.add_argument("--attempts", type=int, default=6, help="patches tried, each on the patterns that showed the last wrong")
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
@@ -168,8 +170,30 @@ def main():
     def inst_of(name):
         return layout.insts.get(alias.get(name, name))
 
+    # Name a merged register as the final netlist does
+    # Synthesis merges equal registers, such as the banks' write_mark, and keeps one name of the group,
+    # which a change elsewhere can move to another member. The proof still judges the renamed register.
+    patched_netlist = args.patched_netlist
+    if args.merged:
+        text = open(patched_netlist).read()
+        for line in open(args.merged):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            if len(words) != 2:
+                raise SystemExit(f"spare_eco: cannot read the merged line '{line.strip()}' in {args.merged}")
+            new_name, old_name = words
+            text, count = re.subn(rf"(?m)^(\s*\S+\s+)\\?{re.escape(new_name)}(\s*\()",
+                                  lambda m: f"{m.group(1)}\\{old_name} {m.group(2)}", text)
+            if count != 1:
+                raise SystemExit(f"spare_eco: {new_name} is found {count} times in {patched_netlist}")
+            print(f"spare_eco: {new_name} of the new netlist is read as {old_name}", flush=True)
+        patched_netlist = os.path.join(args.work, "patched_named.v")
+        with open(patched_netlist, "w") as handle:
+            handle.write(text)
+
     old = netlist_diff.Netlist(frozen_netlist, functions, macros)
-    new = netlist_diff.Netlist(args.patched_netlist, functions, macros)
+    new = netlist_diff.Netlist(patched_netlist, functions, macros)
     missing = [n for n in old.cells if inst_of(n) is None]
     if missing:
         raise SystemExit(f"spare_eco: {len(missing)} cells of {args.frozen_netlist} are not in the layout, "
