@@ -11,7 +11,7 @@ STAMP = $(PYTHON) flow/stamp.py
 
 .PHONY: test bench unit model formal guard reset-x doc ci-flow synth floorplan place cts grt route final \
   eco eco-selftest eco31 eco31-src eco31-bench mask-selftest signoff signoff-1g2 signoff-eco31 signoff-eco31-1g2 views views-eco31 eco31-reports views-compare clean \
-  eco32 eco32-src eco32-bench signoff-eco32 signoff-eco32-1g2 masks31 views-eco32
+  eco32 eco32-src eco32-bench signoff-eco32 signoff-eco32-1g2 masks31 views-eco32 offset-report
 
 # Checks run on every landing
 test: bench unit model formal guard reset-x eco-selftest mask-selftest eco32-bench ci-flow
@@ -98,7 +98,8 @@ ECO32_CONFIG = signoff/goethite_eye_eco32.toml
 ECO32_PADS = eco/release-3.2.pads
 ECO32 = $(MAKE) --no-print-directory -f eco/Makefile ECO_DIR=$(CURDIR)/$(ECO32_DIR) FROZEN_DIR=$(CURDIR)/$(ECO31_DIR)/flow \
   NUM_CORES=$(NUM_CORES) ECO_PATCH=$(CURDIR)/eco/release-3.2.patch ECO_KIND=metal ECO_PADS=$(CURDIR)/$(ECO32_PADS) \
-  ECO_FROZEN_REGISTERS=$(CURDIR)/$(ECO31_DIR)/flow/reports/5_5_spare.json ECO_MERGED=$(CURDIR)/eco/release-3.2.merged
+  ECO_FROZEN_REGISTERS=$(CURDIR)/$(ECO31_DIR)/flow/reports/5_5_spare.json ECO_MERGED=$(CURDIR)/eco/release-3.2.merged \
+  ECO_PREFIX=eco32
 ECO32_STAMP = $(STAMP) --frozen $(ECO31_DIR)/flow --patch eco/release-3.2.patch --pads $(ECO32_PADS) \
   --merged eco/release-3.2.merged
 eco32-src:
@@ -202,6 +203,19 @@ signoff-eco32: eco32
 
 signoff-eco32-1g2: eco32
 	$(call signoff_grade,goethite_eye-eco32-1g2,-D grade=-1g2 -D core_period_ps=$(PERIOD_1G2_PS),$(OWN_CHECKS_ECO32_1G2),$(ECO32_CONFIG))
+
+# Worst slack between core_clk and cfg_clk in each sign-off run of release 3.2, at SS and FF
+# The integration notes derive from it the offset of the two clocks' edges that the block allows.
+offset-report:
+	mkdir -p $(ECO32_DIR)/reports
+	for run in goethite_eye-eco32 goethite_eye-eco32-1g2; do \
+	  for corner in SS FF; do \
+	    OFFSET_RUN=$(BUILD)/signoff/$$run/timing/func/$$corner OFFSET_OUT=$(ECO32_DIR)/reports/clock_offset_$${run}_$$corner.tsv \
+	      openroad -exit -no_splash -threads 4 flow/clock_offset.tcl > $(ECO32_DIR)/reports/clock_offset_$${run}_$$corner.log 2>&1 \
+	      || { tail -n 5 $(ECO32_DIR)/reports/clock_offset_$${run}_$$corner.log; exit 1; }; \
+	    grep "^clock_offset: " $(ECO32_DIR)/reports/clock_offset_$${run}_$$corner.log | sed "s/^/$$run $$corner /"; \
+	  done; \
+	done
 
 # Digest of release 3.1's masks, the reference of release 3.2's mask comparison
 masks31:

@@ -132,6 +132,7 @@ def main():
     parser.add_argument("--pads", help="pins to pad with spare buffers for hold, a pin and a count a line")
     parser.add_argument("--plan", help="a proved patch plan of an earlier run, to skip the search")
     parser.add_argument("--frozen-registers", help="spare report of the metal-only ECO that made the frozen database")
+    parser.add_argument("--prefix", default="eco", help="prefix of the patch's new nets and gates")
     parser.add_argument("--merged", help="registers that the new synthesis keeps under another name of a merged group, "
                         "a new name and the final netlist's name a line")
     parser.add_argument("--attempts", type=int, default=6, help="patches tried, each on the patterns that showed the last wrong")
@@ -194,6 +195,15 @@ def main():
 
     old = netlist_diff.Netlist(frozen_netlist, functions, macros)
     new = netlist_diff.Netlist(patched_netlist, functions, macros)
+
+    # Keep the patch's names apart from the frozen netlist's
+    # An earlier metal-only ECO's nets carry a prefix too, and a new net of the same name would take
+    # over their values in the search.
+    spare_patch.set_prefix(args.prefix)
+    taken = sorted(n for n in set(old.driver) | set(old.loads) | set(old.cells) if n.startswith(f"{args.prefix}_"))
+    if taken:
+        raise SystemExit(f"spare_eco: the frozen netlist already has {len(taken)} names that begin with "
+                         f"'{args.prefix}_', such as {taken[:3]}; give the ECO a prefix of its own")
     missing = [n for n in old.cells if inst_of(n) is None]
     if missing:
         raise SystemExit(f"spare_eco: {len(missing)} cells of {args.frozen_netlist} are not in the layout, "
@@ -393,8 +403,8 @@ def main():
             raise SystemExit(f"spare_eco: {name}/{pin} reads no net to pad")
         chain = []
         for step in range(count):
-            output = f"eco_spare_pad{index}_{step}"
-            chain.append({"name": f"eco_pad{index}_{step}", "master": "BUFx2_ASAP7_75t_L",
+            output = f"{spare_patch.PREFIX}_spare_pad{index}_{step}"
+            chain.append({"name": f"{spare_patch.PREFIX}_pad{index}_{step}", "master": "BUFx2_ASAP7_75t_L",
                           "pins": {"A": source, "Y": output}})
             source = output
         chosen = spare_patch.assign_spares(chain, {g["name"]: place for g in chain}, inventory, args.reach_um)
