@@ -327,6 +327,10 @@ def main():
         for gate in planned:
             if register["qn"] in gate["pins"].values() or gate["pins"].get("Y") == register["d_net"]:
                 places.extend(targets[gate["name"]])
+
+        # Place a register that no new gate touches between its D net's driver and the pins that read it
+        if not places:
+            places = anchor_places([register["d_net"]], readers.get(register["qn"], []))
         register_targets[register["name"]] = places
 
     inventory = defaultdict(list)
