@@ -490,8 +490,13 @@ def main():
         used.append({"spare": plain(inst.getName()), "group": group_name, "kind": "DFFHQNx1",
                      "stands_for": register["name"], "clock_leaf": leaf,
                      "distance_um": round(distance(want, layout.centre(inst)), 2)})
+    # Lift dont_touch from a cell whose pin moves, such as a spare of an earlier ECO, for the move alone
     for (name, pin), signal in sorted(moves.items()):
-        connect(inst_of(name).findITerm(pin), net_for(signal))
+        inst = inst_of(name)
+        kept = inst.isDoNotTouch()
+        inst.setDoNotTouch(False)
+        connect(inst.findITerm(pin), net_for(signal))
+        inst.setDoNotTouch(kept)
     for name in retouch:
         layout.nets[name].setDoNotTouch(True)
 
