@@ -10,8 +10,8 @@ FLOW = $(MAKE) --no-print-directory -C flow BUILD_DIR=$(CURDIR)/$(BUILD)/flow NU
 STAMP = $(PYTHON) flow/stamp.py
 
 .PHONY: test bench unit model formal guard reset-x doc ci-flow synth floorplan place cts grt route final \
-  eco eco-selftest eco31 eco31-src eco31-bench mask-selftest signoff signoff-1g2 signoff-eco31 signoff-eco31-1g2 views views-eco31 eco31-reports views-compare clean \
-  eco32 eco32-src eco32-bench signoff-eco32 signoff-eco32-1g2 masks31 views-eco32 offset-report
+  eco-selftest eco31 eco31-src mask-selftest signoff signoff-1g2 views views-compare clean \
+  eco32 eco32-src eco32-bench signoff-eco32 signoff-eco32-1g2 masks31 views-eco32 eco32-reports offset-report
 
 # Checks run on every landing
 test: bench unit model formal guard reset-x eco-selftest mask-selftest eco32-bench ci-flow
@@ -51,24 +51,12 @@ synth floorplan place cts grt route final:
 	$(FLOW) $@
 	$(STAMP) record $(BUILD)/flow
 
-# Functional ECO on the final database, with the source change given as ECO_PATCH
-# The ECO's stages are redone when their inputs change in content, on top of the frozen build's stamps.
-ECO_FLOW_DIR = $(BUILD)/eco/flow
-ECO = $(MAKE) --no-print-directory -f eco/Makefile ECO_DIR=$(CURDIR)/$(BUILD)/eco FROZEN_DIR=$(CURDIR)/$(BUILD)/flow \
-  NUM_CORES=$(NUM_CORES) ECO_PATCH=$(abspath $(ECO_PATCH))
+# Stages of an ECO's build are redone when their inputs change in content, on top of the frozen build's stamps.
 ECO_STAMP = $(STAMP) --frozen $(BUILD)/flow
-ifneq ($(filter eco,$(MAKECMDGOALS)),)
-ifeq ($(wildcard $(ECO_PATCH)),)
-$(error make eco: ECO_PATCH="$(ECO_PATCH)" names no file. Give the source change as ECO_PATCH=<patch against rtl/, tb/ and tests/>)
-endif
-endif
-eco: final
-	$(ECO_STAMP) refresh $(ECO_FLOW_DIR)
-	$(ECO) final
-	$(ECO_STAMP) record $(ECO_FLOW_DIR)
 
 # Release 3.1: the metal-only ECO of eco/release-3.1.patch on release 3.0's final database
 ECO31_DIR = $(BUILD)/eco31
+ECO31_FLOW = $(ECO31_DIR)/flow
 ECO31 = $(MAKE) --no-print-directory -f eco/Makefile ECO_DIR=$(CURDIR)/$(ECO31_DIR) FROZEN_DIR=$(CURDIR)/$(BUILD)/flow \
   NUM_CORES=$(NUM_CORES) ECO_PATCH=$(CURDIR)/eco/release-3.1.patch ECO_KIND=metal ECO_PADS=$(CURDIR)/eco/release-3.1.pads
 eco31-src:
@@ -78,13 +66,7 @@ eco31-src:
 mask-selftest:
 	$(KLAYOUT_PYTHON) signoff/mask_compare.py --self-check --work $(BUILD)/signoff/mask_selftest
 
-# Release 3.1's bench on the patched copy, and its reset check
-eco31-bench: eco31-src
-	signoff run $(ECO31_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/eco31-bench
-	$(PYTHON) signoff/reset_x.py --self-check --design eco/design31.json --bench $(ECO31_DIR)/src/tb/reset_x_tb.sv \
-	  --out $(ECO31_DIR)/reset_x
-
-ECO31_STAMP = $(ECO_STAMP) --patch eco/release-3.1.patch --pads eco/release-3.1.pads --merged ""
+ECO31_STAMP = $(ECO_STAMP) --patch eco/release-3.1.patch --pads eco/release-3.1.pads --merged "" --avoid ""
 eco31: final
 	$(ECO31_STAMP) refresh $(ECO31_DIR)/flow
 	$(ECO31) final
@@ -99,9 +81,9 @@ ECO32_PADS = eco/release-3.2.pads
 ECO32 = $(MAKE) --no-print-directory -f eco/Makefile ECO_DIR=$(CURDIR)/$(ECO32_DIR) FROZEN_DIR=$(CURDIR)/$(ECO31_DIR)/flow \
   NUM_CORES=$(NUM_CORES) ECO_PATCH=$(CURDIR)/eco/release-3.2.patch ECO_KIND=metal ECO_PADS=$(CURDIR)/$(ECO32_PADS) \
   ECO_FROZEN_REGISTERS=$(CURDIR)/$(ECO31_DIR)/flow/reports/5_5_spare.json ECO_MERGED=$(CURDIR)/eco/release-3.2.merged \
-  ECO_PREFIX=eco32
+  ECO_PREFIX=eco32 ECO_AVOID=$(CURDIR)/eco/release-3.2.avoid
 ECO32_STAMP = $(STAMP) --frozen $(ECO31_DIR)/flow --patch eco/release-3.2.patch --pads $(ECO32_PADS) \
-  --merged eco/release-3.2.merged
+  --merged eco/release-3.2.merged --avoid eco/release-3.2.avoid
 eco32-src:
 	$(ECO32) src
 
@@ -170,25 +152,6 @@ signoff: final
 signoff-1g2: final
 	$(call signoff_grade,goethite_eye-1g2,-D grade=-1g2 -D core_period_ps=$(PERIOD_1G2_PS),$(OWN_CHECKS_1G2))
 
-# Release 3.1 sign-off: the metal-only ECO's database, with the frozen floorplan's rules and the masks
-# compared with release 3.0's GDS
-ECO31_FLOW = $(ECO31_DIR)/flow
-ECO31_CONFIG = signoff/goethite_eye_eco31.toml
-ECO31_RULES = openroad -python -no_splash -exit signoff/floorplan_rules.py --odb $(ECO31_FLOW)/results/6_final.odb \
-  --floorplan $(BUILD)/flow/results/2_1_floorplan.odb
-masks = "mask_compare|$(KLAYOUT_PYTHON) signoff/mask_compare.py --before $(BUILD)/flow/results/6_final.gds \
-  --after $(ECO31_FLOW)/results/6_final.gds --reference-digest signoff/release-3.0.masks \
-  --allow M1,V1,M2,V2,M3,V3,M4 --report $(ECO31_DIR)/mask_compare$(1).md"
-MASKS = $(call masks,)
-MASKS_1G2 = $(call masks,-1g2)
-OWN_CHECKS_ECO31 = $(call own_checks,goethite_eye-eco31,$(PERIOD_PS),$(BUILD)/signoff/clock_trunk-eco31/clock_trunk.md,$(BUILD)/idle_power-eco31,$(ECO31_FLOW),eco/design31.json,$(ECO31_RULES),$(ECO31_DIR)/src/tb/reset_x_tb.sv,$(POWER_LIMITS)) $(MASKS)
-OWN_CHECKS_ECO31_1G2 = $(call own_checks,goethite_eye-eco31-1g2,$(PERIOD_1G2_PS),$(BUILD)/signoff/clock_trunk-eco31-1g2/clock_trunk.md,$(BUILD)/idle_power-eco31-1g2,$(ECO31_FLOW),eco/design31.json,$(ECO31_RULES),$(ECO31_DIR)/src/tb/reset_x_tb.sv,,-1g2) $(MASKS_1G2)
-signoff-eco31: eco31
-	$(call signoff_grade,goethite_eye-eco31,-D core_period_ps=$(PERIOD_PS),$(OWN_CHECKS_ECO31),$(ECO31_CONFIG))
-
-signoff-eco31-1g2: eco31
-	$(call signoff_grade,goethite_eye-eco31-1g2,-D grade=-1g2 -D core_period_ps=$(PERIOD_1G2_PS),$(OWN_CHECKS_ECO31_1G2),$(ECO31_CONFIG))
-
 # Release 3.2 sign-off: the metal-only ECO on release 3.1's database, with the masks compared with
 # release 3.1's GDS
 ECO32_RULES = openroad -python -no_splash -exit signoff/floorplan_rules.py --odb $(ECO32_FLOW)/results/6_final.odb \
@@ -226,32 +189,11 @@ masks31:
 views: final
 	$(FLOW) views VIEWS_DIR=$(CURDIR)/$(BUILD)/views PERIOD_PS=$(PERIOD_PS) PERIOD_1G2_PS=$(PERIOD_1G2_PS)
 
-# Release 3.1's reports against release 3.0 at both grades: the clock leaves that gained a sink and
-# the endpoints whose slack moved, from the sign-off runs of both databases
-ECO31_REPORTS = $(ECO31_DIR)/reports
-eco31-reports:
-	mkdir -p $(ECO31_REPORTS)
-	$(PYTHON) eco/spare_report.py --spares $(ECO31_FLOW)/reports/5_5_spare.json \
-	  --nets $(ECO31_FLOW)/reports/5_5_metal_nets.tsv --report $(ECO31_REPORTS)/spares.md
-	$(PYTHON) eco/leaf_report.py --netlist $(ECO31_FLOW)/results/6_final.v --spares $(ECO31_FLOW)/reports/5_5_spare.json \
-	  --before $(BUILD)/signoff --after $(BUILD)/signoff/clock_trunk-eco31 --before-signoff $(BUILD)/signoff/goethite_eye \
-	  --after-signoff $(BUILD)/signoff/goethite_eye-eco31 --report $(ECO31_REPORTS)/leaves.md
-	$(PYTHON) eco/leaf_report.py --netlist $(ECO31_FLOW)/results/6_final.v --spares $(ECO31_FLOW)/reports/5_5_spare.json \
-	  --before $(BUILD)/signoff/clock_trunk-1g2 --after $(BUILD)/signoff/clock_trunk-eco31-1g2 \
-	  --before-signoff $(BUILD)/signoff/goethite_eye-1g2 --after-signoff $(BUILD)/signoff/goethite_eye-eco31-1g2 \
-	  --report $(ECO31_REPORTS)/leaves-1g2.md
-	for grade in "" -1g2; do \
-	  $(PYTHON) eco/slack_moves.py --before $(BUILD)/signoff/goethite_eye$$grade --after $(BUILD)/signoff/goethite_eye-eco31$$grade \
-	    --changed-nets $(ECO31_FLOW)/objects/function/changed_nets.txt --spares $(ECO31_FLOW)/reports/5_5_spare.json \
-	    --threshold-ps 1 --report $(ECO31_REPORTS)/slack_moves$$grade.md --work $(ECO31_REPORTS)/slack_moves$$grade || exit 1; \
-	done
-
-# Release 3.1's views from the metal-only ECO's database, with the parasitics of its sign-off runs
-views-eco31: eco31
-	$(MAKE) --no-print-directory -C flow views BUILD_DIR=$(CURDIR)/$(ECO31_FLOW) NUM_CORES=$(NUM_CORES) \
-	  VIEWS_DIR=$(CURDIR)/$(BUILD)/views-eco31 PERIOD_PS=$(PERIOD_PS) PERIOD_1G2_PS=$(PERIOD_1G2_PS) \
-	  CLOCK_SPEF=$(CURDIR)/$(BUILD)/signoff/goethite_eye-eco31/parasitics/CORNER.spef \
-	  CLOCK_SPEF_1G2=$(CURDIR)/$(BUILD)/signoff/goethite_eye-eco31-1g2/parasitics/CORNER.spef
+# Release 3.2's spares used and nets rerouted
+eco32-reports:
+	mkdir -p $(ECO32_DIR)/reports
+	$(PYTHON) eco/spare_report.py --spares $(ECO32_FLOW)/reports/5_5_spare.json \
+	  --nets $(ECO32_FLOW)/reports/5_5_metal_nets.tsv --report $(ECO32_DIR)/reports/spares.md
 
 # Release 3.2's views from the metal-only ECO's database, with the parasitics of its sign-off runs
 views-eco32: eco32

@@ -32,13 +32,15 @@ endif
 # the metal-only ECO that made the frozen database, whose registers stand on spare flip-flops, and
 # ECO_MERGED names registers that the new synthesis keeps under another name of a merged group, and
 # ECO_PREFIX begins the names of the new nets, apart from those of an earlier metal-only ECO. ECO_PLAN
-# takes a patch plan that an earlier run proved, to skip the search while trying placements.
+# takes a patch plan that an earlier run proved, to skip the search while trying placements, and
+# ECO_AVOID lists spare cells to leave unused.
 ECO_KIND ?= cells
 ECO_PADS ?=
 ECO_FROZEN_REGISTERS ?=
 ECO_MERGED ?=
 ECO_PREFIX ?= eco
 ECO_PLAN ?=
+ECO_AVOID ?=
 
 # Patched copy of the RTL, the benches and the unit tests
 # Every file that the patch names must lie in rtl/, tb/ or tests/, because only those are copied.
@@ -161,6 +163,7 @@ $(RESULTS)/5_5_spare.odb: $(RESULTS)/1_2_yosys.v $(FROZEN)/6_final.odb
 	  --top-metal $(METAL_TOP) $(if $(ECO_PADS),--pads $(ECO_PADS)) \
 	  $(if $(ECO_FROZEN_REGISTERS),--frozen-registers $(ECO_FROZEN_REGISTERS)) \
 	  $(if $(ECO_MERGED),--merged $(ECO_MERGED)) --prefix $(ECO_PREFIX) $(if $(ECO_PLAN),--plan $(ECO_PLAN)) \
+	  $(if $(ECO_AVOID),--avoid $(ECO_AVOID)) \
 	  > $(BUILD_DIR)/logs/5_5_spare.log 2>&1 || { tail -n 20 $(BUILD_DIR)/logs/5_5_spare.log; exit 1; }
 	@grep "^spare_eco: \|^spare_patch: " $(BUILD_DIR)/logs/5_5_spare.log
 	cp $(FROZEN_DIR)/reports/scan_chains.json $(BUILD_DIR)/reports/scan_chains.json

@@ -132,6 +132,7 @@ def main():
     parser.add_argument("--pads", help="pins to pad with spare buffers for hold, a pin and a count a line")
     parser.add_argument("--plan", help="a proved patch plan of an earlier run, to skip the search")
     parser.add_argument("--frozen-registers", help="spare report of the metal-only ECO that made the frozen database")
+    parser.add_argument("--avoid", help="spare cells to leave unused, one a line")
     parser.add_argument("--prefix", default="eco", help="prefix of the patch's new nets and gates")
     parser.add_argument("--merged", help="registers that the new synthesis keeps under another name of a merged group, "
                         "a new name and the final netlist's name a line")
@@ -264,6 +265,23 @@ def main():
 
     # Place each gate and register on a free spare near the pins of its fix
     groups = layout.spares()
+
+    # Leave out the spares that the avoid list names
+    # A spare whose pins the metal route can not reach cleanly among the held wires is listed there.
+    if args.avoid:
+        avoided = set()
+        for line in open(args.avoid):
+            words = line.split("#", 1)[0].split()
+            avoided.update(words)
+        found = set()
+        for group in groups.values():
+            for kind, insts in group["cells"].items():
+                kept = [i for i in insts if plain(i.getName()) not in avoided]
+                found.update(plain(i.getName()) for i in insts if plain(i.getName()) in avoided)
+                group["cells"][kind] = kept
+        if avoided - found:
+            raise SystemExit(f"spare_eco: the avoid list names {sorted(avoided - found)}, which are not free spares")
+        print(f"spare_eco: {len(found)} spares left out by {args.avoid}", flush=True)
     net_pins = {}
 
     def anchor_places(signals, pins):
