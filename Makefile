@@ -11,7 +11,7 @@ STAMP = $(PYTHON) flow/stamp.py
 
 .PHONY: test bench unit model formal guard reset-x doc ci-flow synth floorplan place cts grt route final \
   eco-selftest eco31 eco31-src mask-selftest signoff signoff-1g2 views views-compare clean \
-  eco32 eco32-src eco32-bench signoff-eco32 signoff-eco32-1g2 masks31 views-eco32 eco32-reports offset-report
+  eco32 eco32-src eco32-bench signoff-eco32 signoff-eco32-1g2 masks31 views-eco32 eco32-reports eco32-picture offset-report
 
 # Checks run on every landing
 test: bench unit model formal guard reset-x eco-selftest mask-selftest eco32-bench ci-flow
@@ -66,7 +66,7 @@ eco31-src:
 mask-selftest:
 	$(KLAYOUT_PYTHON) signoff/mask_compare.py --self-check --work $(BUILD)/signoff/mask_selftest
 
-ECO31_STAMP = $(ECO_STAMP) --patch eco/release-3.1.patch --pads eco/release-3.1.pads --merged "" --avoid ""
+ECO31_STAMP = $(ECO_STAMP) --patch eco/release-3.1.patch --pads eco/release-3.1.pads --merged "" --avoid "" --plan ""
 eco31: final
 	$(ECO31_STAMP) refresh $(ECO31_DIR)/flow
 	$(ECO31) final
@@ -81,9 +81,9 @@ ECO32_PADS = eco/release-3.2.pads
 ECO32 = $(MAKE) --no-print-directory -f eco/Makefile ECO_DIR=$(CURDIR)/$(ECO32_DIR) FROZEN_DIR=$(CURDIR)/$(ECO31_DIR)/flow \
   NUM_CORES=$(NUM_CORES) ECO_PATCH=$(CURDIR)/eco/release-3.2.patch ECO_KIND=metal ECO_PADS=$(CURDIR)/$(ECO32_PADS) \
   ECO_FROZEN_REGISTERS=$(CURDIR)/$(ECO31_DIR)/flow/reports/5_5_spare.json ECO_MERGED=$(CURDIR)/eco/release-3.2.merged \
-  ECO_PREFIX=eco32 ECO_AVOID=$(CURDIR)/eco/release-3.2.avoid
+  ECO_PREFIX=eco32 ECO_AVOID=$(CURDIR)/eco/release-3.2.avoid ECO_PLAN=$(CURDIR)/eco/release-3.2.plan.json
 ECO32_STAMP = $(STAMP) --frozen $(ECO31_DIR)/flow --patch eco/release-3.2.patch --pads $(ECO32_PADS) \
-  --merged eco/release-3.2.merged --avoid eco/release-3.2.avoid
+  --merged eco/release-3.2.merged --avoid eco/release-3.2.avoid --plan eco/release-3.2.plan.json
 eco32-src:
 	$(ECO32) src
 
@@ -194,6 +194,17 @@ eco32-reports:
 	mkdir -p $(ECO32_DIR)/reports
 	$(PYTHON) eco/spare_report.py --spares $(ECO32_FLOW)/reports/5_5_spare.json \
 	  --nets $(ECO32_FLOW)/reports/5_5_metal_nets.tsv --report $(ECO32_DIR)/reports/spares.md
+
+# Picture of release 3.2's spares and changed nets for the run record, drawn as flight lines
+ECO32_PICTURE ?= runs/images/r20_eco.png
+eco32-picture:
+	mkdir -p $(ECO32_DIR)/reports
+	IMAGE_ODB=$(ECO32_FLOW)/results/6_final.odb IMAGE_TSV=$(ECO32_DIR)/reports/picture.tsv \
+	  openroad -exit -no_splash flow/layout_image.tcl > $(ECO32_DIR)/reports/picture.log 2>&1
+	openroad -python -no_splash -exit eco/eco_flight_lines.py $(ECO32_FLOW)/results/6_final.odb \
+	  $(ECO32_FLOW)/objects/function/changed_nets.txt $(ECO32_DIR)/reports/flight_lines.tsv
+	$(KLAYOUT_PYTHON) eco/eco_image.py $(ECO32_DIR)/reports/picture.tsv $(ECO32_FLOW)/reports/5_5_spare.json \
+	  $(ECO32_PICTURE) 1000 $(ECO32_DIR)/reports/flight_lines.tsv
 
 # Release 3.2's views from the metal-only ECO's database, with the parasitics of its sign-off runs
 views-eco32: eco32

@@ -16,8 +16,13 @@ def main():
     nets = sys.argv[5] if len(sys.argv) > 5 else None
     with open(report) as handle:
         plan = json.load(handle)
-    registers = {name.replace("\\", "") for name in plan["added_registers"]}
-    added = {name.replace("\\", "") for name in plan["cells_added"]}
+    # Take the new cells from a functional ECO's edit report or the spares of a metal-only one
+    if "used" in plan:
+        registers = {u["spare"] for u in plan["used"] if u["kind"].startswith("DFF")}
+        added = {u["spare"] for u in plan["used"]}
+    else:
+        registers = {name.replace("\\", "") for name in plan["added_registers"]}
+        added = {name.replace("\\", "") for name in plan["cells_added"]}
 
     # Read the instance boxes, with a mark of fixed size on each new cell
     layout = db.Layout()

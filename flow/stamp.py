@@ -26,7 +26,7 @@ ECO_STAGES = [
     ("synth", "1_", ["design.json", "eco/*.patch", "rtl/*.sv", "flow/config.mk", "flow/Makefile",
                      "flow/goethite_eye_flow.sdc", "constraints/func.sdc"]),
     ("edit", "5_5_", ["FROZEN/stamps/*.sha", "eco/*.py", "eco/*.tcl", "eco/*.pads", "eco/*.merged",
-                      "eco/*.avoid", "eco/Makefile", "flow/layer_rc.tcl"]),
+                      "eco/*.avoid", "eco/*.plan.json", "eco/Makefile", "flow/layer_rc.tcl"]),
     ("eco", "5_6_", ["flow/eco.tcl"]),
     ("final", "6_", ["flow/final*.tcl"]),
 ]
@@ -55,6 +55,7 @@ def main():
     parser.add_argument("--pads", help="the ECO's own pad list, in place of every pad list in eco/")
     parser.add_argument("--merged", help="the ECO's own list of merged registers, in place of every such list in eco/")
     parser.add_argument("--avoid", help="the ECO's own list of spares to leave unused, in place of every such list in eco/")
+    parser.add_argument("--plan", help="the ECO's own patch plan, in place of every plan in eco/")
     arguments = parser.parse_args()
     root = pathlib.Path(arguments.root).resolve()
     build = pathlib.Path(arguments.build).resolve()
@@ -66,7 +67,8 @@ def main():
         # Hash only this ECO's patch and lists, so that a later release's leave it alone
         own = {}
         for key, value in (("eco/*.patch", arguments.patch), ("eco/*.pads", arguments.pads),
-                           ("eco/*.merged", arguments.merged), ("eco/*.avoid", arguments.avoid)):
+                           ("eco/*.merged", arguments.merged), ("eco/*.avoid", arguments.avoid),
+                           ("eco/*.plan.json", arguments.plan)):
             if value is not None:
                 own[key] = [os.path.relpath(os.path.abspath(value), root)] if value else []
         stages = [(name, prefix, [q.replace("FROZEN", frozen) for p in patterns for q in own.get(p, [p])])
