@@ -82,7 +82,7 @@
   "_67562_|B": "eco32_spare_n2",
   "_84523_|B": "eco32_spare_n2",
   "place6055|A": "eco32_spare_n2",
-  "spare_stop2_2|A": "net100",
+  "spare_stop2_2|A": "spare_stop2_tie5",
   "_65174_|A": "_28386_",
   "spare_grid1_6|B": "eco32_spare_n0",
   "_68427_|B": "eco_w__02_",
@@ -486,10 +486,10 @@
      "A"
     ]
    ],
-   "signal": "net100",
+   "signal": "spare_stop2_tie5",
    "kind": "signal",
    "support": [
-    "net100"
+    "spare_stop2_tie5"
    ],
    "invert": false,
    "cost": 0
