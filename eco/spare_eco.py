@@ -490,6 +490,8 @@ def main():
             if len(tie.getITerms()) - 1 >= 8:
                 raise SystemExit(f"spare_eco: every tie-{'high' if level else 'low'} net of group {group_name} "
                                  "already drives 8 inputs, the tie cells' limit")
+            if tie.isDoNotTouch():
+                retouch.add(plain(tie.getName()))
             tie.setDoNotTouch(False)
             connect(inst.findITerm(pin), tie)
         inst.setDoNotTouch(True)
