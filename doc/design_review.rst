@@ -21,6 +21,9 @@ power recovery), worked from the requirements, the specification and the list of
 the release candidate's figures (run r18d), and were then checked on the release run r18. Rows 73 to 83
 come from release 3.1's metal-only ECO: rows 75 and 76 from the first trial's sign-off, the rest from a
 review worked from the requirements, the specification, the interface and the list of changes alone.
+Rows 84 to 99 come from release 3.2: rows 84 to 87 are the faults that it mends, rows 88 to 93 from a
+review of the change worked from the specification, the interface, the list of faults and the diff
+alone, with a scratch bench of its own, and the rest from its tests and ECO trials.
 Bench runs are named
 as ``test=NAME``. The fixes are part of the Goethite-EYE specification and the Goethite-EYE
 interface.
@@ -773,3 +776,130 @@ interface.
      - Every new net is short (at most about 35 um) and ``electrical`` judges
        slew at sign-off
      - ``electrical`` of the release run
+   * - 84
+     - A STOP that reaches the core in stopping while a START is held is
+       dropped, and the START runs when stopping ends, so the block acquires
+       again until another STOP
+     - serious
+     - The STOP cancels a held START in stopping as in clearing
+       (``cancel_held`` on ``transient``), and is otherwise ignored there
+     - ``test=release32``, START 0 to 2 edges before ``trig_stop`` and a
+       STOP 6 edges after it; planted fault ``stop_cancel_in_clearing``
+   * - 85
+     - ``STATUS[6]`` reads 0 while the stream side is in reset, though DRAIN
+       is refused then
+     - minor
+     - ``STATUS[6]`` is loaded from ``stream_busy``, the term that the DRAIN
+       decode uses
+     - ``test=release32``; planted fault ``busy_without_reset``
+   * - 86
+     - A stream reset that cancels a closing beat still waiting for room
+       sets no event, so software that waits for drain done or frame aborted
+       after its DRAIN waits for ever
+     - serious
+     - ``closing_cancel`` sets the frame-aborted event when the stream reset
+       finds the frame open outside draining
+     - ``test=release32``; planted fault ``closing_cancel_silent``
+   * - 87
+     - The reset synchronizers assert between edges, and the readout, the
+       banks and the mean unit take the assertion as data in registers that
+       can see it at different edges: a cfg reset can leave the block in
+       stopping for ever, a stream reset can lose frame aborted, a core reset
+       can commit a record in some banks only
+     - serious
+     - The three ``core_clk`` synchronizers end in a copy register, the only
+       register that takes the assertion; every core register reads its
+       output, which static timing covers
+     - ``tests/reset_skew`` (a consumer held one edge late after each reset
+       falls, with the copy bypassed as its planted case); ``test=release32``
+       4a; planted fault ``reset_between_edges``
+   * - 88
+     - A stream reset between the issue of a closing beat and its FIFO write
+       set frame aborted twice, once at the issue and once at the cancel
+     - minor
+     - ``closing_cancel`` is qualified by ``~closing_issued``, since an
+       issued beat has set the event
+     - The review's scratch bench (one event after the change); no case in
+       ``test=release32``
+   * - 89
+     - A stream reset while ``core_rst_n`` is in effect cuts an open frame
+       with neither drain done nor frame aborted, because the core's event
+       register is held in reset
+     - minor
+     - Stated in the interface (Stream reset alone); the core records no event
+       during its own reset
+     - None
+   * - 90
+     - The copy register samples a signal that changes between edges and can
+       go metastable on the assertion
+     - minor
+     - One register decides for every consumer, with almost a core period to
+       resolve. A second stage would cost another spare and edge each
+     - None (zero-delay simulation can not show it)
+   * - 91
+     - The ``cfg_clk`` and ``rd_clk`` synchronizers keep the immediate
+       assertion; a ``csr`` register group can take a cfg reset one
+       ``cfg_clk`` edge after another
+     - minor
+     - There the reset acts only as a reset held over many cycles. The one
+       crossing effect, the command toggles reset while the core copy has not
+       yet seen the reset, is stopped by the ``~cfg_rst`` term of
+       ``incoming_taken``
+     - The review's scratch bench, with that term removed as its failing case
+   * - 92
+     - The copy register adds a core edge to the core part of the ``rd_rst_n``
+       minimum, whose end is the ``rd_clk`` side's unchanged release
+     - minor
+     - The minimum becomes 13 ``rd_clk`` cycles (16.3 ns), and the bench's
+       stream resets use it
+     - ``test=stream``, ``test=resets``, ``test=reset_commands``, reset check
+   * - 93
+     - A command that reaches the core in the cycle in which a held command
+       runs waits one cycle, beyond the 5-cycle latency
+     - minor
+     - Stated in the interface (Commands)
+     - None
+   * - 94
+     - The bench may not reach inside the design, so ``test=release32`` can
+       not delay a reset at one consumer; its 4b and 4c pass on release 3.1
+     - minor
+     - ``tests/reset_skew`` binds the holds into the design outside the
+       sign-off bench and fails on release 3.1 with each hold alone
+     - ``make eco32-bench``
+   * - 95
+     - Verilator misses a reset's falling edge when the process that drives
+       it waits on it in the same time step, so some existing bench tasks
+       (``all_resets``, the toggle loops of ``test=reset_commands``) assert
+       the resets in step with an edge
+     - minor
+     - The new tests wait 1 ps first; the old tasks are unchanged
+     - None
+   * - 96
+     - The synthesis of the patched RTL kept bank 0's name for region 0's
+       merged ``write_mark`` register, where release 3.0 kept bank 1's, and
+       the patch search took it for a dropped register
+     - minor
+     - ``eco/release-3.2.merged`` names the pair, and the proof judges the
+       renamed register
+     - ``equiv`` of the release run
+   * - 97
+     - The patch search named its new nets as release 3.1's ECO had named its
+       own, and gave release 3.1's logic the new registers' values
+     - serious
+     - The patch's names carry a prefix of its own (``eco32``), and the search
+       stops when the frozen netlist already holds one
+     - The ECO stopped as it must with the old prefix on release 3.1's
+       database
+   * - 98
+     - The three copy registers are unscanned spare flip-flops
+     - minor
+     - In ``test_mode`` the synchronizers are bypassed, so scan never needs
+       them; the faults on their paths to the test multiplexers go untested
+     - None
+   * - 99
+     - The ECO's rewiring lifted dont_touch from a group tie that it took for
+       a stand-in's unused input and never put it back
+     - minor
+     - The tie is listed for the flag to be restored when the flag is lifted
+     - ``spare_cells`` on the ECO's final database (its dont_touch rule failed
+       on the first sign-off of release 3.2)

@@ -9,8 +9,9 @@ clock spine against it. The ports and their behaviour are described in the
 Goethite-EYE interface, and the derivation of the budgets below is in the
 Goethite-EYE specification.
 
-Release 3.1 is release 3.0 with two register changes made on the metal layers
-alone (see Release 3.1 below). Release 3.0 is a new layout of release 2.2's
+Release 3.2 is release 3.1 with four mends of the command, status and reset
+logic, made on the metal layers alone (see Release 3.2 below). Release 3.1 is
+release 3.0 with two register changes made the same way (see Release 3.1). Release 3.0 is a new layout of release 2.2's
 function, on the same outline and pins (see Release 3.0 below). Release 2.2 was release 2.1's layout with the
 stop-on-full change made as a functional ECO (see Release 2.2). Every section
 after those two gives release 2.1's figures, from run r16, unless it names r17
@@ -32,6 +33,37 @@ and latency); every figure here is r15's but the ``bank1`` region's arrivals, wh
 0.3 to 0.4 ps earlier, and the slacks and clock means that they enter, which
 moved by at most 0.9 ps. The sign-off results are given in the Targets and results
 section of the Goethite-EYE README.
+
+
+Release 3.2
+===========
+
+Release 3.2 is release 3.1's layout with a metal-only ECO (run r20). Software
+sees these changes, all in the Goethite-EYE interface:
+
+* ``ID`` reads 0x4745_1004, revision 0x04.
+* A STOP that reaches the core in stopping while a START is held cancels the
+  START, as it does in clearing, and the block ends frozen.
+* ``STATUS[6]`` reads 1 while the stream side is in reset.
+* A stream reset that cancels a closing beat still waiting for room sets the
+  frame-aborted event.
+* The core logic acts on each reset from the second ``core_clk`` edge after
+  its assertion to the third edge after its release, one edge later at both
+  ends than release 3.1. A cfg reset while
+  acquiring therefore marks the record captured at the first ``core_clk``
+  edge after the assertion, where release 3.1 marked the one before it. The
+  ``cfg_clk`` and ``rd_clk`` sides are unchanged.
+
+For the chip, ``rd_rst_n`` must be held for 13 ``rd_clk`` cycles (16.3 ns), one
+more than before (see Resets and power-up). Nothing else changes but the metal
+masks M1 to M4 and the vias V1 to V3: every cell, fill and tap stays where
+release 3.0 put it, and the outline, the pins, the clocks, the port budgets
+and the scan ports are release 3.1's. The release's masks to order are M1, V1,
+M2, V2, M3, V3 and M4.
+
+The three copy registers are spare flip-flops that join no scan chain. With
+``test_mode`` = 1 the reset ports drive the logic directly, so scan never needs
+them, but the faults on their paths to the test multiplexers are not tested.
 
 
 Release 3.1
@@ -515,6 +547,40 @@ this and comes straight out of the one-period budget. In chip timing, define
 ``cfg_clk`` from the same source as ``core_clk`` so that the crossing is timed
 rather than cut.
 
+The offset that the block allows between the two rising edges at its pins
+follows from the worst slack of the paths between the two clocks, which
+already keeps the 27 ps setup and 8 ps hold uncertainty. A ``cfg_clk`` edge
+that arrives later than its ``core_clk`` edge takes its lateness from the
+setup slack of the ``cfg_clk`` to ``core_clk`` paths and from the hold slack
+of the ``core_clk`` to ``cfg_clk`` paths, and an earlier one takes it from the
+other two. The table gives release 3.2's slacks (run r20, ``make
+offset-report`` on both grades' sign-off runs, func mode).
+
+.. list-table:: Slack between core_clk and cfg_clk, release 3.2 (r20)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Paths
+     - Setup at SS, 889 / 833 ps
+     - Hold at FF
+     - Hold at SS
+   * - ``cfg_clk`` to ``core_clk``, 35 endpoints
+     - +377.6 / +321.6 ps
+     - +20.0 ps
+     - +70.0 ps
+   * - ``core_clk`` to ``cfg_clk``, 40 endpoints
+     - +469.0 / +413.0 ps
+     - +40.2 ps
+     - +69.5 ps
+
+``cfg_clk`` may therefore arrive at most 40 ps after ``core_clk`` at the pins
+(the hold of ``core_clk`` to ``cfg_clk``, ``u_readout.events[7]`` to
+``u_csr.events[7]``) and at most 19 ps before it (the hold of ``cfg_clk`` to
+``core_clk``, ``u_csr.ignore_trig`` to ``u_readout.ignore_trig_run``, release
+3.1's padded path), at both grades. Setup leaves far more in either direction.
+Keep the chip's skew between the two clocks at the block's pins within these
+bounds, including the spread of the chip's own clock paths.
+
 ``rd_clk`` needs no phase relation. The stream crosses an asynchronous FIFO
 whose pointers and words are bounded inside the block, so at chip level you
 only declare ``rd_clk`` asynchronous to the other two.
@@ -564,7 +630,7 @@ must run during the reset.
      - 8 ``cfg_clk`` cycles (14.2 ns)
      - ``cfg_clk``, ``core_clk``
    * - ``rd_rst_n``
-     - 12 ``rd_clk`` cycles (15.0 ns)
+     - 13 ``rd_clk`` cycles (16.3 ns)
      - ``rd_clk``, ``core_clk``
 
 At power-up, bring up the supplies and the three clocks, assert all three
@@ -738,8 +804,8 @@ of ports in the SDC readback of r16's views, at SS.
      - +65.4 ps
 
 The minimum reset lengths stay the same in cycles. At 833 ps, 16 ``core_clk``
-cycles and 8 ``cfg_clk`` cycles both take 13.3 ns, and ``rd_rst_n`` still needs
-15.0 ns.
+cycles and 8 ``cfg_clk`` cycles both take 13.3 ns, and ``rd_rst_n`` keeps its 13
+``rd_clk`` cycles (16.3 ns), one more than its derivation needs at 833 ps.
 
 Timing and power
 ----------------

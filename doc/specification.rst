@@ -1372,6 +1372,28 @@ signoff-eco31`` compares the GDS with release 3.0's layer by layer
 (``signoff/mask_compare.py``) and fails when a layer other than M1 to M4 and
 V1 to V3 differs.
 
+Release 3.2 is made the same way on release 3.1's database (``make eco32``,
+``eco/release-3.2.patch``), which adds three things to the method. Release
+3.1's two registers stand on spare flip-flops, so the search reads them under
+their register names from that ECO's spare report. Synthesis merges the equal
+``write_mark`` registers of a bank region and keeps one name of the group,
+which the change moved from bank 1 to bank 0 for region 0, so
+``eco/release-3.2.merged`` reads the new name as the old. The new nets and gates
+carry the prefix ``eco32``, because a new net that took one of release 3.1's
+ECO net names would take over that net's values in the search. The ECO runs
+from a committed plan (``eco/release-3.2.plan.json``), the search's plan with
+two fixes changed: two buffers of the inverted stream reset read the copy
+register's output directly instead of through two inverters, and a spare
+AND2 takes its constant input from its group's tie instead of a tie 166 um
+away. The plan is proved again before the database is written. A spare that
+the route could not reach cleanly is left out (``eco/release-3.2.avoid``), and
+a spare buffer in front of each copy register's D mends hold
+(``eco/release-3.2.pads``). ``signoff/goethite_eye_eco32.toml`` starts
+``[frozen]`` from release 3.1's database, and the bench catches 14 planted
+faults (``eco/faults32``), release 3.1's ten and four of release 3.2's mends.
+``make signoff-eco32`` compares the GDS with release 3.1's against the digest
+``signoff/release-3.1.masks``.
+
 
 Floorplan
 =========

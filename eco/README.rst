@@ -2,7 +2,13 @@
 Functional ECO
 ==============
 
-A functional ECO makes an RTL change on a released routed database. The
+A functional ECO makes an RTL change on a released routed database. Release 2.2
+was made this way. The top-level Makefile runs it up to commit 7cf3c85 as
+``make eco ECO_PATCH=...``; later releases are metal-only ECOs (see Metal-only
+ECO below), so no top-level target calls the functional stages of
+``eco/Makefile`` (``ECO_KIND=cells``) any more, and ``eco/functional_eco.py``,
+``eco/eco_route.tcl``, ``eco/eco_fill.tcl`` and ``eco/eco_slew.tcl`` stay in the
+tree unused. The
 placement of the released cells stays as it is, and only the logic that the
 change needs is added. The new cones are copied from a synthesis of the
 patched RTL, the cells that they replace are swept, and the block is routed
@@ -25,7 +31,7 @@ ECO with
    git checkout -- rtl tb tests
    make eco ECO_PATCH=/path/to/change.patch
 
-``make eco`` first brings ``build/flow`` up to date (``make final``), whose
+at commit 7cf3c85. ``make eco`` first brings ``build/flow`` up to date (``make final``), whose
 ``results/6_final.odb`` is the frozen database. It then copies ``rtl/``,
 ``tb/`` and ``tests/`` to ``build/eco/src``, applies the patch there and runs
 the stages below in ``build/eco/flow``. Each stage is redone only when its
@@ -176,8 +182,20 @@ With ``ECO_KIND=metal`` the stages after synthesis change: the patch is mapped
 onto the free spare cells of the frozen database and only the metal layers M1
 to M4 and the vias V1 to V3 change. ``make eco31`` runs it for release 3.1
 with ``eco/release-3.1.patch`` and the pad list ``eco/release-3.1.pads`` in
-``build/eco31``. The Goethite-EYE specification, section Metal-only ECO,
-describes the method.
+``build/eco31``, on release 3.0's database. ``make eco32`` runs it for release
+3.2 with ``eco/release-3.2.patch`` in ``build/eco32``, on release 3.1's
+database. The Goethite-EYE specification, section Metal-only ECO, describes
+the method.
+
+An ECO on the database of an earlier metal-only ECO needs three more settings.
+``ECO_FROZEN_REGISTERS`` is the earlier ECO's spare report, whose registers
+stand on spare flip-flops; the search reads each of them under its register
+name. ``ECO_MERGED`` lists registers that the new synthesis keeps under another
+name of a merged group of equal registers, a new name and the final netlist's
+name a line (``eco/release-3.2.merged``). ``ECO_PREFIX`` begins the names of the
+new nets and gates (``eco32`` for release 3.2), and the search stops when the
+frozen netlist already holds a name with that prefix, because a new net of an
+earlier ECO's name would take over that net's values.
 
 .. list-table:: Stages with ``ECO_KIND=metal``
    :header-rows: 1
@@ -201,10 +219,11 @@ describes the method.
 
 ``ECO_PADS`` names a pad list: each line gives a pin, a new register's D by its
 name in the new netlist or a pin of the layout, and a number of spare buffers
-to put in front of it for hold. ``make eco31-reports`` writes the spares and
-nets report (``eco/spare_report.py``), the clock leaves that gained a sink
-(``eco/leaf_report.py``) and the endpoints whose slack moved
-(``eco/slack_moves.py``) to ``build/eco31/reports``. ``eco/eco_flight_lines.py``
+to put in front of it for hold. ``make eco32-reports`` writes the spares and
+nets report (``eco/spare_report.py``) to ``build/eco32/reports``. The clock
+leaves that gained a sink (``eco/leaf_report.py``) and the endpoints whose
+slack moved (``eco/slack_moves.py``) compare two releases' sign-off runs and
+were reported for release 3.1 by ``make eco31-reports`` up to commit 7cf3c85. ``eco/eco_flight_lines.py``
 and ``eco/eco_image.py`` draw the used spares and the changed nets over the
 layout.
 

@@ -293,3 +293,21 @@ ideal.
      - 0 router, 0 deck markers
      - 54,004 placed cells, 0 added, removed, moved or resized; 19 spares used, 50 nets rerouted
      - 7,277
+   * - r20a to r20g (release 3.2 trials on release 3.1's database)
+     - metal-only ECO; a to e stopped in the search, placement, rewiring or route (method faults mended), f and g routed with a setup and a hold miss against the goals, then a 166 um tie route; g signed off at both grades with every check, every own check but one ``spare_cells`` rule
+     - +22.5 at 833 ps in f; +81.2 at 889 ps, +35.7 at 833 ps in g (sign-off, SS)
+     - 0
+     - +5.2 in f; +11.0 in g, func and shift FF
+     - 0
+     - 0 router, 0 deck markers in g
+     - 54,004 placed cells, 14 spares used, 46 nets rerouted in g
+     - 7,277
+   * - r20_release_3_2 (release 3.2)
+     - ``make eco32`` at 98ec9f2 on release 3.1 rebuilt in the same build folder, ``make signoff-eco32`` and ``make signoff-eco32-1g2``; SIGNOFF PASS at 889 and 833 ps with ``frozen``, every own check passes
+     - +81.2 at 889 ps, +35.7 at 833 ps (sign-off, SS)
+     - 0
+     - +11.0 func and shift FF
+     - 0
+     - 0 router, 0 deck markers
+     - 54,004 placed cells, 0 added, removed, moved or resized; 14 spares used, 46 nets rerouted
+     - 7,277

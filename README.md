@@ -11,8 +11,11 @@ hardened flat in ASAP7 as one level, `goethite_eye`, with 24 SRAM macros. One la
 release 2.2's function on the same outline and pins, with spare cells for a metal-only fix, memories clocked
 ahead of their drivers, and the standard cells' power recovered. Release 3.1 is release 3.0 with two register
 changes made on the metal layers alone, with its spare cells: a misaligned write changes nothing, and
-`CONTROL[1]` (`IGNORE_TRIG`) lets a run ignore `trig_stop`. HEAD rebuilds release 3.0 (`make signoff`), and
-`make eco31` builds release 3.1 from it.
+`CONTROL[1]` (`IGNORE_TRIG`) lets a run ignore `trig_stop`. Release 3.2 is release 3.1 with four mends made
+the same way: a STOP in stopping cancels a held START, `STATUS[6]` shows a stream reset, a stream reset that
+cancels a pending closing beat sets frame aborted, and the core takes every reset's assertion at one clock
+edge. HEAD rebuilds release 3.0 (`make signoff`), `make eco31` builds release 3.1 from it, and `make eco32`
+builds release 3.2 from release 3.1.
 
 ![Routed layout](runs/images/r18_routed.png)
 
@@ -52,6 +55,28 @@ the macros' typical-only views and are estimates.
 | Bench | every run passes, mutants caught | 12 runs pass, `gatesim` 24 of 24, mutants 100%, 4 planted faults caught | the same | `signoff` |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks), `--release` PASS (30), every own check passes | SIGNOFF PASS (29 checks), `--release` PASS (30), every own check passes | `signoff`, r18 |
 
+### Release 3.2
+
+Figures come from run r20 (`runs/r20_release_3_2.rst`), the metal-only ECO of release 3.2 on release 3.1's
+database: `make eco32` and then `make signoff-eco32` and `make signoff-eco32-1g2` with `SIGNOFF_FLAGS=--record`
+at commit 98ec9f2, on a build folder whose release 3.0 and 3.1 this run rebuilt from synthesis (release 3.1's
+GDS is the one that `signoff/release-3.1.masks` digests). Verdicts and excerpts are in
+`runs/reports/r20_signoff.md`. Every release 3.0 target above holds for release
+3.2 too; the table gives the ECO's own targets and the figures that moved.
+
+| Target | Limit | 1.125 GHz (889 ps) | 1.2 GHz (833 ps) | Source |
+|---|---|---|---|---|
+| Base layers | no cell added, removed, moved or resized, fill kept, V4 to M9 unchanged | 0, 0, 0, 0; `frozen` 15 of 15 | the same | `signoff` (`frozen`, goals) |
+| Masks | only M1 to M4 and V1 to V3 change, reference equal to release 3.1's digest | M1, V1, M2, V2, M3, V3 and M4 changed, every other layer and every placement equal | the same | `mask_compare` |
+| Nets rerouted | at most 100, the nets that the fix changes | 46, the 46 of the fix's changed-net list | the same | `signoff` (goals) |
+| Spares | at least 1% left, reach of the complete groups reported | 695 free (1.29%), 14 used in 6 groups; 50 of 56 groups still hold every kind, farthest point 36.3 um from one | the same | `spare_cells` |
+| Setup at SS | +66.0 and +25.1 ps (goals) | +81.2 ps | +35.7 ps | `signoff` |
+| Hold at FF | +8.9 ps (goal) | +11.0 ps, func and shift | the same | `signoff` |
+| core_clk skew and insertion | 80 ps, 350 ps | 72.3 ps, 253.2 to 325.5 ps at SS; 53.8 ps at FF | the same | `clock_trunk` |
+| Standard-cell power (SS) | 21.79 mW full, 2.06 mW idle, 15% | 20.57 mW, 1.44 mW, 7.00% | 21.93 mW, 1.51 mW, 6.90% | `idle_power` |
+| cfg_clk offset at the pins | from the worst slack between core_clk and cfg_clk | at most 40 ps after and 19 ps before the core_clk edge | the same | `offset-report` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks), every own check passes | SIGNOFF PASS (30 checks), every own check passes | `signoff`, r20 |
+
 ### Release 3.1
 
 Figures come from run r19 (`runs/r19_release_3_1.rst`), the metal-only ECO of release 3.1 on release 3.0's
@@ -76,6 +101,12 @@ target above holds for release 3.1 too; the table gives the ECO's own targets an
 
 ## Status
 
+Release 3.2, the metal-only ECO on release 3.1, is signed off at both grades (run r20, recorded in
+`runs/signoff.csv` under `goethite_eye-eco32` and `goethite_eye-eco32-1g2`): SIGNOFF PASS with 30 checks, `[frozen]` among them, and every own check passes at both grades, the mask comparison against release 3.1's digest included. `signoff/pending`
+is empty. Not run for release 3.2: `signoff run --release`, the views (`make views-eco32`) and their comparison
+with release 3.1's, the slack-move and clock-leaf reports against release 3.1, and a second `make eco32` from
+an empty ECO folder to show the same GDS (it was started and stopped to free memory for the sign-offs).
+
 Release 3.1, the metal-only ECO on release 3.0, is signed off at both grades (run r19, recorded in
 `runs/signoff.csv` under `goethite_eye-eco31` and `goethite_eye-eco31-1g2`): SIGNOFF PASS with 30 checks,
 `[frozen]` among them, `signoff run --release` PASS with 31 checks, and every own check passes at both
@@ -93,10 +124,24 @@ standard cells draw 15% less at full load and 45% less idle at 889 ps, the clock
 7.83 mW, and no memory input needs a hold delay cell.
 
 Earlier releases are rebuilt from their own commits: release 2.2 from commit b6b879e (figures in 175090d, run
-r17), release 2.1 from commit 90c9186 (run r16). The ECO scripts in `eco/` are kept for a later functional ECO
-on release 3.0's database (`eco/README.rst`, the specification's Functional ECO).
+r17), release 2.1 from commit 90c9186 (run r16). Release 3.1's own sign-off, bench, reports and views run at
+commit 7cf3c85 (see Using it).
 
 Limitations and open points:
+
+- Release 3.2's three copy registers are unscanned spare flip-flops. In `test_mode` the reset ports bypass them,
+  so scan never needs them, but faults on their paths to the test multiplexers go untested. Each is one stage,
+  the only register that can go metastable on a reset's assertion (design review rows 90 and 98).
+- Release 3.2's patch plan (`eco/release-3.2.plan.json`) is the search's plan with two fixes changed by hand
+  and proved again by the ECO: the search does not weigh timing, so it fed two buffers of the inverted stream
+  reset through two inverters, and it took a constant from the nearest tie net by name, 166 um away, where the
+  spare group's own tie serves (run r20).
+- `test=release32` sees only the ports, so its cases 4b and 4c also pass on release 3.1. The reset skew check
+  (`tests/reset_skew`, run by `make eco32-bench`) holds one consumer one edge late from inside the design and
+  fails on release 3.1 and on the planted bypass (rows 94 and 95). Some older bench tasks assert a reset in
+  step with a clock edge, because Verilator misses a falling edge that the same process waits on.
+- A stream reset while `core_rst_n` is in effect cuts an open frame with no event (row 89, stated in the
+  interface). A double frame-aborted event found by the review is mended but not run by the bench (row 88).
 
 - The power recovery leaves a wall of endpoints just above its floors: at 833 ps 367 endpoints have
   between +40 and +60 ps, where release 2.2 had 27 below +50 ps (histogram in the run record). The timing
@@ -141,6 +186,14 @@ Limitations and open points:
   records to the stop-on-full bound (the specification's Stop on full).
 
 ## Release notes
+
+Release 3.2 is the layout of run r20: release 3.1 (run r19) with a metal-only ECO. Software sees `ID`
+0x4745_1004; a STOP that reaches the core in stopping cancels a held START, as in clearing; `STATUS[6]` reads
+1 during a stream reset; a stream reset that cancels a closing beat waiting for room sets frame aborted; and the
+core acts on each reset from the second `core_clk` edge after its assertion to the third after its release, so
+a cfg reset while acquiring marks the record of the first edge after the assertion. The chip sees release 3.1's
+outline, pins, pin order, clocks and budgets, a `rd_rst_n` minimum of 13 `rd_clk` cycles (16.3 ns, was 12), and
+a `cfg_clk` edge at most 40 ps after or 19 ps before its `core_clk` edge at the pins (integration notes, Timing against the chip); only the masks M1 to M4 and V1 to V3 change. 14 spare cells in 6 groups carry the change, with 46 nets rerouted on M1 to M4 and every other wire held. Setup at SS is +81.2 ps at 1.125 GHz and +35.7 ps at 1.2 GHz (release 3.1: +81.3 and +35.7), hold at FF +11.0 ps, and the standard cells draw 20.57 mW on the workload and 1.44 mW idle at 889 ps (release 3.1: 20.54 and 1.43).
 
 Release 3.1 is the layout of run r19: release 3.0 (run r18) with a metal-only ECO. Software sees `ID`
 0x4745_1003, writes at a misaligned address that change nothing (they still answer SLVERR), and
@@ -192,7 +245,7 @@ Yosys, Verilator, Icarus Verilog, SymbiYosys with Yices, KLayout, Python 3.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI checks: lock, design, bench, mutants and coverage in `signoff`, the unit benches, the mutant survivor proofs, the commit stage guard, the reset check, the ECO's self-tests, the mask comparison's self-test, release 3.1's bench, the flow through global placement, `signoff run --early` on the placed database, the floorplan rules and the spare cell rules with their planted faults |
+| `make test` | the CI checks: lock, design, bench, mutants and coverage in `signoff`, the unit benches, the mutant survivor proofs, the commit stage guard, the reset check, the ECO's self-tests, the mask comparison's self-test, release 3.2's bench with its reset check and reset skew check, the flow through global placement, `signoff run --early` on the placed database, the floorplan rules and the spare cell rules with their planted faults |
 | `make bench` | lock, design, bench, mutants and coverage only |
 | `make formal` | the proofs that the lost-reset mutants of the forward selects and commit count bits, and the commit address load, change no port, with their failing cases (SymbiYosys) |
 | `make guard` | the commit stage guard bound into every bench run, then a planted CLEAR that must fail it |
@@ -201,21 +254,29 @@ Yosys, Verilator, Icarus Verilog, SymbiYosys with Yices, KLayout, Python 3.
 | `make signoff-1g2` | the same at 1.2 GHz (core_clk 833 ps, cfg_clk 1666 ps), recorded under `goethite_eye-1g2` |
 | `make views` | the hand-off views of both grades (GDS, LEF, netlist, SPEF and shift SDC once; functional SDC, Liberty at SS and FF and clock report for each grade); needs the parasitics of both sign-offs |
 | `make views-compare` | the views against an earlier release's in `VIEWS_BEFORE` (`eco/compare_views.py`) |
-| `make eco ECO_PATCH=...` | a functional ECO of the final database with a patch against `rtl/`, `tb/` and `tests/` (`eco/README.rst`) |
 | `make eco-selftest` | the ECO's netlist comparison on planted netlist pairs and the spare mapping on a planted change, with a broken patch, a flipped tie and spares out of reach |
 | `make eco31` | release 3.1: the metal-only ECO of `eco/release-3.1.patch` on the final database, in `build/eco31` |
-| `make signoff-eco31`, `make signoff-eco31-1g2` | release 3.1's sign-off (`signoff/goethite_eye_eco31.toml`) at each grade, with the own checks and the mask comparison against release 3.0 |
-| `make eco31-bench` | release 3.1's bench on the patched copy, and its reset check |
-| `make eco31-reports` | after both grades' sign-offs of release 3.0 and 3.1: the spares used and nets rerouted, the clock leaves with new sinks, and the endpoints whose slack moved |
-| `make views-eco31` | release 3.1's views from the ECO's database, in `build/views-eco31` |
+| `make eco32` | release 3.2: the metal-only ECO of `eco/release-3.2.patch` on release 3.1's database, in `build/eco32` |
+| `make signoff-eco32`, `make signoff-eco32-1g2` | release 3.2's sign-off (`signoff/goethite_eye_eco32.toml`) at each grade, with the own checks and the mask comparison against release 3.1 |
+| `make eco32-bench` | release 3.2's bench on the patched copy, its reset check, and the reset skew check (`tests/reset_skew` in the patch) with its planted bypass |
+| `make eco32-reports`, `make eco32-picture` | release 3.2's spares and rerouted nets, and the picture of its spares and changed nets |
+| `make views-eco32` | release 3.2's views from the ECO's database, in `build/views-eco32` |
+| `make offset-report` | after both grades' sign-offs of release 3.2: the worst slack between core_clk and cfg_clk in each direction at SS and FF |
+| `make masks31` | the digest of release 3.1's GDS (`signoff/release-3.1.masks`), the reference of release 3.2's mask comparison |
 | `make mask-selftest` | the mask comparison on planted GDS files |
 
 The project's own checks in `make signoff` are `clock_trunk` (insertion, skew, memory clock rule, gate enables,
 trunk layers), `scan_shift`, `slvt_share`, `idle_power` (with the full and idle limits at 889 ps),
 `power_breakdown` (a report by class, threshold voltage and region, which fails when its classes do not add up
 to the total), `reset_x`, `spare_cells` on the final database and the floorplan rules with their bad cases.
-`make signoff-eco31` adds `mask_compare`, which checks release 3.0's GDS against its committed digest
-(`signoff/release-3.0.masks`) and fails when the ECO changes any layer but M1 to M4 and V1 to V3.
+`make signoff-eco32` adds `mask_compare`, which checks release 3.1's GDS against its committed digest
+(`signoff/release-3.1.masks`) and fails when the ECO changes any layer but M1 to M4 and V1 to V3.
+
+Release 3.2 no longer needs some targets of earlier releases, and they run at commit 7cf3c85: the functional
+ECO (`make eco`, with `eco/functional_eco.py`, `eco_route.tcl`, `eco_fill.tcl` and `eco_slew.tcl`), and release
+3.1's own sign-off, bench, reports and views (`make signoff-eco31`, `signoff-eco31-1g2`, `eco31-bench`,
+`eco31-reports`, `views-eco31`, with `signoff/goethite_eye_eco31.toml`, `eco/design31.json`, `eco/faults/`,
+`signoff/release-3.0.masks`, `eco/leaf_report.py` and `eco/slack_moves.py`). Their files stay in the tree.
 Two reports for the run records are run by hand with `openroad`: `flow/slack_histogram.tcl` (endpoints per
 slack bin) and `flow/memory_timing.tcl` (setup and hold at the memory pins), each configured by its
 environment variables.
@@ -247,6 +308,6 @@ line rebuilds every stage.
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | the Tcl flow on ORFS, with Python reports |
 | `signoff/` | the sign-off configuration (`goethite_eye.toml`), the grades' limits, the locked limits, the pending list and the project's own checks |
-| `eco/` | the ECO scripts and their Makefile (functional and metal-only), release 3.1's patch, pad list, design description and planted faults, and the view comparison |
+| `eco/` | the ECO scripts and their Makefile (functional and metal-only), each release's patch, pad list, design description and planted faults (`faults/` for release 3.1, `faults32/` for 3.2), release 3.2's patch plan, merged-register and avoid lists, and the view comparison |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | the run table and a record of each run that decided something |
