@@ -141,10 +141,30 @@ benches, and were stopped). ``signoff`` gave SIGNOFF PASS with 30 checks at
 both grades, and every own check passed but one rule of ``spare_cells``: the
 tie net ``spare_grid1_tie5`` had lost its dont_touch flag (design review row
 99). Commit 98ec9f2 mends the rewiring. ``make eco32`` on that commit made
-the release database from synthesis of the committed patch onward, and both
-sign-offs ran again on it.
+the release database from synthesis of the committed patch onward (the
+patch's bench had changed since trial g, its RTL had not), and both sign-offs
+ran again on it. Its GDS equals trial g's in every layer, placement and cell
+(``mask_compare`` of the two GDS files, 264 s), so the flag was the only
+difference.
 
-@SIGNOFF@
+``signoff`` gave SIGNOFF PASS with 30 checks at both grades on the release
+database, ``frozen`` among them, and recorded the figures under
+``goethite_eye-eco32`` and ``goethite_eye-eco32-1g2``. Every own check passed at
+both grades: ``clock_trunk``, ``scan_shift``, ``slvt_share`` (0.87%),
+``idle_power``, ``power_breakdown``, ``reset_x`` on the patched bench,
+``spare_cells``, the floorplan rules and ``mask_compare``. The steps and
+excerpts are in ``runs/reports/r20_signoff.md``.
+
+.. code-block:: text
+
+   SIGNOFF PASS goethite_eye-eco32: 30 passed; not applicable: antenna, rebuilt, levels, record
+   SIGNOFF PASS goethite_eye-eco32-1g2: 30 passed; not applicable: antenna, rebuilt, levels, record
+   goals: setup_slack_ns 0.081226 (at least 0.066), hold_slack_ns 0.011001 (at least 0.0089),
+          cells_added/removed/moved/resized 0, nets_rerouted 46 (at most 100)
+   idle_power: PASS idle_power_pct 7.00 (idle 1.4407 mW, full 20.5707 mW, limit 15, core_clk at 889 ps)
+   ok    spare cells 695 are 1.29% of 54028 placed instances without taps and fill
+   ok    every spare and tie net dont_touch
+   mask_compare: reference digest: 0 of 239 entries differ
 
 .. list-table:: Release 3.2 (r20) against release 3.1 (r19)
    :header-rows: 1
@@ -192,6 +212,6 @@ Not run
 ``signoff run --release`` at either grade, release 3.2's views
 (``make views-eco32``) and their comparison with release 3.1's, the slack-move
 and clock-leaf reports against release 3.1, an X-propagating simulation of the
-ECO's netlist and an ATPG run. A second ``make eco32`` in a folder of its own,
-to show the same GDS from an empty ECO build, was started during the first
-sign-off and stopped to free memory.
+ECO's netlist and an ATPG run. A ``make eco32`` in an empty ECO folder of its
+own was started during the first sign-off and stopped to free memory; the
+release database's equality with trial g's GDS stands in for it.

@@ -107,3 +107,39 @@ goethite_eye-eco31-1g2,setup_slack_ns,0.035741
 goethite_eye-eco31-1g2,synth_cells,48059
 goethite_eye-eco31-1g2,timed_endpoints,37139
 goethite_eye-eco31-1g2,wire_length_um,284554
+goethite_eye-eco32,bench_full_end_ns,1341.61
+goethite_eye-eco32,bench_full_start_ns,274.814
+goethite_eye-eco32,bench_idle_end_ns,2472.42
+goethite_eye-eco32,bench_idle_start_ns,1405.62
+goethite_eye-eco32,bench_ui_per_cycle,1
+goethite_eye-eco32,cell_area_um2,7277.17
+goethite_eye-eco32,core_area_um2,22290
+goethite_eye-eco32,die_area_um2,23676.9
+goethite_eye-eco32,excepted_endpoints,1602
+goethite_eye-eco32,exceptions,22
+goethite_eye-eco32,hold_slack_ns,0.011001
+goethite_eye-eco32,max_delays_ns,5.889
+goethite_eye-eco32,period_ns,0.889
+goethite_eye-eco32,power_mw,157.891
+goethite_eye-eco32,setup_slack_ns,0.081226
+goethite_eye-eco32,synth_cells,48410
+goethite_eye-eco32,timed_endpoints,37148
+goethite_eye-eco32,wire_length_um,284895
+goethite_eye-eco32-1g2,bench_full_end_ns,1341.61
+goethite_eye-eco32-1g2,bench_full_start_ns,274.814
+goethite_eye-eco32-1g2,bench_idle_end_ns,2472.42
+goethite_eye-eco32-1g2,bench_idle_start_ns,1405.62
+goethite_eye-eco32-1g2,bench_ui_per_cycle,1
+goethite_eye-eco32-1g2,cell_area_um2,7277.17
+goethite_eye-eco32-1g2,core_area_um2,22290
+goethite_eye-eco32-1g2,die_area_um2,23676.9
+goethite_eye-eco32-1g2,excepted_endpoints,1602
+goethite_eye-eco32-1g2,exceptions,22
+goethite_eye-eco32-1g2,hold_slack_ns,0.011001
+goethite_eye-eco32-1g2,max_delays_ns,5.833
+goethite_eye-eco32-1g2,period_ns,0.833
+goethite_eye-eco32-1g2,power_mw,165.87
+goethite_eye-eco32-1g2,setup_slack_ns,0.035652
+goethite_eye-eco32-1g2,synth_cells,48410
+goethite_eye-eco32-1g2,timed_endpoints,37148
+goethite_eye-eco32-1g2,wire_length_um,284895

@@ -103,9 +103,12 @@ target above holds for release 3.1 too; the table gives the ECO's own targets an
 
 Release 3.2, the metal-only ECO on release 3.1, is signed off at both grades (run r20, recorded in
 `runs/signoff.csv` under `goethite_eye-eco32` and `goethite_eye-eco32-1g2`): SIGNOFF PASS with 30 checks, `[frozen]` among them, and every own check passes at both grades, the mask comparison against release 3.1's digest included. `signoff/pending`
-is empty. Not run for release 3.2: `signoff run --release`, the views (`make views-eco32`) and their comparison
-with release 3.1's, the slack-move and clock-leaf reports against release 3.1, and a second `make eco32` from
-an empty ECO folder to show the same GDS (it was started and stopped to free memory for the sign-offs).
+is empty. The release database was made by `make eco32` from synthesis of the committed patch onward, and its
+GDS equals, in every layer and placement, that of the trial before it, which was signed off at both grades
+with the same results but for one flag (run record, Sign-off). Not run for release 3.2: `signoff run
+--release`, the views (`make views-eco32`) and their comparison with release 3.1's, the slack-move and
+clock-leaf reports against release 3.1, and a rebuild of release 3.0 and 3.1 from an empty build folder in
+the same run.
 
 Release 3.1, the metal-only ECO on release 3.0, is signed off at both grades (run r19, recorded in
 `runs/signoff.csv` under `goethite_eye-eco31` and `goethite_eye-eco31-1g2`): SIGNOFF PASS with 30 checks,
