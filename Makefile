@@ -11,10 +11,10 @@ STAMP = $(PYTHON) flow/stamp.py
 
 .PHONY: test bench unit model formal guard reset-x doc ci-flow synth floorplan place cts grt route final \
   eco-selftest eco31 eco31-src mask-selftest signoff signoff-1g2 views views-compare clean \
-  eco32 eco32-src eco32-bench signoff-eco32 signoff-eco32-1g2 masks31 views-eco32 eco32-reports eco32-picture offset-report
+  settings eco32 eco32-src eco32-bench signoff-eco32 signoff-eco32-1g2 masks31 views-eco32 eco32-reports eco32-picture offset-report
 
 # Checks run on every landing
-test: bench unit model formal guard reset-x eco-selftest mask-selftest eco32-bench ci-flow
+test: bench unit model formal guard settings reset-x eco-selftest mask-selftest eco32-bench ci-flow
 	@echo "make test: all checks passed"
 
 bench:
@@ -35,6 +35,12 @@ formal:
 guard:
 	bash tests/guard/run_commit_guard.sh
 	bash tests/guard/run_commit_guard.sh --planted
+
+# Each of offset, gain, first bin and last bin alone sets STATUS[4] and refuses START, at the ports,
+# then on a planted compare that needs offset and gain to differ together
+settings:
+	bash tests/settings/run_settings.sh
+	bash tests/settings/run_settings.sh --planted
 
 # Four-state reset check, with its broken cases
 reset-x:
@@ -87,9 +93,12 @@ ECO32_STAMP = $(STAMP) --frozen $(ECO31_DIR)/flow --patch eco/release-3.2.patch 
 eco32-src:
 	$(ECO32) src
 
-# Release 3.2's bench on the patched copy, its reset check and the reset skew check with its planted bypass
+# Release 3.2's bench on the patched copy, its settings-differ check, its reset check and the reset skew check
+# with its planted bypass
 eco32-bench: eco32-src
 	signoff run $(ECO32_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/eco32-bench
+	RTL_DIR=$(ECO32_DIR)/src/rtl DESIGN_JSON=eco/design32.json SETTINGS_BUILD=$(ECO32_DIR)/settings \
+	  bash tests/settings/run_settings.sh
 	$(PYTHON) signoff/reset_x.py --self-check --design eco/design32.json --bench $(ECO32_DIR)/src/tb/reset_x_tb.sv \
 	  --out $(ECO32_DIR)/reset_x
 	RTL_DIR=$(ECO32_DIR)/src/rtl DESIGN_JSON=eco/design32.json RESET_SKEW_BUILD=$(ECO32_DIR)/reset_skew \

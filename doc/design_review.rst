@@ -24,6 +24,7 @@ review worked from the requirements, the specification, the interface and the li
 Rows 84 to 99 come from release 3.2: rows 84 to 87 are the faults that it mends, rows 88 to 93 from a
 review of the change worked from the specification, the interface, the list of faults and the diff
 alone, with a scratch bench of its own, and the rest from its tests and ECO trials.
+Row 100 comes from a one-line fault of the settings compare that passed every test.
 Bench runs are named
 as ``test=NAME``. The fixes are part of the Goethite-EYE specification and the Goethite-EYE
 interface.
@@ -903,3 +904,14 @@ interface.
      - The tie is listed for the flag to be restored when the flag is lifted
      - ``spare_cells`` on the ECO's final database (its dont_touch rule failed
        on the first sign-off of release 3.2)
+   * - 100
+     - The bench's settings cases change offset and gain together
+       (``BINNING`` 0x0C10), so a compare that set ``STATUS[4]`` for offset
+       and gain only when both differ passed every test
+     - minor
+     - No change to the design. ``tests/settings`` changes offset, gain,
+       first bin and last bin each alone after a CLEAR, in idle and in
+       frozen, and checks ``STATUS[4]`` and the START refusal at the ports;
+       the fault is planted as ``tests/faults/settings_and.patch``
+     - ``make settings`` (with its planted fault), ``make eco32-bench``,
+       the sign-off's fault list

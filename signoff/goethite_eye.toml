@@ -115,3 +115,10 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/no_full_event.patch"
 fails = "bench"
+
+# Planted fault in the settings compare, which the settings-differ check at the ports must catch
+# The bench takes a run's settings at CLEAR and changes offset and gain together only, so it does not catch it.
+[[fault]]
+patch = "tests/faults/settings_and.patch"
+command = "bash tests/settings/run_settings.sh"
+says = "settings: FAILED"

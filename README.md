@@ -164,6 +164,9 @@ Limitations and open points:
 - The hold repair after the tree may use the HB delay cells, which the platform's dont-use list bars with every
   xp cell.
 - The root net of the clock trunk runs below M5 within pin reach, which the trunk rule allows as pin access.
+- The top-level bench changes `BINNING`'s offset and gain only together, so it passes when the settings
+  compare needs both to differ. The settings-differ check (`make settings`) changes each field alone at the
+  ports and catches that fault (design review row 100).
 - Mutant survivors of earlier draws (lost resets of the forward selects and commit count bits, the commit
   address load) are proved equal at the ports (`make formal`). The lost count-bit reset shows at the eye
   bank's `full` port and the unit bench catches it.
@@ -248,10 +251,11 @@ Yosys, Verilator, Icarus Verilog, SymbiYosys with Yices, KLayout, Python 3.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI checks: lock, design, bench, mutants and coverage in `signoff`, the unit benches, the mutant survivor proofs, the commit stage guard, the reset check, the ECO's self-tests, the mask comparison's self-test, release 3.2's bench with its reset check and reset skew check, the flow through global placement, `signoff run --early` on the placed database, the floorplan rules and the spare cell rules with their planted faults |
+| `make test` | the CI checks: lock, design, bench, mutants and coverage in `signoff`, the unit benches, the mutant survivor proofs, the commit stage guard, the settings-differ check with its planted fault, the reset check, the ECO's self-tests, the mask comparison's self-test, release 3.2's bench with its settings-differ check, reset check and reset skew check, the flow through global placement, `signoff run --early` on the placed database, the floorplan rules and the spare cell rules with their planted faults |
 | `make bench` | lock, design, bench, mutants and coverage only |
 | `make formal` | the proofs that the lost-reset mutants of the forward selects and commit count bits, and the commit address load, change no port, with their failing cases (SymbiYosys) |
 | `make guard` | the commit stage guard bound into every bench run, then a planted CLEAR that must fail it |
+| `make settings` | the settings-differ check at the ports (`tests/settings`): each of offset, gain, first bin and last bin alone sets `STATUS[4]` and makes START refused, in idle and in frozen; then a planted compare that needs offset and gain to differ together, which must fail it |
 | `make place`, `make final` | the flow's stages under `build/flow`, to placement or to GDS |
 | `make signoff` | `make final`, then `signoff run signoff/goethite_eye.toml` at 1.125 GHz (core_clk 889 ps) and the project's own checks; `SIGNOFF_FLAGS=--record` records the figures under `goethite_eye` in `runs/signoff.csv` |
 | `make signoff-1g2` | the same at 1.2 GHz (core_clk 833 ps, cfg_clk 1666 ps), recorded under `goethite_eye-1g2` |
@@ -261,7 +265,7 @@ Yosys, Verilator, Icarus Verilog, SymbiYosys with Yices, KLayout, Python 3.
 | `make eco31` | release 3.1: the metal-only ECO of `eco/release-3.1.patch` on the final database, in `build/eco31` |
 | `make eco32` | release 3.2: the metal-only ECO of `eco/release-3.2.patch` on release 3.1's database, in `build/eco32` |
 | `make signoff-eco32`, `make signoff-eco32-1g2` | release 3.2's sign-off (`signoff/goethite_eye_eco32.toml`) at each grade, with the own checks and the mask comparison against release 3.1 |
-| `make eco32-bench` | release 3.2's bench on the patched copy, its reset check, and the reset skew check (`tests/reset_skew` in the patch) with its planted bypass |
+| `make eco32-bench` | release 3.2's bench on the patched copy, the settings-differ check on it, its reset check, and the reset skew check (`tests/reset_skew` in the patch) with its planted bypass |
 | `make eco32-reports`, `make eco32-picture` | release 3.2's spares and rerouted nets, and the picture of its spares and changed nets |
 | `make views-eco32` | release 3.2's views from the ECO's database, in `build/views-eco32` |
 | `make offset-report` | after both grades' sign-offs of release 3.2: the worst slack between core_clk and cfg_clk in each direction at SS and FF |
@@ -307,7 +311,7 @@ line rebuilds every stage.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the top-level bench and the macro models |
 | `model/` | the Python reference model |
-| `tests/` | unit benches, survivor proofs (`tests/formal/`), the commit stage guard (`tests/guard/`), planted faults of the stop-on-full logic (`tests/faults/`), generated directed cases (`tests/cases/`) |
+| `tests/` | unit benches, survivor proofs (`tests/formal/`), the commit stage guard (`tests/guard/`), the settings-differ check (`tests/settings/`), planted faults of the stop-on-full logic and the settings compare (`tests/faults/`), generated directed cases (`tests/cases/`) |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | the Tcl flow on ORFS, with Python reports |
 | `signoff/` | the sign-off configuration (`goethite_eye.toml`), the grades' limits, the locked limits, the pending list and the project's own checks |
